@@ -18,7 +18,7 @@ rst_core_n         in    1             async       core reset, active low, asser
 s_axis_tdata       in    16 x LANES    clk_core    lane k in bits 16k+15 to 16k
 s_axis_tvalid      in    1             clk_core    beat valid (no TREADY, the block never stalls the input)
 s_axis_tlast       in    1             clk_core    last beat of a group
-s_axis_tuser       in    2             clk_core    bit 0 configuration beat, bit 1 first group of a transmit
+s_axis_tuser       in    2             clk_core    bit 0 configuration beat, bit 1 first beat of a transmit
 clk_sc             in    1                         scan converter clock, 150 MHz, asynchronous to clk_core
 rst_sc_n           in    1             async       scan converter reset, active low, asserted asynchronously
 m_axis_tdata       out   32 x LANES    clk_sc      lane k in bits 32k+31 to 32k (low half synthesized, high half acquired)
@@ -46,11 +46,13 @@ A group is a run of data beats that ends with a beat that has s_axis_tlast at 1.
 Its length ``N`` is the line length.
 
 * The beats of a group must come on consecutive cycles.
-* ``N`` must be a multiple of 32, from 32 to 1,024.
-* s_axis_tuser bit 1 is read on a group's first beat. At 1 it marks the first group of a transmit.
+* ``N`` is 1 to 1,024. It need not be a multiple of 32 (specification, "Short segments").
+* s_axis_tuser bit 1 is 1 on the first data beat of a transmit, which is the first beat of its first group, and 0 on every other beat.
 
-A transmit is the group marked by bit 1 and the groups that follow it, up to the number in the GROUPS register.
-A group marked by bit 1 always starts a new transmit, even if the previous one has not reached GROUPS groups.
+Bit 1 marks one beat and not a whole group, so that the block can tell the first sample of a transmit from any later one.
+After a reset that ends inside a group, for example, the block cannot know which beat the group started with, and it waits for the next beat with bit 1 (see "Resets").
+A transmit is the group that starts with a bit 1 beat and the groups that follow it, up to the number in the GROUPS register.
+A beat with bit 1 always starts a new transmit, even if the previous one has not reached GROUPS groups.
 
 Output stream
 -------------
@@ -70,9 +72,17 @@ Mode changes happen only at a transmit boundary, so the two never mix.
 Overflow.
 The output buffer holds 256 entries.
 A data beat that is not a group's last beat, and a status beat, are written only while at least two entries are free, and a group's last beat while at least one is free.
-Once a beat of a group has been dropped for lack of room, the rest of that group is dropped too, except its last beat, which finds the entry kept free for it.
-The scan converter then sees a short line that still ends with m_axis_tlast.
-The kept entry is gone only when the previous group's last beat took it and the scan converter then took nothing for a whole group, and in that case the last beat is dropped too and the group leaves no beat at all.
+Once a beat of a group has been dropped for lack of room, the rest of that group is dropped too, except its last beat.
+The scan converter then sees a short line that still ends with m_axis_tlast, so every group leaves exactly one line end in the stream.
+
+When the scan converter takes nothing for longer than a group, the previous group's last beat may have taken the last free entry.
+A last beat that finds no free entry is then kept as a pending line end, and up to 16 line ends can be pending.
+Pending line ends are written in order, one into each entry as it becomes free, and every later beat waits behind them.
+While a line end is pending, every data beat that is not a group's last beat is dropped, and a group's last beat joins the pending ends.
+A pending line end is written as a data beat with m_axis_tlast at 1 and every sample 0.
+Its m_axis_tuser bit 1 is 1 when its group started a transmit and none of that group's beats was written, so the mark of a transmit's first beat is never lost.
+Status beats are written only when no line end is pending.
+A 17th pending line end would be lost, which takes a scan converter that stops for 16 whole groups.
 Each group with dropped beats sets the OVERFLOW bit and counts in DROPPED of the next status beat.
 The free count is taken on the write side from the synchronized read pointer, so it lags the true count by up to four cycles and errs on the safe side.
 
@@ -120,7 +130,7 @@ Bits        Name            Meaning
 3           OVERFLOW        a group lost beats for lack of room (sticky)
 4           RAIL_FAULT      dp_power_good fell while the rail should have been on (sticky)
 5           FRAME_ERROR     a group's beats were not consecutive (sticky)
-6           LENGTH_ERROR    a group's length was not a multiple of 32, or above 1,024 (sticky)
+6           LENGTH_ERROR    a group was longer than 1,024 beats (sticky)
 7           (zero)
 8           END             the beat ends a transmit
 9           REQUEST         the beat answers a write to STATUS
@@ -158,7 +168,9 @@ Bypass is selected, the clamps are enabled, the datapath's reset is asserted and
 When the synchronized dp_power_good reads 0 a POWERED_DOWN status beat is requested and the state is OFF.
 
 A fall of the synchronized dp_power_good in LOADING or FUNCTIONAL starts the same power-down at once, sets RAIL_FAULT and clears CONTROL bit 0.
-A fault during a transmit can cut the groups in flight, so egress then writes nothing more until the next group with s_axis_tuser bit 1, as after a reset.
+The clamps are then enabled at the fourth clk_core edge after the pin falls at the latest, without waiting for the datapath to drain, and egress takes nothing more from the datapath.
+A fault during a transmit can cut the groups in flight, so egress then writes nothing more until the next beat with s_axis_tuser bit 1, as after a reset.
+If the cut leaves an output line without its last beat, egress adds a line end for it, written as a pending line end (see Overflow), so that line still ends with m_axis_tlast.
 A pulse on dp_power_good shorter than two clk_core cycles may be missed, and one of two cycles or more is seen.
 
 In test_mode the clamps are open, dp_power_en is 1, and each reset is taken straight from its pin.
@@ -181,7 +193,8 @@ A reset of one domain alone:
 * rst_core_n alone empties the output buffer and drops its contents. The clk_sc output register keeps a beat that it presents until the beat is taken, so m_axis_tvalid never falls without a handshake. Beats on s_axis while the core is in reset are not taken.
 * rst_sc_n alone clears the output register (m_axis_tvalid falls), empties the output buffer and drops its contents. The configuration registers, the power state and the datapath keep running.
 
-After a reset of either domain, egress writes nothing, data or status, until the first beat of a group with s_axis_tuser bit 1.
+After a reset of either domain, egress writes nothing, data or status, until the next beat with s_axis_tuser bit 1.
+If the reset ended inside the first group of a transmit, that is the first beat of the next transmit.
 Status requests that arrive meanwhile wait and are written after that point.
 m_axis_tvalid stays 0 while rst_sc_n is low and until its synchronizer has released the read side.
 
@@ -194,12 +207,14 @@ Case                                                Outcome
 coefficient commit against a fetch                   the fetch goes first, the commit is written in the next cycle without a fetch (at most two cycles later)
 status beat against a data write                    the data write goes first, the status beat waits for a cycle without one and two free entries
 status beat against a full buffer                   it waits, and no data is dropped to make room
+a group's last beat against a full buffer           kept as a pending line end, written as the first free entry comes, ahead of every later beat
+status beat against a pending line end              it waits until no line end is pending
 two status requests before the beat is written      merged into one beat with both reason bits
 configuration beat between groups                   applied in the next cycle
 configuration beat inside a group                   applied, the group's synthesized half is not specified, FRAME_ERROR
 CONTROL change during a transmit                    waits for the transmit boundary (a power-down from LOADING starts at once)
 tap 3 beat while the rail is off                    dropped, the phase stays unloaded
 reset against a transfer in flight                  as in "Resets": input beats are lost, the output register finishes its handshake under rst_core_n alone
-dp_power_good fall during a transmit                power-down at once, groups in flight may be cut, output resumes at the next transmit
+dp_power_good fall during a transmit                power-down at once, groups in flight are cut and the open line gets its line end, output resumes at the next transmit
 new transmit before the previous reached GROUPS     the previous one ends without an END beat, the new one starts
 ==================================================  ==============================================================

@@ -20,8 +20,8 @@ Scan converter clock      clk_sc, 150 MHz (6.667 ns), asynchronous to clk_core
 Scan shift                25 MHz (40 ns) on both clock ports
 Input                     one 16-bit sample per lane per clk_core cycle
 Output                    one 32-bit word (two samples) per lane per written entry
-Line length N             32 to 1,024 samples, a multiple of 32
-Segment                   32 samples, 16 lags from -8 to +7
+Line length N             1 to 1,024 samples
+Segment                   32 samples (a line's last may be shorter), 16 lags from -8 to +7
 Transmit                  48 lines of 1,024 samples, 12 groups of 4 lines, 12,288 input cycles
 SRAMs                     3 x LANES + 5 = 17
 ========================  ==========================================================
@@ -61,11 +61,13 @@ Correlation
 ~~~~~~~~~~~
 
 Pair ``k`` correlates line ``a`` (line ``k-1``) with line ``b`` (line ``k``).
-For segment ``s`` (samples ``32s`` to ``32s+31``) and each lag ``L`` from -8 to +7 the lag sum is::
+With ``a'[n] = c(a[n]) - 128`` and ``b'[n] = c(b~[n]) - 128``, the lag sum of segment ``s`` (samples ``32s`` to ``32s+31``) at each lag ``L`` from -8 to +7 is::
 
-  S[L] = sum over n in the segment of (c(a[n]) - 128) * (c(b~[n+L]) - 128)
+  S[L] = sum over n in the segment of b'[n+L] * (2 * a'[n] - b'[n+L])
 
-Each product lies between -16,256 and 16,384, so a sum fits 21 bits signed.
+Each term equals ``a'[n]^2 - (a'[n] - b'[n+L])^2``, and the first part is the same at every lag, so the largest sum is the lag with the smallest squared difference between the two lines.
+A plain product ``a' * b'`` would instead follow brightness: two identical lines on a rising ramp of codes give their largest product sum at lag +7, not 0.
+Each term lies between -48,896 and 16,384 (17 bits signed), so a sum fits 22 bits signed.
 
 Peak fit
 ~~~~~~~~
@@ -102,13 +104,26 @@ For output sample ``m`` of a segment with half offset code ``hc``::
 The offset is constant over a segment.
 With the unit entry (taps 0, 16384, 0, 0) at phase 0 and ``hc = 0``, ``y`` is the average of ``a[m]`` and ``b[m]`` rounded half up.
 
+Short segments
+~~~~~~~~~~~~~~
+
+A line of ``N`` samples has ``ceil(N / 32)`` segments, and when ``N`` is not a multiple of 32 its last segment is short.
+A short segment gets no lag sums, no peak fit and no table fetch of its own.
+When the line has a full segment before it, its samples are warped with that segment's half offset code and table entries.
+A line shorter than 32 samples has only the short segment, and its synthesized samples are the plain average::
+
+  y = (a[m] + b[m] + 1) >> 1
+
+This keeps one peak fit and one pair of table reads for every full segment, and full segments are at least 32 cycles apart even when groups of any length follow each other without a gap.
+For example, with 993-sample groups back to back, sample 992 forms the short segment, warped with the offset of samples 960 to 991, and the next group's first segment starts one cycle after it.
+
 Table entries are loaded by the host.
 The testbench uses a 4-tap cubic (Catmull-Rom) interpolator at 64 phases, with each entry's taps rounded to the nearest unit and the largest corrected so that the four sum to exactly 16,384.
 
 Lines that break the rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A group whose length is not a multiple of 32, or longer than 1,024, or whose beats are not on consecutive cycles, is still passed with its acquired samples and framing intact, but the synthesized samples of that group, and of pair 0 in the following group, are not specified.
+A group longer than 1,024 samples, or whose beats are not on consecutive cycles, is still passed with its acquired samples and framing intact, but the synthesized samples of that group, and of pair 0 in the following group, are not specified.
 Such a group sets a sticky status bit (interface document, status word).
 The same holds for pair 0 when a group's length differs from the previous group's.
 
@@ -167,6 +182,7 @@ The last sample of the previous segment is in its first multiply stage in the cy
 So the table's read data is captured by two registers of its own, entry a at t0 + 65 and entry b at t0 + 66, and entry a moves into a second register at t0 + 66.
 Entry b goes from its read register straight into the multiply stage, and both new entries are in use from the cycle after t0 + 66 on.
 Both latency limits bind, so peak fit and the coefficient fetch are not pipelined further.
+A short segment registers no sums and starts no fetch, so the half offset and the entries of the segment before it stay in use through its samples until the next full segment's entries arrive.
 The RTL carries assertions on both latencies and the testbench checks the output latency at the ports on every segment.
 
 The correlator computes the product of ``a[n]`` with ``b~[n+L]`` for all 16 lags in the cycle after sample ``n+7`` has crossed, from an 8-sample history of ``a`` and a 16-sample history of ``b``.
