@@ -1,10 +1,12 @@
 // Correlator of one pair. Both lines are compressed to 8-bit log codes and
 // shifted through a free-running history, 8 samples of line a and 16 of line b.
-// Seven cycles after a sample's compression the 16 products of a[n] with
-// b[n-8] to b[n+7] are formed, and history positions outside the line of a[n]
-// read its first or last sample instead, so the tail of one line and the head
-// of the next can share the history. Products add up over each 32-sample
-// segment, and the accumulators are the sums output in the cycle of sums_valid.
+// Seven cycles after a sample's compression the 16 terms b(2a - b) of a[n]
+// with b[n-8] to b[n+7] are formed, and history positions outside the line of
+// a[n] read that line's first or last sample, taken from the history itself,
+// so lines of any length can follow each other. Terms add up over each full
+// 32-sample segment, and the accumulators are the sums output in the cycle of
+// sums_valid. A short last segment accumulates but never reaches index 31, so
+// it gives no sums.
 module frc_corr
   import frc_pkg::*;
 (
@@ -27,7 +29,8 @@ module frc_corr
   localparam int HISTORY_A = 8;
   localparam int HISTORY_B = 16;
   localparam int CENTER = 7;
-  localparam int PRODUCT_W = 2 * CODE_W;
+  localparam int DIFFERENCE_W = CODE_W + 2;
+  localparam int TERM_W = 17;
 
   logic [CODE_W-1:0] history_a [HISTORY_A];
   logic [CODE_W-1:0] history_b [HISTORY_B];
@@ -45,8 +48,9 @@ module frc_corr
   logic [HISTORY_B-1:CENTER+1] before_start;
   logic signed [CODE_W-1:0] operand_a;
   logic signed [CODE_W-1:0] operand_b [HISTORY_B];
+  logic signed [DIFFERENCE_W-1:0] difference [HISTORY_B];
 
-  logic signed [PRODUCT_W-1:0] products [LAGS];
+  logic signed [TERM_W-1:0] terms [LAGS];
   logic product_valid;
   logic product_start;
   logic product_end;
@@ -80,15 +84,6 @@ module frc_corr
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (x_valid && x_index == '0) begin
-      first_code <= code_b;
-    end
-    if (x_valid && x_last) begin
-      last_code <= code_b;
-    end
-  end
-
   // Sample flags beside the history
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -109,7 +104,9 @@ module frc_corr
   // Edge replacement
   // A position newer than a[n] reads the last sample when a line ends between
   // it and position 7, and an older one reads the first sample when a line
-  // starts between position 7 and it.
+  // starts between position 7 and it. Both samples are still in the history,
+  // at the end and start flags nearest to position 7. A register would be
+  // overwritten by the next line when lines are shorter than the history.
   always_comb begin
     past_end[CENTER - 1] = last_flags[CENTER];
     for (int position = CENTER - 2; position >= 0; position--) begin
@@ -118,6 +115,21 @@ module frc_corr
     before_start[CENTER + 1] = first_flags[CENTER];
     for (int position = CENTER + 2; position < HISTORY_B; position++) begin
       before_start[position] = before_start[position - 1] | first_flags[position - 1];
+    end
+  end
+
+  always_comb begin
+    last_code = history_b[1];
+    for (int position = 2; position <= CENTER; position++) begin
+      if (last_flags[position]) begin
+        last_code = history_b[position];
+      end
+    end
+    first_code = history_b[HISTORY_B - 1];
+    for (int position = HISTORY_B - 2; position >= CENTER; position--) begin
+      if (first_flags[position]) begin
+        first_code = history_b[position];
+      end
     end
   end
 
@@ -139,10 +151,17 @@ module frc_corr
     end
   end
 
-  // Products, lag L reads position 7 - L
+  // Terms b(2a - b), one multiplier a lag, lag L reads position 7 - L.
+  // A term lies in -48,896 to 16,384, so 17 bits hold it exactly.
+  always_comb begin
+    for (int position = 0; position < HISTORY_B; position++) begin
+      difference[position] = (DIFFERENCE_W'(operand_a) <<< 1) - DIFFERENCE_W'(operand_b[position]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int lag = 0; lag < LAGS; lag++) begin
-      products[lag] <= operand_a * operand_b[HISTORY_B - 1 - lag];
+      terms[lag] <= TERM_W'(operand_b[HISTORY_B - 1 - lag] * difference[HISTORY_B - 1 - lag]);
     end
   end
 
@@ -163,9 +182,9 @@ module frc_corr
     if (product_valid) begin
       for (int lag = 0; lag < LAGS; lag++) begin
         if (product_start) begin
-          sums[lag] <= {{(SUM_W - PRODUCT_W){products[lag][PRODUCT_W-1]}}, products[lag]};
+          sums[lag] <= SUM_W'(terms[lag]);
         end else begin
-          sums[lag] <= sums[lag] + {{(SUM_W - PRODUCT_W){products[lag][PRODUCT_W-1]}}, products[lag]};
+          sums[lag] <= sums[lag] + SUM_W'(terms[lag]);
         end
       end
     end
@@ -183,5 +202,11 @@ module frc_corr
   // One direction only, since the history can span a stopped clock and a reset
   sums_latency: assert property (@(posedge clk) disable iff (!rst_n)
     !sums_valid || $past(x_valid && x_index[4:0] == 5'd31, 10));
+
+  // Term range of the specification
+  for (genvar lag = 0; lag < LAGS; lag++) begin : g_range
+    term_range: assert property (@(posedge clk) disable iff (!rst_n)
+      !product_valid || (terms[lag] >= -48896 && terms[lag] <= 16384));
+  end
 
 endmodule

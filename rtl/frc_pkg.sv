@@ -11,7 +11,7 @@ package frc_pkg;
   localparam int LAGS = 16;
   localparam int LAG_MIN = -8;
   localparam int LAG_MAX = 7;
-  localparam int SUM_W = 21;
+  localparam int SUM_W = 22;
 
   // Half offset code in 1/64 sample, -256 to +224
   localparam int HALF_W = 9;

@@ -14,6 +14,7 @@ module corr_tb;
   localparam int MODE_SHIFTED = 2;
   localparam int MODE_NOISY = 3;
   localparam int MODE_SMOOTH = 4;
+  localparam int MODE_RAMP = 5;
 
   typedef logic [LAGS-1:0][SUM_W-1:0] sums_t;
 
@@ -21,10 +22,13 @@ module corr_tb;
   logic rst_n = 1'b0;
   int edge_count = 0;
   int errors = 0;
+  int message_limit = 20;
   int segments_checked = 0;
   int direct_checked = 0;
   int fractions_checked = 0;
   int edges_checked = 0;
+  int peaks_checked = 0;
+  int short_groups = 0;
 
   logic x_valid = 1'b0;
   logic [INDEX_W-1:0] x_index = '0;
@@ -47,6 +51,11 @@ module corr_tb;
   int half_codes [$];
   int direct_edges [$];
   int direct_codes [$];
+
+  // Half codes known from the stimulus alone, lowest and highest accepted
+  int known_edges [$];
+  int known_low [$];
+  int known_high [$];
 
   always #4 clk = ~clk;
 
@@ -131,11 +140,14 @@ module corr_tb;
     return 32 * (peak - 8) + fraction;
   endfunction
 
+  // S[L] = sum of b'[n+L] * (2 * a'[n] - b'[n+L])
   function automatic sums_t reference_sums(int line_a [], int line_b [], int segment);
     sums_t result;
     int length;
     int position;
-    int product;
+    int term;
+    int code_a;
+    int code_b;
     longint total;
     length = line_a.size();
     for (int lag = 0; lag < LAGS; lag++) begin
@@ -148,8 +160,10 @@ module corr_tb;
         if (position > length - 1) begin
           position = length - 1;
         end
-        product = (reference_code(line_a[n]) - 128) * (reference_code(line_b[position]) - 128);
-        total += longint'(product);
+        code_a = reference_code(line_a[n]) - 128;
+        code_b = reference_code(line_b[position]) - 128;
+        term = code_b * (2 * code_a - code_b);
+        total += longint'(term);
       end
       result[lag] = SUM_W'(total);
     end
@@ -191,6 +205,16 @@ module corr_tb;
     return (knots[knot] * (512 - weight) + knots[knot + 1] * weight) / 512;
   endfunction
 
+  // Sample whose code is the given one, the lowest such amplitude
+  function automatic int code_sample(int code);
+    int exponent;
+    exponent = code / 16;
+    if (exponent < 4) begin
+      return (16 + code % 16) >> (4 - exponent);
+    end
+    return (16 + code % 16) << (exponent - 4);
+  endfunction
+
   task automatic make_lines(int length, int mode, int offset, output int line_a [], output int line_b []);
     int level_a;
     int level_b;
@@ -199,7 +223,7 @@ module corr_tb;
     line_b = new[length];
     level_a = random_amplitude();
     level_b = random_amplitude();
-    knots = new[length / 8 + 4];
+    knots = new[length / 8 + 6];
     foreach (knots[i]) begin
       knots[i] = $urandom_range(0, 65535) >> $urandom_range(0, 8);
     end
@@ -221,6 +245,10 @@ module corr_tb;
         MODE_NOISY: begin
           line_b[n] = line_a[clamp_index(n - offset, length)] ^ int'($urandom_range(0, 255));
         end
+        MODE_RAMP: begin
+          line_a[n] = code_sample(offset + n);
+          line_b[n] = line_a[n];
+        end
         default: begin
           line_a[n] = smooth_value(knots, 64 * n + 64 * 16);
           line_b[n] = smooth_value(knots, 64 * n + 64 * 16 - offset);
@@ -229,7 +257,13 @@ module corr_tb;
     end
   endtask
 
-  // Stimulus changes at the falling edge, as if registered at the rising one
+  // Stimulus changes at the falling edge, as if registered at the rising one.
+  // Segments from known_first on get the half code range that the stimulus
+  // alone gives, known_code - known_spread to known_code + known_spread.
+  int known_first = -1;
+  int known_code = 0;
+  int known_spread = 0;
+
   task automatic drive_group(int length, int mode, int offset, int gap);
     int line_a [];
     int line_b [];
@@ -246,6 +280,14 @@ module corr_tb;
           sums_values.push_back(expected);
           half_edges.push_back(start_edge + 32 * segment + HALF_LATENCY);
           half_codes.push_back(reference_half(expected));
+          if (known_first >= 0 && segment >= known_first) begin
+            known_edges.push_back(start_edge + 32 * segment + HALF_LATENCY);
+            known_low.push_back(known_code - known_spread);
+            known_high.push_back(known_code + known_spread);
+          end
+        end
+        if (length % 32 != 0) begin
+          short_groups++;
         end
       end
       x_valid = 1'b1;
@@ -287,12 +329,12 @@ module corr_tb;
   endfunction
 
   // Checks
-  task automatic fail(string message);
+  function automatic void fail(string message);
     errors++;
-    if (errors <= 20) begin
+    if (errors <= message_limit) begin
       $display("corr_tb: edge %0d: %s", edge_count, message);
     end
-  endtask
+  endfunction
 
   always @(negedge clk) begin
     if (rst_n) begin
@@ -333,6 +375,16 @@ module corr_tb;
           end
           if (half_codes[0] == -256 || half_codes[0] == 224) begin
             edges_checked++;
+          end
+          if (known_edges.size() != 0 && known_edges[0] == edge_count) begin
+            if (int'(half_code) < known_low[0] || int'(half_code) > known_high[0]) begin
+              fail($sformatf("half code %0d outside %0d to %0d, which the stimulus gives",
+                             half_code, known_low[0], known_high[0]));
+            end
+            void'(known_edges.pop_front());
+            void'(known_low.pop_front());
+            void'(known_high.pop_front());
+            peaks_checked++;
           end
           void'(half_edges.pop_front());
           void'(half_codes.pop_front());
@@ -424,6 +476,7 @@ module corr_tb;
     int mode;
     int offset;
     int gap;
+    void'($value$plusargs("messages=%d", message_limit));
     repeat (5) begin
       @(negedge clk);
     end
@@ -432,10 +485,61 @@ module corr_tb;
       @(posedge clk);
     end
 
+    // Identical lines on a code ramp, 160 to 191 over one segment, and 128
+    // to 223 over three. A plain product sum would peak at lag +7.
+    known_first = 0;
+    known_code = 0;
+    known_spread = 0;
+    drive_group(32, MODE_RAMP, 160, 0);
+    drive_group(96, MODE_RAMP, 128, 0);
+    drive_group(32, MODE_RAMP, 160, 7);
+
+    // Line b is line a moved by +3 and by -5 samples, so P is +3 and -5
+    known_first = 1;
+    known_spread = 16;
+    known_code = 32 * 3;
+    drive_group(96, MODE_SHIFTED, 3, 0);
+    drive_group(256, MODE_SHIFTED, 3, 2);
+    known_code = 32 * -5;
+    drive_group(96, MODE_SHIFTED, -5, 0);
+    drive_group(256, MODE_SHIFTED, -5, 0);
+    known_first = -1;
+
     // Back-to-back short lines, peaks across and beyond the lag range
     for (offset = -10; offset <= 9; offset++) begin
       drive_group(32, MODE_SHIFTED, offset, 0);
     end
+
+    // Lines of 1 to 31 samples back to back between full ones, so that the
+    // history holds several lines at once and the edge samples of a full
+    // line are found beside them
+    for (length = 1; length <= 31; length++) begin
+      repeat (3) begin
+        drive_group(length, MODE_RANDOM, 0, 0);
+      end
+      drive_group(32, MODE_SHIFTED, $urandom_range(0, 20) - 10, 0);
+      drive_group(length, MODE_NOISY, 2, 0);
+      drive_group(64, MODE_NOISY, -3, 0);
+    end
+    repeat (20) begin
+      drive_group(1, MODE_RANDOM, 0, 0);
+    end
+    drive_group(32, MODE_RANDOM, 0, 0);
+    repeat (9) begin
+      drive_group(2, MODE_RANDOM, 0, 0);
+    end
+    drive_group(32, MODE_SHIFTED, 7, 1);
+    drive_group(1, MODE_RANDOM, 0, 1);
+    drive_group(32, MODE_SHIFTED, -8, 0);
+
+    // Short last segments back to back
+    repeat (3) begin
+      drive_group(993, MODE_NOISY, 4, 0);
+    end
+    drive_group(33, MODE_SHIFTED, 1, 0);
+    drive_group(33, MODE_SHIFTED, -1, 0);
+    drive_group(63, MODE_SMOOTH, 150, 0);
+    drive_group(63, MODE_SMOOTH, -150, 0);
 
     // Ties on constant lines
     drive_group(64, MODE_CONSTANT, 0, 0);
@@ -452,9 +556,12 @@ module corr_tb;
     drive_group(33, MODE_SHIFTED, -5, 0);
     drive_group(70, MODE_SMOOTH, -100, 1);
 
-    // Random groups, half of them back to back
+    // Random groups of any length, half of them back to back
     repeat (120) begin
       length = 32 * $urandom_range(1, 32);
+      if ($urandom_range(0, 1) == 1) begin
+        length = $urandom_range(1, 1024);
+      end
       mode = $urandom_range(0, 4);
       offset = $urandom_range(0, 20) - 10;
       if (mode == MODE_SMOOTH) begin
@@ -478,9 +585,12 @@ module corr_tb;
     if (reference_code(1) != 0 || reference_code(3) != 24 || reference_code(65535) != 255) begin
       fail("reference compression");
     end
+    if (known_edges.size() != 0 || peaks_checked == 0) begin
+      fail("half codes known from the stimulus not all checked");
+    end
     if (errors == 0 && segments_checked > 0 && direct_checked > 0) begin
-      $display("corr_tb PASS: %0d segments (%0d with a fraction, %0d at an edge lag) and %0d direct peak fits checked",
-               segments_checked, fractions_checked, edges_checked, direct_checked);
+      $display("corr_tb PASS: %0d segments (%0d with a fraction, %0d at an edge lag, %0d against the stimulus), %0d lines with a short segment, and %0d direct peak fits checked",
+               segments_checked, fractions_checked, edges_checked, peaks_checked, short_groups, direct_checked);
       $finish;
     end else begin
       $display("corr_tb FAIL: %0d errors, %0d segments and %0d direct peak fits checked", errors, segments_checked, direct_checked);
