@@ -1,9 +1,10 @@
 // Egress selects the datapath or bypass stream, registers it, and writes data
-// and status beats into the output buffers on clk_core. A beat is written only
-// with room left for the group's last beat, the rest of a group is dropped
-// after its first loss, and nothing is written after a reset or resync until a
-// transmit's first beat. Each side of the buffers takes both reset pins
-// through a synchronizer of its own, so either reset empties them.
+// and status beats into the output buffers on clk_core. After a group's first
+// loss the rest of it is dropped, and a last beat that finds the buffer full
+// waits in a queue of line ends that are written first as entries free. After
+// a reset or a rail fault nothing is written until a transmit's first beat.
+// Each side of the buffers takes both reset pins through a synchronizer of its
+// own, so either reset empties them.
 module frc_egress
   import frc_pkg::*;
 #(
@@ -122,35 +123,81 @@ module frc_egress
   end
 
   // Write decision
-  logic [PTR_W-1:0] wr_ptr_q;
-  logic [PTR_W-1:0] wr_ptr_next;
-  logic [PTR_W-1:0] wr_gray_q;
-  logic             room_one_q;
-  logic             room_two_q;
-  logic             wait_first_q;
-  logic             dropping_q;
-  logic             beat_due;
-  logic             data_write;
-  logic             data_drop;
-  logic             status_write;
-  logic             wr_en;
-  logic             overflow_event;
+  localparam int PENDING_DEPTH = 16;
+  localparam int PENDING_W = $clog2(PENDING_DEPTH);
 
-  // Beats before a transmit's first beat are skipped, not counted as dropped
-  assign beat_due = egress_valid && (!wait_first_q || egress_txfirst);
+  logic [PTR_W-1:0]     wr_ptr_q;
+  logic [PTR_W-1:0]     wr_ptr_next;
+  logic [PTR_W-1:0]     wr_gray_q;
+  logic                 room_one_q;
+  logic                 room_two_q;
+  logic                 wait_first_q;
+  logic                 dropping_q;
+  logic                 group_open_q;
+  logic                 group_mark_q;
+  logic                 line_open_q;
+  logic                 beat_due;
+  logic                 first_beat;
+  logic                 group_mark;
+  logic                 data_write;
+  logic                 data_drop;
+  logic                 end_write;
+  logic                 status_write;
+  logic                 wr_en;
+  logic                 overflow_event;
+
+  // Pending line ends, oldest at the head
+  logic [PENDING_DEPTH-1:0] pending_mark_q;
+  logic [PENDING_W-1:0]     pending_head_q;
+  logic [PENDING_W-1:0]     pending_tail_q;
+  logic [PENDING_W:0]       pending_count_q;
+  logic                     pending_any;
+  logic                     pending_full;
+  logic                     last_push;
+  logic                     cut_push;
+  logic                     push;
+  logic                     push_mark;
+  logic                     push_taken;
+
+  assign pending_any = (pending_count_q != '0);
+  assign pending_full = (pending_count_q == (PENDING_W + 1)'(PENDING_DEPTH));
+
+  // Beats before a transmit's first beat are skipped, not counted as dropped.
+  // A rail fault stops egress in the cycle that it selects bypass, so the
+  // datapath beat held in the egress register then is not written either.
+  assign beat_due = egress_valid && !resync && (!wait_first_q || egress_txfirst);
+  assign first_beat = !group_open_q || egress_txfirst;
+
+  // Transmit mark of the group, kept while none of its beats is written
+  assign group_mark = first_beat ? egress_txfirst : group_mark_q;
+
+  // Pending ends go first, and while one is pending every later data beat
+  // is dropped or, for a last beat, queued behind it
+  assign end_write = pending_any && room_one_q;
 
   always_comb begin
-    if (egress_last) begin
+    if (pending_any) begin
+      data_write = 1'b0;
+    end else if (egress_last) begin
       data_write = beat_due && room_one_q;
     end else begin
       data_write = beat_due && room_two_q && !dropping_q;
     end
   end
 
-  assign data_drop = beat_due && !data_write;
-  assign overflow_event = data_drop && !dropping_q;
-  assign status_write = status_pending && !egress_valid && !wait_first_q && room_two_q;
-  assign wr_en = data_write || status_write;
+  assign last_push = beat_due && egress_last && !data_write;
+  assign data_drop = beat_due && !egress_last && !data_write;
+
+  // A fault that cuts an output line leaves a line end for it
+  assign cut_push = resync && line_open_q;
+
+  assign push = last_push || cut_push;
+  assign push_mark = last_push && group_mark;
+  assign push_taken = push && (!pending_full || end_write);
+
+  assign overflow_event = (data_drop || last_push) && !dropping_q;
+  assign status_write = status_pending && !egress_valid && !wait_first_q && room_two_q && !pending_any;
+  assign wr_en = data_write || end_write || status_write;
   assign status_written = status_write;
 
   // The free count uses the registered read pointer, so it can only be low.
@@ -174,17 +221,22 @@ module frc_egress
       room_two_q <= 1'b1;
       wait_first_q <= 1'b1;
       dropping_q <= 1'b0;
+      group_open_q <= 1'b0;
+      group_mark_q <= 1'b0;
+      line_open_q <= 1'b0;
     end else begin
       rd_bin_q <= rd_bin;
       wr_ptr_q <= wr_ptr_next;
       wr_gray_q <= wr_ptr_next ^ (wr_ptr_next >> 1);
       room_one_q <= room_one_next;
       room_two_q <= room_two_next;
+
       if (resync) begin
         wait_first_q <= 1'b1;
       end else if (egress_valid && egress_txfirst) begin
         wait_first_q <= 1'b0;
       end
+
       if (resync) begin
         dropping_q <= 1'b0;
       end else if (beat_due && egress_last) begin
@@ -192,6 +244,43 @@ module frc_egress
       end else if (data_drop) begin
         dropping_q <= 1'b1;
       end
+
+      // Group and output line tracking
+      if (resync) begin
+        group_open_q <= 1'b0;
+        line_open_q <= 1'b0;
+      end else if (beat_due) begin
+        group_open_q <= !egress_last;
+        group_mark_q <= group_mark && !data_write;
+        if (egress_last) begin
+          line_open_q <= 1'b0;
+        end else if (data_write) begin
+          line_open_q <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Pending end queue
+  always_ff @(posedge clk_core) begin
+    if (push_taken) begin
+      pending_mark_q[pending_tail_q] <= push_mark;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      pending_head_q <= '0;
+      pending_tail_q <= '0;
+      pending_count_q <= '0;
+    end else begin
+      if (push_taken) begin
+        pending_tail_q <= pending_tail_q + PENDING_W'(1);
+      end
+      if (end_write) begin
+        pending_head_q <= pending_head_q + PENDING_W'(1);
+      end
+      pending_count_q <= pending_count_q + (PENDING_W + 1)'(push_taken) - (PENDING_W + 1)'(end_write);
     end
   end
 
@@ -232,10 +321,20 @@ module frc_egress
     state
   };
 
-  assign wr_data = status_write ? (32*LANES)'(status_word) : egress_data;
-
   // Marker bits are tlast, tuser[0] and tuser[1]
-  assign wr_marker = status_write ? 3'b011 : {egress_txfirst, 1'b0, egress_last};
+  always_comb begin
+    if (status_write) begin
+      wr_data = (32*LANES)'(status_word);
+      wr_marker = 3'b011;
+    end else if (end_write) begin
+      // A pending line end is a last beat with every sample 0
+      wr_data = '0;
+      wr_marker = {pending_mark_q[pending_head_q], 2'b01};
+    end else begin
+      wr_data = egress_data;
+      wr_marker = {egress_txfirst, 1'b0, egress_last};
+    end
+  end
 
   // Read side
   logic                     rd_en;
