@@ -125,7 +125,7 @@ module frc_ingress
       if (data_beat) begin
         if (s_axis_tlast) begin
           too_long_q <= 1'b0;
-          if (too_long_q || (in_next_index[4:0] != 5'd31)) begin
+          if (too_long_q) begin
             length_event <= 1'b1;
           end
         end else if (in_next_index == INDEX_W'(MAX_LINE - 1)) begin
