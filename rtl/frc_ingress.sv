@@ -328,6 +328,20 @@ module frc_ingress
   // Egress must stop in the same cycle that bypass is selected after a fault
   assign resync = fault;
 
+  // Clamps enabled by the fourth edge after a rail fault: two synchronizer
+  // edges, the bypass select and the clamp step. A pulse of one cycle may be
+  // missed, so the pin must read low at the first two edges after its fall.
+  logic rail_expected;
+
+  assign rail_expected = (state == STATE_LOADING) || (state == STATE_FUNCTIONAL);
+
+  property fault_clamp;
+    @(posedge clk) disable iff (!rst_n || test_mode)
+      $past(rail_expected, 4) && $past(dp_power_good, 5) && !$past(dp_power_good, 4) && !$past(dp_power_good, 3) |-> !dp_open;
+  endproperty
+
+  assert property (fault_clamp);
+
   // Commit pulses are four beats apart when every phase is sent as four taps
   property commit_spacing;
     @(posedge clk) disable iff (!rst_n)
