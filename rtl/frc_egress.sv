@@ -340,6 +340,8 @@ module frc_egress
   logic                     rd_en;
   logic [BUFFER_ADDR_W-1:0] rd_addr;
   logic [32*LANES-1:0]      rd_data;
+  logic                     marker_rd_en;
+  logic [BUFFER_ADDR_W-1:0] marker_rd_addr;
   logic [2:0]               rd_marker;
 
   frc_egress_read #(
@@ -353,6 +355,8 @@ module frc_egress
     .rd_en(rd_en),
     .rd_addr(rd_addr),
     .rd_data(rd_data),
+    .marker_rd_en(marker_rd_en),
+    .marker_rd_addr(marker_rd_addr),
     .rd_marker(rd_marker),
     .m_axis_tdata(m_axis_tdata),
     .m_axis_tvalid(m_axis_tvalid),
@@ -381,8 +385,8 @@ module frc_egress
     .wr_addr(wr_ptr_q[BUFFER_ADDR_W-1:0]),
     .wr_data(wr_marker),
     .rd_clk(clk_sc),
-    .rd_en(rd_en),
-    .rd_addr(rd_addr),
+    .rd_en(marker_rd_en),
+    .rd_addr(marker_rd_addr),
     .rd_data(rd_marker)
   );
 

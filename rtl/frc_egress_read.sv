@@ -18,6 +18,8 @@ module frc_egress_read
   output logic                     rd_en,
   output logic [BUFFER_ADDR_W-1:0] rd_addr,
   input  logic [32*LANES-1:0]      rd_data,
+  output logic                     marker_rd_en,
+  output logic [BUFFER_ADDR_W-1:0] marker_rd_addr,
   input  logic [2:0]               rd_marker,
 
   output logic [32*LANES-1:0]      m_axis_tdata,
@@ -89,14 +91,16 @@ module frc_egress_read
     end
   end
 
-  // Markers are captured at the address edge, so move them to the data edge
-  logic [2:0] marker_q;
-
+  // Markers are read one edge after the buffers, from an address register of
+  // their own, so that they land with the buffer data and the marker select
+  // starts at a flop that drives nothing else.
   always_ff @(posedge clk) begin
-    if (issue_q) begin
-      marker_q <= rd_marker;
+    if (rd_en) begin
+      marker_rd_addr <= rd_addr;
     end
   end
+
+  assign marker_rd_en = issue_q;
 
   // Queue and output register
   logic [BEAT_W-1:0] arriving;
@@ -109,7 +113,7 @@ module frc_egress_read
   logic              take_arrival;
   logic              push;
 
-  assign arriving = {marker_q, rd_data};
+  assign arriving = {rd_marker, rd_data};
   assign output_free = !m_axis_tvalid || m_axis_tready;
   assign take_queue = output_free && (queue_count_q != 2'd0);
   assign take_arrival = output_free && (queue_count_q == 2'd0) && arrive_q;
