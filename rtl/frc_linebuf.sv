@@ -1,7 +1,9 @@
 // Moves the samples of every line from the crossing register to the warp
 // windows. The last line of each group is kept in a ping-pong store and read
-// back beside the next group's lanes as line 0. Every line then passes a delay
-// line, 56 cycles long, whose read data shifts through a 12-sample window.
+// back beside the next group's lanes as line 0, or taken from the crossing
+// register when the group is so short that the store has not written it yet.
+// Every line then passes a delay line, 56 cycles long, whose read data shifts
+// through a 12-sample window.
 module frc_linebuf
   import frc_pkg::*;
 #(
@@ -101,8 +103,11 @@ module frc_linebuf
       logic write_enable;
       logic read_enable;
 
+      // A read of the address being written is skipped. Its sample is then
+      // taken from the crossing register two cycles later instead.
       assign write_enable = x_valid & (x_bank == b[0]) & (x_index[INDEX_W-1] == h[0]);
-      assign read_enable = (read_bank == b[0]) & (in_next_index[INDEX_W-1] == h[0]);
+      assign read_enable = (read_bank == b[0]) & (in_next_index[INDEX_W-1] == h[0])
+                         & ~(write_enable & (x_index[INDEX_W-2:0] == in_next_index[INDEX_W-2:0]));
 
       frc_sram_prev u_prev (
         .clk     (clk),
@@ -116,9 +121,44 @@ module frc_linebuf
     end
   end
 
+  // Groups of one or two samples
+  // The store writes a sample two edges after its capture, but the next group
+  // reads it at the capture of the same index, which comes one or two edges
+  // after it for groups of one or two samples. The sample is then taken from
+  // the last lane of the crossing register, one or two cycles back.
+  logic                         back_valid;
+  logic [INDEX_W-1:0]           back_index;
+  logic                         forward_1;
+  logic                         forward_2;
+  logic [2:1][SAMPLE_W-1:0]     lane_back;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      back_valid <= 1'b0;
+      back_index <= '0;
+      forward_1 <= 1'b0;
+      forward_2 <= 1'b0;
+    end else begin
+      back_valid <= x_valid;
+      back_index <= x_index;
+      forward_1 <= in_valid && x_valid && (in_index == x_index);
+      forward_2 <= in_valid && back_valid && (in_index == back_index);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_back[1] <= x_lane[LANES];
+    lane_back[2] <= lane_back[1];
+  end
+
   // Previous line, or line 0 in a transmit's first group
   always_comb begin
     x_line[0] = prev_data[select_data[1]][select_data[0]];
+    if (forward_1) begin
+      x_line[0] = lane_back[1];
+    end else if (forward_2) begin
+      x_line[0] = lane_back[2];
+    end
     if (x_txfirst) begin
       x_line[0] = x_lane[1];
     end
