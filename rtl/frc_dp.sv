@@ -1,6 +1,8 @@
 // The switched region. Line buffering, one correlator, peak fit and warp per
 // neighbor pair, and the commit register that writes the coefficient tables.
-// Every data beat leaves exactly 70 cycles after it entered, in order.
+// Every data beat leaves exactly 70 cycles after it entered, in order. A line
+// shorter than a segment is marked at its first sample, so that every warp
+// switches to the plain average where a half offset would have come.
 module frc_dp
   import frc_pkg::*;
 #(
@@ -30,6 +32,7 @@ module frc_dp
   localparam int WINDOW_EDGE = 65;
   localparam int OUTPUT_STAGES = LATENCY - WINDOW_EDGE;
   localparam int HALF_DELAY = 31;
+  localparam int PLAIN_DELAY = HALF_DELAY + SEGMENT - 1;
 
   logic                                      x_valid;
   logic [INDEX_W-1:0]                        x_index;
@@ -86,6 +89,28 @@ module frc_dp
     .table_entry (table_entry)
   );
 
+  // Lines shorter than a segment
+  // The line's last sample marks its first one, which is still inside the
+  // chain, and the mark leaves the chain at the edge of a half offset.
+  logic                   short_end;
+  logic [PLAIN_DELAY:1]   short_start;
+  logic                   plain_valid;
+
+  assign short_end = x_valid && x_last && (x_index < INDEX_W'(SEGMENT - 1));
+  assign plain_valid = short_start[PLAIN_DELAY];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      short_start <= '0;
+    end else begin
+      short_start[1] <= short_end && (x_index == '0);
+      for (int position = 2; position <= PLAIN_DELAY; position++) begin
+        short_start[position] <= short_start[position - 1]
+                              || (short_end && (x_index == INDEX_W'(position - 1)));
+      end
+    end
+  end
+
   // Pairs
   logic [LANES-1:0] half_valid;
 
@@ -120,6 +145,7 @@ module frc_dp
       .rst_n        (rst_n),
       .half_valid   (half_valid[k]),
       .half_code    (half_code),
+      .plain_valid  (plain_valid),
       .window_a     (win_line[k]),
       .window_b     (win_line[k+1]),
       .window_lead  (win_lead),
@@ -176,5 +202,22 @@ module frc_dp
   endproperty
 
   assert property (half_offset_in_time);
+
+  // Plain average only from the first sample of a line shorter than a segment
+  property plain_in_time;
+    @(posedge clk) disable iff (!rst_n)
+      plain_valid |-> $past(x_valid && (x_index == '0), PLAIN_DELAY) && !(|half_valid);
+  endproperty
+
+  assert property (plain_in_time);
+
+  // Fetches only behind a full segment, none for a short one
+  property fetch_after_full_segment;
+    @(posedge clk) disable iff (!rst_n)
+      |fetch |-> $past(x_valid && (x_index[4:0] == 5'd31), HALF_DELAY)
+              || $past(x_valid && (x_index[4:0] == 5'd31), HALF_DELAY + 1);
+  endproperty
+
+  assert property (fetch_after_full_segment);
 
 endmodule

@@ -1,7 +1,10 @@
 // Moves line a by half the segment's offset and line b by minus half, with
 // one 4-tap filter each, and averages the two. The half offset arrives once a
-// segment and fetches two table entries on consecutive cycles. Window
-// positions outside the line repeat the edge sample in the tap-select stage.
+// full segment and fetches two table entries on consecutive cycles, and a
+// short last segment keeps the entries of the segment before it. A line
+// shorter than a segment loads the unit entry at offset 0 instead, which gives
+// the plain average. Window positions outside the line repeat the edge sample
+// in the tap-select stage.
 module frc_warp
   import frc_pkg::*;
 (
@@ -11,6 +14,9 @@ module frc_warp
   // Half offset from peak fit
   input  logic                              half_valid,
   input  logic signed [HALF_W-1:0]          half_code,
+
+  // Start of a line shorter than a segment, at the edge of a half offset
+  input  logic                              plain_valid,
 
   // Windows of lines a and b
   input  logic [WINDOW-1:0][SAMPLE_W-1:0]   window_a,
@@ -33,10 +39,13 @@ module frc_warp
   localparam int FILTER_W = PRODUCT_W + 2;
   localparam int TOTAL_W = FILTER_W + 2;
   localparam int LATENCY = 5;
+  localparam logic [ENTRY_W-1:0] UNIT_ENTRY = ENTRY_W'(16384) << TAP_W;
 
   // Fetch of entry a, then entry b
   logic                    fetch_b;
   logic                    fetch_done;
+  logic                    plain_b;
+  logic                    plain_done;
   logic [HALF_W-1:0]       code_q;
   logic [PHASE_W-1:0]      phase_a;
   logic [PHASE_W-1:0]      table_address;
@@ -58,10 +67,14 @@ module frc_warp
     if (!rst_n) begin
       fetch_b <= 1'b0;
       fetch_done <= 1'b0;
+      plain_b <= 1'b0;
+      plain_done <= 1'b0;
       code_q <= '0;
     end else begin
       fetch_b <= half_valid;
       fetch_done <= fetch_b;
+      plain_b <= plain_valid;
+      plain_done <= plain_b;
       if (half_valid) begin
         code_q <= half_code;
       end
@@ -83,12 +96,16 @@ module frc_warp
   logic [ENTRY_W-1:0] entry_b;
 
   // Entry a's read register loads every cycle, so no enable sits between it
-  // and the table's output. Entry b's register keeps its entry for a segment.
+  // and the table's output. Entry b's register keeps its entry for a segment,
+  // and through a short segment after it.
   always_ff @(posedge clk) begin
     entry_a_read <= table_data;
     if (fetch_done) begin
       entry_b <= table_data;
       entry_a <= entry_a_read;
+    end else if (plain_done) begin
+      entry_b <= UNIT_ENTRY;
+      entry_a <= UNIT_ENTRY;
     end
   end
 
@@ -106,6 +123,9 @@ module frc_warp
     end else if (fetch_b) begin
       base_a <= 4'(4 + 32'(code_negated >>> PHASE_W));
       base_b <= 4'(4 + 32'(signed'(code_q) >>> PHASE_W));
+    end else if (plain_b) begin
+      base_a <= 4'd4;
+      base_b <= 4'd4;
     end
   end
 
@@ -215,5 +235,12 @@ module frc_warp
     end
     acquired <= acquired_delay[LATENCY-1];
   end
+
+  // Entries and window start change only at a fetch or the start of a line
+  // shorter than a segment, so a short last segment keeps the previous ones
+  entries_held: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(!fetch_done && !plain_done) |-> (entry_a === $past(entry_a)) && (entry_b === $past(entry_b)));
+  base_held: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(!fetch_b && !plain_b) |-> $stable(base_a) && $stable(base_b));
 
 endmodule

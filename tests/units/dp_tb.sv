@@ -1,9 +1,9 @@
-// Unit test of the switched region against the reference model
+// Unit test of the switched region against the specification's formulas
 module dp_tb;
   import frc_model::*;
 
   localparam int LANES = 4;
-  localparam int CYCLES = 9000;
+  localparam int CYCLES = 14000;
   localparam int LATENCY = 70;
   localparam int FETCH_EDGE = 64;
   localparam int HALF_EDGE = 63;
@@ -61,9 +61,11 @@ module dp_tb;
   int          commit_phase [CYCLES];
   logic [63:0] commit_entry [CYCLES];
   bit          fetch_edge [CYCLES];
+  bit          half_edge [CYCLES];
+  bit          plain_edge [CYCLES];
 
   // Groups
-  localparam int GROUPS = 10;
+  localparam int GROUPS = 39;
   int     group_length [GROUPS];
   bit     group_txfirst [GROUPS];
   int     group_start [GROUPS];
@@ -90,6 +92,9 @@ module dp_tb;
   int limited_low = 0;
   int limited_high = 0;
   int edge_highs = 0;
+  int plain_checked = 0;
+  int short_checked = 0;
+  int previous_checked = 0;
 
   // Speckle texture in log amplitude, moved by shift sixteenths of a sample
   function automatic int knot_code(int knot, int variant);
@@ -139,6 +144,41 @@ module dp_tb;
     return group_line(g - 1, LANES - 1);
   endfunction
 
+  // Pair 0 is not specified when the previous group had another length
+  function automatic bit pair_specified(int g, int k);
+    return k != 0 || group_txfirst[g] || group_length[g - 1] == group_length[g];
+  endfunction
+
+  // Half offset code of a full segment, S[L] = sum of b'[n+L] * (2 * a'[n] - b'[n+L])
+  function automatic int reference_half(const ref line_t line_a, const ref line_t line_b, input int length,
+                                        input int segment);
+    longint sums[LAGS];
+    int code_a;
+    int code_b;
+    for (int lag = LAG_MIN; lag <= LAG_MAX; lag++) begin
+      longint total;
+      total = 0;
+      for (int n = SEGMENT * segment; n < SEGMENT * segment + SEGMENT; n++) begin
+        code_a = code(line_a[n]) - 128;
+        code_b = code(line_b[edge_index(length, n + lag)]) - 128;
+        total += longint'(code_b * (2 * code_a - code_b));
+      end
+      sums[lag - LAG_MIN] = total;
+    end
+    return peak_fit(sums);
+  endfunction
+
+  // Segment whose offset and entries sample n uses, -1 for the plain average
+  function automatic int used_segment(int length, int n);
+    if (length < SEGMENT) begin
+      return -1;
+    end
+    if (SEGMENT * (n / SEGMENT) + SEGMENT > length) begin
+      return n / SEGMENT - 1;
+    end
+    return n / SEGMENT;
+  endfunction
+
   function automatic logic [63:0] random_entry();
     logic [63:0] entry;
     for (int j = 0; j < 4; j++) begin
@@ -151,11 +191,26 @@ module dp_tb;
     int edge_now;
     table_t initial_table;
 
-    // Lengths, gaps and transmit starts
-    group_length = '{64, 64, 96, 96, 96, 32, 32, 1024, 1024, 64};
-    group_txfirst = '{1, 0, 1, 0, 0, 1, 0, 1, 0, 1};
-    group_gap = '{300, 0, 5, 0, 1, 0, 0, 3, 0, 0};
-    group_shift = '{5, -3, 17, -40, 60, 0, 112, -9, 33, -124};
+    // Lengths, gaps and transmit starts. Groups 10 on have lengths that are
+    // not a multiple of 32, mostly back to back: single samples, pairs that
+    // meet the ping-pong store's write, lines below a segment next to full
+    // ones, and short last segments.
+    group_length = '{64, 64, 96, 96, 96, 32, 32, 1024, 1024, 64,
+                     1, 1, 1, 1, 2, 2, 2, 1, 1, 17,
+                     17, 1, 64, 31, 32, 33, 33, 63, 63, 993,
+                     993, 993, 1024, 17, 1024, 31, 31, 5, 64};
+    group_txfirst = '{1, 0, 1, 0, 0, 1, 0, 1, 0, 1,
+                      1, 0, 0, 0, 1, 0, 0, 1, 0, 1,
+                      0, 0, 0, 0, 0, 1, 0, 1, 0, 1,
+                      0, 0, 0, 0, 0, 0, 0, 1, 0};
+    group_gap = '{300, 0, 5, 0, 1, 0, 0, 3, 0, 0,
+                  0, 0, 0, 0, 0, 0, 0, 3, 1, 1,
+                  0, 0, 0, 0, 0, 0, 0, 0, 0, 0,
+                  0, 0, 0, 0, 0, 0, 0, 0, 0};
+    group_shift = '{5, -3, 17, -40, 60, 0, 112, -9, 33, -124,
+                    0, 3, -2, 7, 1, -1, 4, 0, 2, 12,
+                    -12, 5, 40, -30, 20, 9, -9, 70, -70, 100,
+                    -100, 50, -20, 30, 15, 6, -6, 2, -50};
 
     for (int g = 0; g < GROUPS; g++) begin
       for (int k = 0; k < LANES; k++) begin
@@ -174,11 +229,15 @@ module dp_tb;
         beat_valid[edge_now] = 1'b1;
         beat_group[edge_now] = g;
         beat_index[edge_now] = n;
-        if (n % 32 == 0) begin
+        if (n % SEGMENT == 0 && n + SEGMENT <= group_length[g]) begin
+          half_edge[edge_now + HALF_EDGE] = 1'b1;
           fetch_edge[edge_now + FETCH_EDGE] = 1'b1;
           fetch_edge[edge_now + FETCH_EDGE + 1] = 1'b1;
         end
         edge_now++;
+      end
+      if (group_length[g] < SEGMENT) begin
+        plain_edge[group_start[g] + HALF_EDGE] = 1'b1;
       end
     end
 
@@ -289,15 +348,16 @@ module dp_tb;
   task automatic check_beat(int start_edge);
     int g;
     int n;
+    int segment;
     int segment_edge;
     int half;
     int expected;
-    int reference_half;
     logic [63:0] entry_a;
     logic [63:0] entry_b;
     g = beat_group[start_edge];
     n = beat_index[start_edge];
-    segment_edge = group_start[g] + 32 * (n / 32);
+    segment = used_segment(group_length[g], n);
+    segment_edge = group_start[g] + SEGMENT * segment;
     if (out_last !== (n == group_length[g] - 1)) begin
       $display("FAIL edge %0d group %0d index %0d: out_last %b", cycle, g, n, out_last);
       failures++;
@@ -316,30 +376,46 @@ module dp_tb;
                  cycle, g, n, k, out_data[32*k+16 +: 16], 16'(line_b[n]));
         failures++;
       end
-      if (!observed_valid[k][segment_edge + HALF_EDGE]) begin
-        $display("FAIL group %0d segment %0d pair %0d: no half offset at t0 + 63", g, n / 32, k);
-        failures++;
+      if (!pair_specified(g, k)) begin
         continue;
       end
-      half = observed_half[k][segment_edge + HALF_EDGE];
-      if (n % 32 == 0) begin
-        reference_half = half_code(line_a, line_b, group_length[g], n / 32);
-        half_checked++;
-        if (half < half_lowest) begin
-          half_lowest = half;
-        end
-        if (half > half_highest) begin
-          half_highest = half;
-        end
-        if (half != reference_half) begin
-          $display("FAIL group %0d segment %0d pair %0d: half code %0d expected %0d",
-                   g, n / 32, k, half, reference_half);
+      if (segment < 0) begin
+        // Plain average of a line shorter than a segment
+        expected = (line_a[n] + line_b[n] + 1) >> 1;
+        half = 0;
+        plain_checked++;
+      end else begin
+        if (!observed_valid[k][segment_edge + HALF_EDGE]) begin
+          $display("FAIL group %0d segment %0d pair %0d: no half offset at t0 + 63", g, segment, k);
           failures++;
+          continue;
         end
+        half = observed_half[k][segment_edge + HALF_EDGE];
+        if (n % SEGMENT == 0) begin
+          expected = reference_half(line_a, line_b, group_length[g], segment);
+          half_checked++;
+          if (half < half_lowest) begin
+            half_lowest = half;
+          end
+          if (half > half_highest) begin
+            half_highest = half;
+          end
+          if (half != expected) begin
+            $display("FAIL group %0d segment %0d pair %0d: half code %0d expected %0d",
+                     g, segment, k, half, expected);
+            failures++;
+          end
+        end
+        if (segment != n / SEGMENT) begin
+          short_checked++;
+        end
+        entry_a = table_at_fetch[segment_edge + FETCH_EDGE][phase_a(half)];
+        entry_b = table_at_fetch[segment_edge + FETCH_EDGE + 1][phase_b(half)];
+        expected = warp_sample(line_a, line_b, group_length[g], entry_a, entry_b, half, n);
       end
-      entry_a = table_at_fetch[segment_edge + FETCH_EDGE][phase_a(half)];
-      entry_b = table_at_fetch[segment_edge + FETCH_EDGE + 1][phase_b(half)];
-      expected = warp_sample(line_a, line_b, group_length[g], entry_a, entry_b, half, n);
+      if (k == 0 && !group_txfirst[g]) begin
+        previous_checked++;
+      end
       if (expected == 0) begin
         limited_low++;
       end
@@ -392,6 +468,19 @@ module dp_tb;
         $display("FAIL edge %0d: table written during a fetch", cycle);
         failures++;
       end
+      if (cycle + 1 < CYCLES) begin
+        for (int k = 0; k < LANES; k++) begin
+          if (dut.half_valid[k] !== half_edge[cycle] || dut.fetch[k] !== fetch_edge[cycle + 1]) begin
+            $display("FAIL edge %0d pair %0d: half offset %b fetch %b, expected %b and %b (full segments only)",
+                     cycle, k, dut.half_valid[k], dut.fetch[k], half_edge[cycle], fetch_edge[cycle + 1]);
+            failures++;
+          end
+        end
+        if (dut.plain_valid !== plain_edge[cycle]) begin
+          $display("FAIL edge %0d: plain average start %b expected %b", cycle, dut.plain_valid, plain_edge[cycle]);
+          failures++;
+        end
+      end
     end
   end
 
@@ -421,6 +510,12 @@ module dp_tb;
     $display("dp_tb: half codes %0d to %0d, %0d beats near a line start, %0d near a line end",
              half_lowest, half_highest, edge_lows, edge_highs);
     $display("dp_tb: %0d synthesized samples at 0, %0d at 65535", limited_low, limited_high);
+    $display("dp_tb: %0d plain averages, %0d samples of short last segments, %0d pair 0 samples from a previous group",
+             plain_checked, short_checked, previous_checked);
+    if (plain_checked == 0 || short_checked == 0 || previous_checked == 0) begin
+      $display("FAIL: short lines, short segments or previous lines not reached");
+      failures++;
+    end
     if (half_lowest > -224 || half_highest < 192) begin
       $display("FAIL: half codes do not reach the window ends");
       failures++;
