@@ -50,7 +50,7 @@ module frc_corr
   logic signed [CODE_W-1:0] operand_b [HISTORY_B];
   logic signed [DIFFERENCE_W-1:0] difference [HISTORY_B];
 
-  logic signed [TERM_W-1:0] terms [LAGS];
+  logic [LAGS-1:0][TERM_W-1:0] terms;
   logic product_valid;
   logic product_start;
   logic product_end;
@@ -182,9 +182,9 @@ module frc_corr
     if (product_valid) begin
       for (int lag = 0; lag < LAGS; lag++) begin
         if (product_start) begin
-          sums[lag] <= SUM_W'(terms[lag]);
+          sums[lag] <= SUM_W'(signed'(terms[lag]));
         end else begin
-          sums[lag] <= sums[lag] + SUM_W'(terms[lag]);
+          sums[lag] <= sums[lag] + SUM_W'(signed'(terms[lag]));
         end
       end
     end
@@ -206,7 +206,7 @@ module frc_corr
   // Term range of the specification
   for (genvar lag = 0; lag < LAGS; lag++) begin : g_range
     term_range: assert property (@(posedge clk) disable iff (!rst_n)
-      !product_valid || (terms[lag] >= -48896 && terms[lag] <= 16384));
+      !product_valid || ((signed'(terms[lag]) >= -48896) && (signed'(terms[lag]) <= 16384)));
   end
 
 endmodule
