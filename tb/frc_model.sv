@@ -70,14 +70,23 @@ package frc_model;
     return position;
   endfunction
 
-  // Lag sums, lag -8 first
+  // Lag sum term b'(2a' - b'), 17 bits signed
+  function automatic longint lag_term(int sample_a, int sample_b);
+    longint offset_a;
+    longint offset_b;
+    offset_a = longint'(code(sample_a) - 128);
+    offset_b = longint'(code(sample_b) - 128);
+    return offset_b * (2 * offset_a - offset_b);
+  endfunction
+
+  // Lag sums, lag -8 first, 22 bits signed
   function automatic void lag_sums(const ref line_t line_a, const ref line_t line_b, input int length,
                                    input int segment, output longint sums[LAGS]);
     for (int lag = LAG_MIN; lag <= LAG_MAX; lag++) begin
       longint total;
       total = 0;
       for (int n = SEGMENT * segment; n < SEGMENT * segment + SEGMENT; n++) begin
-        total += longint'(code(line_a[n]) - 128) * longint'(code(line_b[edge_index(length, n + lag)]) - 128);
+        total += lag_term(line_a[n], line_b[edge_index(length, n + lag)]);
       end
       sums[lag - LAG_MIN] = total;
     end
@@ -122,15 +131,13 @@ package frc_model;
   function automatic int half_code(const ref line_t line_a, const ref line_t line_b, input int length,
                                    input int segment);
     longint sums[LAGS];
-    for (int lag = LAG_MIN; lag <= LAG_MAX; lag++) begin
-      longint total;
-      total = 0;
-      for (int n = SEGMENT * segment; n < SEGMENT * segment + SEGMENT; n++) begin
-        total += longint'(code(line_a[n]) - 128) * longint'(code(line_b[edge_index(length, n + lag)]) - 128);
-      end
-      sums[lag - LAG_MIN] = total;
-    end
+    lag_sums(line_a, line_b, length, segment, sums);
     return peak_fit(sums);
+  endfunction
+
+  // Lines under one segment
+  function automatic int plain_average(int sample_a, int sample_b);
+    return (sample_a + sample_b + 1) >>> 1;
   endfunction
 
   function automatic int tap(logic [63:0] entry, int index);
@@ -176,33 +183,26 @@ package frc_model;
     return int'(result);
   endfunction
 
-  // Synthesized line of one pair
+  // Synthesized line of one pair. A short last segment takes the half offset
+  // and entries of the full segment before it.
   function automatic line_t synth_line(const ref line_t line_a, const ref line_t line_b, input int length,
                                        const ref table_t entries);
     line_t result;
+    int half;
     result = new[length];
-    for (int segment = 0; segment < length / SEGMENT; segment++) begin
-      int half;
-      half = half_code(line_a, line_b, length, segment);
-      for (int position = SEGMENT * segment; position < SEGMENT * segment + SEGMENT; position++) begin
-        longint shift_a;
-        longint shift_b;
-        longint sum_a;
-        longint sum_b;
-        longint value;
-        shift_a = floor_div(-longint'(half), 64);
-        shift_b = floor_div(longint'(half), 64);
-        sum_a = 0;
-        sum_b = 0;
-        for (int index = 0; index < 4; index++) begin
-          sum_a += longint'(tap(entries[phase_a(half)], index))
-                 * longint'(line_a[edge_index(length, position + int'(shift_a) - 1 + index)]);
-          sum_b += longint'(tap(entries[phase_b(half)], index))
-                 * longint'(line_b[edge_index(length, position + int'(shift_b) - 1 + index)]);
-        end
-        value = (sum_a + sum_b + 16384) >>> 15;
-        result[position] = int'(value < 0 ? 0 : (value > 65535 ? 65535 : value));
+    if (length < SEGMENT) begin
+      for (int position = 0; position < length; position++) begin
+        result[position] = plain_average(line_a[position], line_b[position]);
       end
+      return result;
+    end
+    half = 0;
+    for (int position = 0; position < length; position++) begin
+      if (position % SEGMENT == 0 && position + SEGMENT <= length) begin
+        half = half_code(line_a, line_b, length, position / SEGMENT);
+      end
+      result[position] = warp_sample(line_a, line_b, length, entries[phase_a(half)], entries[phase_b(half)],
+                                     half, position);
     end
     return result;
   endfunction
