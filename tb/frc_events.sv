@@ -62,10 +62,19 @@ package frc_events;
     endfunction
 
     function void add(int kind, real t_lo, real t_hi);
+      add_event(kind, t_lo, t_hi, 1'b0);
+    endfunction
+
+    // An event that a beat may carry but need not
+    function void add_optional(int kind, real t_lo, real t_hi);
+      add_event(kind, t_lo, t_hi, 1'b1);
+    endfunction
+
+    function void add_event(int kind, real t_lo, real t_hi, bit optional);
       event_t item;
       item.t_lo = t_lo;
       item.t_hi = t_hi;
-      item.optional = 1'b0;
+      item.optional = optional;
       item.consumed = 1'b0;
       channel[kind].push_back(item);
       if (kind == END_BEAT) begin
@@ -86,6 +95,15 @@ package frc_events;
         end
         credit[kind] = credit[kind] + 1;
         credit_until[kind] = 1.0e18;
+      end
+    endfunction
+
+    // Once a status beat has been written after a reset, no stale event can
+    // show in a later one
+    function void settle();
+      for (int kind = 0; kind < CHANNELS; kind++) begin
+        credit[kind] = 0;
+        credit_until[kind] = 0.0;
       end
     endfunction
 
@@ -218,7 +236,7 @@ package frc_events;
       ends_lo = 0;
       ends_hi = 0;
       foreach (ends[index]) begin
-        if (ends[index].t_hi <= w_lo) begin
+        if (ends[index].t_hi <= w_lo && !ends[index].optional) begin
           ends_lo++;
         end
         if (ends[index].t_lo < w_hi) begin

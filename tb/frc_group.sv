@@ -92,7 +92,7 @@ package frc_group_pkg;
 
     function void close();
       complete = 1'b1;
-      if (length % SEGMENT != 0 || length > 1024 || length != planned) begin
+      if (length > 1024 || length != planned) begin
         broken = 1'b1;
       end
       if (!txfirst && previous != null) begin

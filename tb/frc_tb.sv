@@ -117,10 +117,11 @@ module frc_tb;
 
   // Failures
   int failures = 0;
+  int failures_shown = 20;
 
   function automatic void fail(string text);
     failures++;
-    if (failures <= 20) begin
+    if (failures <= failures_shown) begin
       $display("BENCH FAIL %0.3f ns %s", $realtime, text);
     end
   endfunction
@@ -144,6 +145,7 @@ module frc_tb;
   int groups_setting = 12;
   int transmit_count = 0;
   bit transmit_active = 1'b0;
+  bit transmit_cut = 1'b0;
   longint last_data_edge = -1000;
   real core_reset_until = 0.0;
   bit core_in_reset = 1'b1;
@@ -245,6 +247,9 @@ module frc_tb;
     logic [63:0] entry_b;
     int need;
     length = group.planned;
+    if (SEGMENT * segment + SEGMENT > length) begin
+      return short_segment(group, pair, segment);
+    end
     need = SEGMENT * segment + SEGMENT + 7;
     if (need > length) begin
       need = length;
@@ -274,6 +279,45 @@ module frc_tb;
     for (int position = SEGMENT * segment; position < SEGMENT * segment + SEGMENT; position++) begin
       group.synth[pair][position] = warp_sample(line_a, line_b, length, entry_a, entry_b, half, position);
     end
+    group.known[pair][segment] = 1'b1;
+    return 1'b1;
+  endfunction
+
+  // A short last segment reuses the full segment before it, and a line under
+  // one segment is the plain average.
+  int short_segments = 0;
+
+  function automatic bit short_segment(frc_group group, int pair, int segment);
+    line_t line_a;
+    line_t line_b;
+    int length;
+    length = group.planned;
+    line_a = group.line_a(pair);
+    line_b = group.lines[pair];
+    if (group.length < length) begin
+      fail($sformatf("group %0d short segment left before its last sample arrived", group.id));
+      return 1'b0;
+    end
+    if (segment == 0) begin
+      for (int position = 0; position < length; position++) begin
+        group.synth[pair][position] = plain_average(line_a[position], line_b[position]);
+      end
+    end else begin
+      if (!group.known[pair][segment - 1]) begin
+        if (!synth_segment(group, pair, segment - 1)) begin
+          return 1'b0;
+        end
+      end
+      group.half[pair][segment] = group.half[pair][segment - 1];
+      group.entry_a[pair][segment] = group.entry_a[pair][segment - 1];
+      group.entry_b[pair][segment] = group.entry_b[pair][segment - 1];
+      for (int position = SEGMENT * segment; position < length; position++) begin
+        group.synth[pair][position] = warp_sample(line_a, line_b, length, group.entry_a[pair][segment],
+                                                  group.entry_b[pair][segment], group.half[pair][segment],
+                                                  position);
+      end
+    end
+    short_segments++;
     group.known[pair][segment] = 1'b1;
     return 1'b1;
   endfunction
@@ -313,16 +357,21 @@ module frc_tb;
 
   function automatic void close_group(real t);
     current.close();
-    if (current.length % SEGMENT != 0 || current.length > 1024) begin
-      status_check.add(LENGTH_ERROR, t - core_period * (current.length > 1024 ? current.length - 1024 : 0),
-                  t + 3.0 * core_period);
+    if (current.length > 1024) begin
+      status_check.add(LENGTH_ERROR, t - core_period * (current.length - 1024), t + 3.0 * core_period);
     end
     if (current.violated) begin
       status_check.add(FRAME_ERROR, current.violation_time, t + 3.0 * core_period);
     end
     if (transmit_active && transmit_count == (groups_setting == 0 ? 256 : groups_setting)) begin
-      status_check.add(END_BEAT, t + core_period,
-                  t + real'((current.functional ? DATA_LATENCY : BYPASS_LATENCY) + 4) * core_period);
+      // A transmit cut by a rail fault may end without its END beat
+      if (transmit_cut) begin
+        status_check.add_optional(END_BEAT, t + core_period,
+                                  t + real'((current.functional ? DATA_LATENCY : BYPASS_LATENCY) + 4) * core_period);
+      end else begin
+        status_check.add(END_BEAT, t + core_period,
+                    t + real'((current.functional ? DATA_LATENCY : BYPASS_LATENCY) + 4) * core_period);
+      end
       transmit_active = 1'b0;
     end
     last_group = current;
@@ -337,9 +386,13 @@ module frc_tb;
     end
     edge_index = edge_of(t);
     last_data_edge = edge_index;
+    if (first && current != null) begin
+      fail($sformatf("bench sent s_axis_tuser bit 1 on beat %0d of a group", current.length));
+    end
     if (current == null) begin
       if (first) begin
         transmit_active = 1'b1;
+        transmit_cut = 1'b0;
         transmit_count = 1;
         await_txstart = 1'b0;
       end else if (transmit_active) begin
@@ -425,8 +478,9 @@ module frc_tb;
     s_axis_tdata[15:0] = address;
     s_axis_tdata[31:16] = data;
     s_axis_tvalid = 1'b1;
+    // Bit 1 marks only a transmit's first data beat
     s_axis_tlast = random_below(2) == 1;
-    s_axis_tuser = {random_below(2) == 1, 1'b1};
+    s_axis_tuser = 2'b01;
     @(posedge clk_core);
     t = $realtime;
     #(DRIVE_DELAY);
@@ -621,6 +675,19 @@ module frc_tb;
   real last_data_take = 0.0;
   real written_log[$];
   real taken_log[$];
+  // After a reset egress writes nothing until a transmit's first beat
+  bit resync_wait = 1'b0;
+  real last_functional_capture = 0.0;
+  // Line ends without samples: pending ends of full buffers and the ends of
+  // lines cut by a rail fault
+  int pending_ends = 0;
+  int pending_marked = 0;
+  real last_pending_present = 0.0;
+  bit pending_groups[int];
+  int cut_ends_allowed = 0;
+  int cut_ends = 0;
+  // A status beat must follow every line end that was due before this time
+  real status_floor = 0.0;
 
   function automatic void check_deferred(real w_hi);
     while (deferred.size() > 0) begin
@@ -639,6 +706,10 @@ module frc_tb;
   // Necessary condition for a dropped beat: at least 255 entries in use as the
   // write side can see them, four cycles behind the read side.
   function automatic void check_drop(real w);
+    check_full(w, 255, "dropped");
+  endfunction
+
+  function automatic void check_full(real w, int limit, string what);
     int written;
     int taken;
     written = 0;
@@ -653,8 +724,8 @@ module frc_tb;
         taken++;
       end
     end
-    if (written - taken < 255) begin
-      fail($sformatf("beat written at %0.1f ns dropped with at most %0d entries in use", w, written - taken));
+    if (written - taken < limit) begin
+      fail($sformatf("beat written at %0.1f ns %s with at most %0d entries in use", w, what, written - taken));
     end
   endfunction
 
@@ -698,6 +769,74 @@ module frc_tb;
     return ((data ^ word) & mask) == '0 && last == item.last && user == {item.first, 1'b0};
   endfunction
 
+  // Bench view of a data beat that left the block, matched or not
+  function automatic void output_seen(expect_t item);
+    if (item.first) begin
+      resync_wait = 1'b0;
+    end
+    if (groups[item.group].functional && item.capture_time > last_functional_capture) begin
+      last_functional_capture = item.capture_time;
+    end
+  endfunction
+
+  function automatic bit line_end_only(logic [32*LANES-1:0] data, logic last);
+    return last && data == '0;
+  endfunction
+
+  // Every beat from the head up to its group's last is gone, and the group
+  // leaves a line end with all samples 0. The transmit mark stays when none of
+  // the group's beats was written.
+  function automatic void empty_line_end(logic [1:0] user, real take_time, bit cut);
+    expect_t head;
+    int group;
+    int count;
+    bit closed;
+    head = expected[0];
+    group = head.group;
+    if (user != {head.first, 1'b0}) begin
+      fail($sformatf("line end of group %0d has user %0d, expected %0d", group, user, {head.first, 1'b0}));
+    end
+    if (head.first) begin
+      pending_marked++;
+    end
+    count = 0;
+    closed = 1'b0;
+    while (expected.size() > 0 && expected[0].group == group && !closed) begin
+      closed = expected[0].last;
+      void'(expected.pop_front());
+      count++;
+    end
+    if (cut) begin
+      cut_ends++;
+      beats_lost += count;
+    end else begin
+      pending_ends++;
+      beats_dropped += count - 1;
+      if (count > 1) begin
+        status_check.add(OVERFLOW, head.write_time - core_period, head.write_time + real'(count) * core_period);
+      end else begin
+        status_check.add_optional(OVERFLOW, head.write_time - core_period, head.write_time + core_period);
+      end
+      // A last beat joins the pending ends only with no free entry, or
+      // behind an earlier pending end.
+      if (head.write_time > last_pending_present) begin
+        if (count > 1) begin
+          check_drop(head.write_time);
+        end
+        check_full(head.write_time + real'(count - 1) * core_period, 256, "made a pending line end");
+      end
+      last_pending_present = present_time;
+    end
+    written_log.push_back(head.write_time);
+    last_write_time = head.write_time;
+    check_deferred(present_time);
+    stale_allowed = 0;
+    last_data_take = take_time;
+    if (head.first) begin
+      resync_wait = 1'b0;
+    end
+  endfunction
+
   function automatic void data_output(logic [32*LANES-1:0] data, logic last, logic [1:0] user, real take_time,
                                       real prior_take);
     while (1) begin
@@ -709,7 +848,20 @@ module frc_tb;
       head = expected[0];
       if (same_beat(head, data, last, user)) begin
         void'(expected.pop_front());
+        output_seen(head);
+        if (head.last && pending_groups.exists(head.group)) begin
+          fail($sformatf("group %0d ends with its samples, expected a pending line end of zeros", head.group));
+        end
         matched(head, take_time, prior_take);
+        return;
+      end
+      if (head.cuttable && cut_ends_allowed > 0 && line_end_only(data, last)) begin
+        cut_ends_allowed--;
+        empty_line_end(user, take_time, 1'b1);
+        while (expected.size() > 0 && expected[0].cuttable) begin
+          void'(expected.pop_front());
+          beats_lost++;
+        end
         return;
       end
       if (head.cuttable) begin
@@ -718,6 +870,20 @@ module frc_tb;
           beats_lost++;
         end
         continue;
+      end
+      if (line_end_only(data, last)) begin
+        bit closed;
+        closed = 1'b0;
+        foreach (expected[index]) begin
+          if (expected[index].group == head.group && expected[index].last) begin
+            closed = 1'b1;
+            break;
+          end
+        end
+        if (closed) begin
+          empty_line_end(user, take_time, 1'b0);
+          return;
+        end
       end
       if (!head.last) begin
         int position;
@@ -747,6 +913,7 @@ module frc_tb;
                        data & mask, last, user));
       end
       void'(expected.pop_front());
+      output_seen(head);
       return;
     end
   endfunction
@@ -763,6 +930,15 @@ module frc_tb;
     if (stale_allowed > 0) begin
       stale_allowed--;
       return;
+    end
+    if (resync_wait) begin
+      fail("status beat written after a reset before the next transmit's first beat");
+    end
+    foreach (expected[index]) begin
+      if (!expected[index].cuttable && expected[index].last && expected[index].write_time <= status_floor) begin
+        fail($sformatf("status beat ahead of the line end of group %0d", expected[index].group));
+        break;
+      end
     end
     deferred.push_back('{word: data[31:0], w_lo: last_write_time, present: present_time});
   endfunction
@@ -802,6 +978,13 @@ module frc_tb;
       end
       if (sc_release_edges < 1000) begin
         sc_release_edges++;
+      end
+      if (sc_release_edges > 1 && $isunknown(m_axis_tvalid)) begin
+        fail("m_axis_tvalid unknown");
+      end
+      if (m_axis_tvalid === 1'b1 && ($isunknown(m_axis_tdata) || $isunknown(m_axis_tlast)
+                                     || $isunknown(m_axis_tuser))) begin
+        fail("unknown bits in an output beat");
       end
       if (hold_pending) begin
         if (!m_axis_tvalid) begin
@@ -869,6 +1052,7 @@ module frc_tb;
     status_check.level($realtime, 4'b0001, 2'b01);
     core_in_reset = 1'b1;
     await_txstart = 1'b1;
+    resync_wait = 1'b1;
     if (current != null) begin
       last_group = current;
       last_group.broken = 1'b1;
@@ -890,6 +1074,7 @@ module frc_tb;
     check_deferred(1.0e18);
     status_check.loosen();
     await_txstart = 1'b1;
+    resync_wait = 1'b1;
     stale_allowed = 0;
     written_log.delete();
     taken_log.delete();
@@ -1021,6 +1206,17 @@ module frc_tb;
     levels(4'b1000, 2'b11);
   endtask
 
+  // Bench view of a dp_power_good fall while the rail should be on
+  function automatic void rail_cut();
+    status_check.add(RAIL_FAULT, $realtime - core_period, $realtime + 6.0 * core_period);
+    mark_cuttable();
+    cut_ends_allowed = 1;
+    transmit_cut = 1'b1;
+    await_txstart = 1'b1;
+    functional_mode = 1'b0;
+    power_state = CHANGING;
+  endfunction
+
   task automatic wait_off();
     real fall;
     wait_good(1'b0, 5000);
@@ -1080,6 +1276,14 @@ module frc_tb;
 
   task automatic status_now();
     config_write(16'h0002, 16'h0000);
+  endtask
+
+  // A status beat after a reset, so that later beats are judged strictly
+  task automatic quiet_status();
+    status_now();
+    drain(1000);
+    check_deferred($realtime);
+    status_check.settle();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1402,17 +1606,15 @@ module frc_tb;
     speckle_transmit(2, 256, 1.0, 0);
     drain(2000);
 
-    // Rail dropout in a transmit: power-down at once and RAIL_FAULT
+    // Rail dropout in a transmit: power-down at once and RAIL_FAULT. The
+    // open output line of the first group gets a line end.
+    cut_ends = 0;
     fork
       speckle_transmit(2, 256, 1.0, 0);
       begin
         repeat (300) @(posedge clk_core);
+        rail_cut();
         u_rail.glitch(4.0 * core_period);
-        status_check.add(RAIL_FAULT, $realtime - 4.0 * core_period, $realtime + 2.0 * core_period);
-        mark_cuttable();
-        await_txstart = 1'b1;
-        functional_mode = 1'b0;
-        power_state = CHANGING;
         levels(4'b1101, 2'b11);
       end
     join
@@ -1430,6 +1632,10 @@ module frc_tb;
     if (dp_power_en !== 1'b0) begin
       fail("dp_power_en set again after a rail fault cleared CONTROL");
     end
+    if (cut_ends != 1) begin
+      fail($sformatf("%0d line ends for the output line cut by the rail fault", cut_ends));
+    end
+    cut_ends_allowed = 0;
 
     // Power-down from LOADING starts at once, even inside a transmit
     config_write(16'h0000, 16'h0001);
@@ -1732,12 +1938,39 @@ module frc_tb;
     if (peak_fit(sums) != 59) begin
       fail("model peak fit differs from the worked example");
     end
+
+    // Lag sum limits: terms of 17 bits and sums of 22 bits signed
+    if (lag_term(65535, 0) != -48896 || lag_term(0, 0) != 16384) begin
+      fail("model lag sum term differs from its limits");
+    end
+    foreach (line_a[index]) begin
+      line_a[index] = 65535;
+      line_b[index] = 0;
+    end
+    lag_sums(line_a, line_b, 32, 0, sums);
+    foreach (sums[index]) begin
+      if (sums[index] != -1564672 || sums[index] < -(64'sd1 << 21)) begin
+        fail($sformatf("model lag sum %0d at its lower limit", sums[index]));
+      end
+    end
+
+    // Two identical lines with codes 160 to 191 peak at lag 0
+    foreach (line_a[index]) begin
+      line_a[index] = (160 + index) < 176 ? 1024 + 64 * index : 2048 + 128 * (index - 16);
+      if (code(line_a[index]) != 160 + index) begin
+        fail($sformatf("ramp amplitude %0d has code %0d", line_a[index], code(line_a[index])));
+      end
+    end
+    if (half_code(line_a, line_a, 32, 0) != 0) begin
+      fail($sformatf("model half offset %0d on identical ramp lines", half_code(line_a, line_a, 32, 0)));
+    end
   endtask
 
   initial begin
     longint timeout_ns;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("failures_shown=%d", failures_shown));
     random_state = 64'h9e3779b97f4a7c15 ^ (longint'(seed) * 64'hbf58476d1ce4e5b9);
     void'(next_random());
     catmull_rom_table(catmull);
