@@ -74,7 +74,8 @@
       "+test=minimum_resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=minimum_resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=minimum_resets +seed=10 +verilator+rand+reset+1",
-      "+test=minimum_resets +seed=11 +verilator+rand+reset+2 +verilator+seed+27"
+      "+test=minimum_resets +seed=11 +verilator+rand+reset+2 +verilator+seed+27",
+      "+test=cases +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

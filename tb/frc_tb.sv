@@ -1894,6 +1894,411 @@ module frc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Directed cases of the specification
+
+  // Both resets in mid-run, so the cases can follow each other in one run
+  task automatic restart();
+    #(DRIVE_DELAY);
+    rst_core_n = 1'b0;
+    rst_sc_n = 1'b0;
+    core_reset_begin();
+    sc_reset_begin();
+    stale_allowed = 0;
+    hold_edges(20, 20);
+    @(posedge clk_core);
+    #1;
+    rst_core_n = 1'b1;
+    rst_sc_n = 1'b1;
+    core_in_reset = 1'b0;
+    core_reset_until = $realtime + 3.0 * core_period;
+    @(posedge clk_core);
+    idle(4);
+    ready_mode = 1;
+    strict_latency = 1'b0;
+    status_floor = 0.0;
+    cut_ends_allowed = 0;
+    cut_ends = 0;
+    pending_ends = 0;
+    pending_marked = 0;
+    pending_groups.delete();
+  endtask
+
+  // Lowest amplitude of a compressed code, plus a random part of its step
+  function automatic int amplitude_of(int value);
+    int exponent;
+    int mantissa;
+    exponent = value / 16;
+    mantissa = value % 16;
+    return (1 << exponent) + (mantissa << (exponent - 4)) + random_below(1 << (exponent - 4));
+  endfunction
+
+  // Odd segments rise one code a sample from 160 at their first sample, and
+  // the rise runs on 8 samples to each side so that every lag of the segment
+  // sees it. Even segments fall back between the rises.
+  function automatic line_t ramp_line(int length);
+    line_t line;
+    line = new[length];
+    for (int index = 0; index < length; index++) begin
+      int phase;
+      int value;
+      phase = (index + 40) % 64;
+      if (phase < 48) begin
+        value = 152 + phase;
+      end else begin
+        value = 199 - (47 * (phase - 47)) / 17;
+      end
+      line[index] = amplitude_of(value);
+    end
+    return line;
+  endfunction
+
+  function automatic bit ramp_segment(int segment, int length);
+    return segment % 2 == 1 && SEGMENT * segment + SEGMENT + 8 <= length;
+  endfunction
+
+  // Identical ramp lines must give half offset 0 and their average, and
+  // speckle lines shifted by a known number of samples an offset of that size.
+  task automatic test_ramp();
+    int shifts[6];
+    int length;
+    line_t ramp;
+    line_t source;
+    int ramp_segments;
+    int shift_segments;
+    int earlier;
+    shifts = '{3, -2, 5, -5, 1, -6};
+    length = 512;
+    ramp_segments = 0;
+    shift_segments = 0;
+    config_write(16'h0001, 16'd6);
+    power_up(1'b0);
+    load_and_enter(catmull);
+    make_speckle(length + 160);
+    ramp = ramp_line(length);
+    for (int index = 0; index < length; index++) begin
+      if (code(ramp[index]) != 160 + (index % 64) - 32 && ramp_segment(index / SEGMENT, length)) begin
+        fail($sformatf("ramp sample %0d has code %0d", index, code(ramp[index])));
+      end
+    end
+    source = echo_line(0, length + 16, 0.0, 3000.0);
+    earlier = data_matched;
+    for (int group = 0; group < 6; group++) begin
+      line_t lines[];
+      lines = new[LANES];
+      lines[0] = ramp;
+      lines[1] = ramp;
+      lines[2] = new[length];
+      lines[3] = new[length];
+      for (int index = 0; index < length; index++) begin
+        lines[2][index] = source[index + 8];
+        lines[3][index] = source[index + 8 - shifts[group]];
+      end
+      for (int segment = 0; segment < length / SEGMENT; segment++) begin
+        int half;
+        line_t average;
+        if (ramp_segment(segment, length)) begin
+          half = half_code(lines[0], lines[1], length, segment);
+          average = synth_line(lines[0], lines[1], length, catmull);
+          ramp_segments++;
+          if (half != 0) begin
+            fail($sformatf("model half offset %0d on segment %0d of identical ramp lines", half, segment));
+          end
+          for (int index = SEGMENT * segment; index < SEGMENT * segment + SEGMENT; index++) begin
+            if (average[index] != plain_average(lines[0][index], lines[1][index])) begin
+              fail($sformatf("model output %0d at sample %0d of identical ramp lines, expected %0d",
+                             average[index], index, lines[0][index]));
+              break;
+            end
+          end
+        end
+        if (segment > 0 && segment < length / SEGMENT - 1) begin
+          half = half_code(lines[2], lines[3], length, segment);
+          shift_segments++;
+          if (half - 32 * shifts[group] > 8 || half - 32 * shifts[group] < -8) begin
+            fail($sformatf("model half offset %0d on segment %0d of lines shifted by %0d samples", half, segment,
+                           shifts[group]));
+          end
+        end
+      end
+      send_group(lines, length, group == 0);
+    end
+    drain(3000);
+    $display("ramp: %0d ramp segments and %0d shifted segments checked in the model", ramp_segments,
+             shift_segments);
+    if (data_matched - earlier != 6 * length) begin
+      fail($sformatf("%0d of %0d beats of the ramp transmit checked", data_matched - earlier, 6 * length));
+    end
+    status_now();
+    drain(500);
+  endtask
+
+  // Lines of any length up to 1,024, back to back, and one above it
+  task automatic test_short_lines();
+    int lengths[4];
+    int earlier;
+    line_t lines[];
+    lengths = '{993, 33, 17, 1};
+    config_write(16'h0001, 16'd3);
+    power_up(1'b0);
+    load_and_enter(catmull);
+    make_speckle(1024 + 160);
+    speckle_transmit(3, 32, 1.0, 0);
+    quiet_status();
+    earlier = short_segments;
+    foreach (lengths[index]) begin
+      speckle_transmit(3, lengths[index], 1.5, 0);
+      idle(20);
+      status_now();
+      drain(3000);
+    end
+    if (short_segments - earlier < 4 * 3 * 4) begin
+      fail($sformatf("only %0d short segments checked", short_segments - earlier));
+    end
+    status_now();
+    drain(500);
+    sector_group(0, 1024, 1.0, lines);
+    send_group(lines, 1024, 1'b1);
+    sector_group(1, 1025, 1.0, lines);
+    send_group(lines, 1025, 1'b0);
+    status_now();
+    speckle_transmit(3, 32, 1.0, 0);
+    drain(3000);
+    status_now();
+    drain(500);
+    $display("short lines: %0d short segments checked", short_segments - earlier);
+  endtask
+
+  // The scan converter stops at a group's start for five groups of 1,024
+  // beats. The first group fills the buffer, each later one leaves a pending
+  // line end, and the fourth starts a transmit.
+  task automatic test_overflow_groups();
+    line_t lines[];
+    config_write(16'h0001, 16'd3);
+    make_speckle(1024 + 160);
+    speckle_transmit(3, 64, 1.0, 0);
+    quiet_status();
+    ready_mode = 0;
+    for (int group = 0; group < 6; group++) begin
+      int first_id;
+      sector_group(group, 1024, 1.0, lines);
+      first_id = group_count;
+      if (group >= 1 && group <= 4) begin
+        pending_groups[first_id] = 1'b1;
+      end
+      if (group == 5) begin
+        fork
+          send_group(lines, 1024, 1'b0);
+          begin
+            repeat (100) @(posedge clk_core);
+            ready_mode = 1;
+          end
+        join
+      end else begin
+        send_group(lines, 1024, group == 0 || group == 3);
+      end
+      // A status request while a line end is pending, and the END beat of
+      // the first transmit, must both wait for the pending ends
+      if (group == 1) begin
+        status_now();
+        status_floor = $realtime;
+      end
+      if (group == 2) begin
+        status_floor = $realtime + real'(BYPASS_LATENCY) * core_period;
+      end
+    end
+    speckle_transmit(3, 64, 1.0, 0);
+    drain(3000);
+    status_now();
+    drain(500);
+    if (pending_ends != 4 || pending_marked != 1) begin
+      fail($sformatf("%0d pending line ends with %0d transmit marks, expected 4 with 1", pending_ends,
+                     pending_marked));
+    end
+    foreach (pending_groups[group]) begin
+      foreach (expected[index]) begin
+        if (expected[index].group == group) begin
+          fail($sformatf("group %0d left no line end", group));
+          break;
+        end
+      end
+    end
+    $display("overflow groups: %0d pending line ends, %0d with the transmit mark", pending_ends, pending_marked);
+  endtask
+
+  // dp_power_good falls at cycle 2,000 of a functional transmit of 12,288
+  // cycles. No datapath beat may be written after the fourth clk_core edge
+  // that follows, the cut line gets its line end, and the output resumes at
+  // the next transmit in bypass.
+  task automatic test_rail_fault();
+    real fall_time;
+    longint fourth_edge;
+    int waited;
+    config_write(16'h0001, 16'd12);
+    power_up(1'b0);
+    load_and_enter(catmull);
+    make_speckle(1024 + 160);
+    last_functional_capture = 0.0;
+    fork
+      speckle_transmit(12, 1024, 1.5, 0);
+      begin
+        @(posedge s_axis_tvalid);
+        repeat (2001) @(posedge clk_core);
+        #(DRIVE_DELAY);
+        fall_time = $realtime;
+        rail_cut();
+        levels(4'b1101, 2'b11);
+        u_rail.dropout = 1'b1;
+        repeat (4) @(posedge clk_core);
+        fourth_edge = edge_of($realtime);
+        waited = 0;
+        while (dp_power_en !== 1'b0 && waited < 20) begin
+          @(posedge clk_core);
+          waited++;
+        end
+        if (dp_power_en !== 1'b0) begin
+          fail("dp_power_en still 1 20 cycles after dp_power_good fell");
+        end
+        status_check.add(POWERED_DOWN, fall_time, fall_time + 20.0 * core_period);
+        repeat (20) @(posedge clk_core);
+        power_state = OFF;
+        levels(4'b1001, 2'b11);
+        while (u_rail.level !== 1'b0) begin
+          @(posedge clk_core);
+        end
+        u_rail.dropout = 1'b0;
+        levels(4'b0001, 2'b11);
+      end
+    join
+    idle(200);
+    config_write(16'h0001, 16'd2);
+    speckle_transmit(2, 1024, 1.0, 0);
+    status_now();
+    drain(3000);
+    if (edge_of(last_functional_capture) + DATA_LATENCY - 1 > fourth_edge) begin
+      fail($sformatf("datapath beat captured at edge %0d reached egress after the clamp limit at edge %0d",
+                     edge_of(last_functional_capture), fourth_edge));
+    end
+    if (cut_ends != 1) begin
+      fail($sformatf("%0d line ends for the output line cut by the rail fault", cut_ends));
+    end
+    if (dp_power_en !== 1'b0) begin
+      fail("dp_power_en set again after a rail fault cleared CONTROL");
+    end
+    $display("rail fault: last datapath beat captured at edge %0d, clamp limit at edge %0d, %0d beats cut",
+             edge_of(last_functional_capture), fourth_edge, beats_lost);
+  endtask
+
+  // One group of a transmit with a reset from its sample 479 to its sample 500
+  task automatic reset_group(line_t lines[], int length, bit core);
+    logic [15:0] samples[];
+    samples = new[LANES];
+    planned_length = length;
+    for (int index = 0; index < length; index++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        samples[lane] = 16'(lines[lane][index]);
+      end
+      data_beat(samples, index == length - 1, index == 0);
+      if (index == 479) begin
+        #1;
+        if (core) begin
+          rst_core_n = 1'b0;
+          core_reset_begin();
+        end else begin
+          rst_sc_n = 1'b0;
+          sc_reset_begin();
+        end
+      end
+      if (index == 500) begin
+        #1;
+        if (core) begin
+          rst_core_n = 1'b1;
+          core_in_reset = 1'b0;
+          core_reset_until = $realtime + 3.0 * core_period;
+        end else begin
+          rst_sc_n = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  // A reset of either domain that ends inside a transmit's first group:
+  // nothing leaves the block until the next transmit's first beat.
+  task automatic test_reset_in_group();
+    line_t lines[];
+    config_write(16'h0001, 16'd3);
+    power_up(1'b0);
+    load_and_enter(catmull);
+    make_speckle(640 + 160);
+    speckle_transmit(3, 640, 1.0, 0);
+    drain(1000);
+    for (int core = 0; core < 2; core++) begin
+      int earlier;
+      sector_group(0, 640, 1.0, lines);
+      reset_group(lines, 640, core == 1);
+      for (int group = 1; group < 3; group++) begin
+        sector_group(group, 640, 1.0, lines);
+        send_group(lines, 640, 1'b0);
+        status_now();
+      end
+      if (core == 1) begin
+        levels(4'b1001, 2'b01);
+        config_write(16'h0001, 16'd3);
+      end
+      idle(20);
+      earlier = data_matched;
+      speckle_transmit(3, 640, 1.0, 0);
+      status_now();
+      drain(2000);
+      if (data_matched != earlier + 3 * 640) begin
+        fail($sformatf("%0d of %0d beats of the transmit after the reset checked", data_matched - earlier, 3 * 640));
+      end
+    end
+  endtask
+
+  // The five cases in one run, each from both resets
+  task automatic test_cases();
+    string names[5];
+    names = '{"ramp", "short_lines", "overflow_groups", "rail_fault", "reset_in_group"};
+    start_up();
+    foreach (names[index]) begin
+      int earlier;
+      earlier = failures;
+      if (index > 0) begin
+        restart();
+      end
+      run_case(names[index]);
+      case_check();
+      $display("case %s: %0d failures", names[index], failures - earlier);
+    end
+  endtask
+
+  // What must hold at the end of each case
+  task automatic case_check();
+    check_deferred($realtime);
+    status_check.finish($realtime - 1000.0);
+    while (status_check.errors.size() > 0) begin
+      fail(status_check.errors.pop_front());
+    end
+    foreach (expected[index]) begin
+      if (!expected[index].cuttable) begin
+        fail($sformatf("group %0d beat %0d never left the block", expected[index].group, expected[index].index));
+        break;
+      end
+    end
+  endtask
+
+  task automatic run_case(string name);
+    case (name)
+      "ramp": test_ramp();
+      "short_lines": test_short_lines();
+      "overflow_groups": test_overflow_groups();
+      "rail_fault": test_rail_fault();
+      "reset_in_group": test_reset_in_group();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Model self-test and run control
 
   task automatic model_self_test();
@@ -1990,7 +2395,11 @@ module frc_tb;
       "power": test_power();
       "resets": test_resets();
       "minimum_resets": test_minimum_resets();
-      default: fail($sformatf("unknown test %s", test_name));
+      "cases": test_cases();
+      default: begin
+        start_up();
+        run_case(test_name);
+      end
     endcase
     check_deferred($realtime);
     status_check.finish($realtime - 1000.0);
