@@ -105,32 +105,52 @@ module frc_corr
   // A position newer than a[n] reads the last sample when a line ends between
   // it and position 7, and an older one reads the first sample when a line
   // starts between position 7 and it. Both samples are still in the history,
-  // at the end and start flags nearest to position 7. A register would be
-  // overwritten by the next line when lines are shorter than the history.
+  // at the end and start flags nearest to position 7. A register loaded at
+  // the line's edge would be overwritten by the next line when lines are
+  // shorter than the history. The masks and both samples are registered one
+  // cycle ahead, from the positions one step younger, so that only one mux
+  // sits in front of the multipliers.
+  logic [CENTER-1:0] past_end_next;
+  logic [HISTORY_B-1:CENTER+1] before_start_next;
+  logic [CODE_W-1:0] first_code_next;
+  logic [CODE_W-1:0] last_code_next;
+
   always_comb begin
-    past_end[CENTER - 1] = last_flags[CENTER];
+    past_end_next[CENTER - 1] = last_flags[CENTER - 1];
     for (int position = CENTER - 2; position >= 0; position--) begin
-      past_end[position] = past_end[position + 1] | last_flags[position + 1];
+      past_end_next[position] = past_end_next[position + 1] | last_flags[position];
     end
-    before_start[CENTER + 1] = first_flags[CENTER];
+    before_start_next[CENTER + 1] = first_flags[CENTER - 1];
     for (int position = CENTER + 2; position < HISTORY_B; position++) begin
-      before_start[position] = before_start[position - 1] | first_flags[position - 1];
+      before_start_next[position] = before_start_next[position - 1] | first_flags[position - 2];
+    end
+    last_code_next = history_b[0];
+    for (int position = 1; position < CENTER; position++) begin
+      if (last_flags[position]) begin
+        last_code_next = history_b[position];
+      end
+    end
+    first_code_next = history_b[HISTORY_B - 2];
+    for (int position = HISTORY_B - 3; position >= CENTER - 1; position--) begin
+      if (first_flags[position]) begin
+        first_code_next = history_b[position];
+      end
     end
   end
 
-  always_comb begin
-    last_code = history_b[1];
-    for (int position = 2; position <= CENTER; position++) begin
-      if (last_flags[position]) begin
-        last_code = history_b[position];
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      past_end <= '0;
+      before_start <= '0;
+    end else begin
+      past_end <= past_end_next;
+      before_start <= before_start_next;
     end
-    first_code = history_b[HISTORY_B - 1];
-    for (int position = HISTORY_B - 2; position >= CENTER; position--) begin
-      if (first_flags[position]) begin
-        first_code = history_b[position];
-      end
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_code <= first_code_next;
+    last_code <= last_code_next;
   end
 
   // Offset binary to two's complement, c - 128
