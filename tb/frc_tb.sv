@@ -982,9 +982,10 @@ module frc_tb;
       if (sc_release_edges > 1 && $isunknown(m_axis_tvalid)) begin
         fail("m_axis_tvalid unknown");
       end
-      if (m_axis_tvalid === 1'b1 && ($isunknown(m_axis_tdata) || $isunknown(m_axis_tlast)
-                                     || $isunknown(m_axis_tuser))) begin
-        fail("unknown bits in an output beat");
+      // Unknown data bits fail in the scoreboard where the sample is specified
+      if (m_axis_tvalid === 1'b1 && ($isunknown(m_axis_tlast) || $isunknown(m_axis_tuser)
+                                     || (m_axis_tuser[0] && $isunknown(m_axis_tdata)))) begin
+        fail("unknown marker bits or status word in an output beat");
       end
       if (hold_pending) begin
         if (!m_axis_tvalid) begin
