@@ -633,12 +633,11 @@ module frc_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       int ell;
       ell = group * LANES + lane;
+      // One call of echo_line, which the simulator copies into each caller
       if (ell % 13 == 5) begin
         lines[lane] = flat_line(length, ell % 2 == 0 ? 0 : 1200);
-      end else if (ell % 17 == 9) begin
-        lines[lane] = echo_line(ell, length, swing, 40000.0);
       end else begin
-        lines[lane] = echo_line(ell, length, swing, 3000.0 + 150.0 * real'(ell));
+        lines[lane] = echo_line(ell, length, swing, ell % 17 == 9 ? 40000.0 : 3000.0 + 150.0 * real'(ell));
       end
     end
   endfunction
@@ -1972,8 +1971,6 @@ module frc_tb;
     ramp_segments = 0;
     shift_segments = 0;
     config_write(16'h0001, 16'd6);
-    power_up(1'b0);
-    load_and_enter(catmull);
     make_speckle(length + 160);
     ramp = ramp_line(length);
     for (int index = 0; index < length; index++) begin
@@ -2040,8 +2037,6 @@ module frc_tb;
     line_t lines[];
     lengths = '{993, 33, 17, 1};
     config_write(16'h0001, 16'd3);
-    power_up(1'b0);
-    load_and_enter(catmull);
     make_speckle(1024 + 160);
     speckle_transmit(3, 32, 1.0, 0);
     quiet_status();
@@ -2135,8 +2130,6 @@ module frc_tb;
     longint fourth_edge;
     int waited;
     config_write(16'h0001, 16'd12);
-    power_up(1'b0);
-    load_and_enter(catmull);
     make_speckle(1024 + 160);
     last_functional_capture = 0.0;
     fork
@@ -2227,8 +2220,6 @@ module frc_tb;
   task automatic test_reset_in_group();
     line_t lines[];
     config_write(16'h0001, 16'd3);
-    power_up(1'b0);
-    load_and_enter(catmull);
     make_speckle(640 + 160);
     speckle_transmit(3, 640, 1.0, 0);
     drain(1000);
@@ -2256,16 +2247,27 @@ module frc_tb;
     end
   endtask
 
-  // The five cases in one run, each from both resets
-  task automatic test_cases();
-    string names[5];
-    names = '{"ramp", "short_lines", "overflow_groups", "rail_fault", "reset_in_group"};
+  // The five cases in one run, each from both resets, or one case alone. The
+  // cases share one call site because the simulator copies a task's body into
+  // every place that calls it.
+  task automatic test_cases(string name);
+    string names[$];
+    if (name == "cases") begin
+      names = '{"ramp", "short_lines", "overflow_groups", "rail_fault", "reset_in_group"};
+    end else begin
+      names = '{name};
+    end
     start_up();
     foreach (names[index]) begin
       int earlier;
       earlier = failures;
       if (index > 0) begin
         restart();
+      end
+      // Every case but the overflow one starts in functional mode
+      if (names[index] != "overflow_groups") begin
+        power_up(1'b0);
+        load_and_enter(catmull);
       end
       run_case(names[index]);
       case_check();
@@ -2396,11 +2398,7 @@ module frc_tb;
       "power": test_power();
       "resets": test_resets();
       "minimum_resets": test_minimum_resets();
-      "cases": test_cases();
-      default: begin
-        start_up();
-        run_case(test_name);
-      end
+      default: test_cases(test_name);
     endcase
     check_deferred($realtime);
     status_check.finish($realtime - 1000.0);
