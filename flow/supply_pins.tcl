@@ -60,8 +60,10 @@ proc frc_feed_pin {net_name strap x_center} {
 # VSS bridges across the domain boundary on TopMetal2, where a strip
 # strap and a switched strap of VSS lie at the same height
 set vss [$block findNet VSS]
+# The switched straps start at the region's first TopMetal1 strap, not at
+# its edge, so they are found near the die's east edge, where all of them run.
 set strip_straps [frc_feed_straps VSS [expr {[$core xMin] + 40 * $dbu}]]
-set switched_straps [frc_feed_straps VSS [expr {[$region_box xMin] + 40 * $dbu}]]
+set switched_straps [frc_feed_straps VSS [expr {[[$block getDieArea] xMax] - 10 * $dbu}]]
 set bridge [odb::dbSWire_create $vss ROUTED]
 set bridges 0
 foreach strap $strip_straps {
@@ -74,6 +76,9 @@ foreach strap $strip_straps {
   }
 }
 puts "frc supply pins: $bridges VSS bridges between the strip and the switched region"
+if {$bridges == 0} {
+  error "frc supply pins: no VSS bridge joins the strip's grid to the switched region's"
+}
 
 foreach bterm [$block getBTerms] {
   if {[$bterm getName] in {VDD VDD_SW VSS}} {
