@@ -4,15 +4,19 @@
 # global placement, so placed timing already sees the scan flop, its enable load and a short scan path.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set plain_master [$db findMaster sg13g2_dfrbpq_1]
-set scan_master [$db findMaster sg13g2_sdfrbpq_1]
+# Each plain flop takes the scan flop of the same drive, since timing repair at the floorplan can
+# have sized a plain flop up
+set scan_masters [dict create]
+foreach drive {1 2} {
+  dict set scan_masters [$db findMaster sg13g2_dfrbpq_$drive] [$db findMaster sg13g2_sdfrbpq_$drive]
+}
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 set swapped 0
 set other_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {$master ne $plain_master} {
+  if {![dict exists $scan_masters $master]} {
     if {[regexp {^sg13g2_(dfr|sdfbb|sdfrbp_|dlh|dll)} [$master getName]]} {
       lappend other_flops "[$inst getName] ([$master getName])"
     }
@@ -32,7 +36,7 @@ foreach inst [$block getInsts] {
   }
 
   odb::dbInst_destroy $inst
-  set scan_flop [odb::dbInst_create $block $scan_master $name]
+  set scan_flop [odb::dbInst_create $block [dict get $scan_masters $master] $name]
   if {$group ne "NULL"} {
     $group addInst $scan_flop
   }
@@ -44,7 +48,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-puts "Scan swap: $swapped flops now sg13g2_sdfrbpq_1"
+puts "Scan swap: $swapped flops now scan flops"
 if {[llength $other_flops]} {
   utl::error FLW 901 "Scan swap: flops of another kind remain: [lrange $other_flops 0 9]"
 }
