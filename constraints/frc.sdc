@@ -131,7 +131,7 @@ set_false_path -hold \
   -from [get_cells {u_egress.u_read.rd_gray*}] -to [get_cells {u_egress.g_read_pointer*.u_sync.meta_q*}]
 
 # Marker entries are written on clk_core and read on clk_sc only behind the synchronized write pointer,
-# two clk_sc edges after the write at the earliest, so the read register needs the same bound.
+# three clk_sc edges after the write at the earliest, so the read register needs the same bound.
 set_max_delay $crossing_bound -ignore_clock_latency \
   -from [get_cells {u_egress.u_markers.entry_q*}] -to [get_cells {u_egress.u_markers.rd_data*}]
 # No hold check across asynchronous clocks
@@ -139,12 +139,15 @@ set_false_path -hold \
   -from [get_cells {u_egress.u_markers.entry_q*}] -to [get_cells {u_egress.u_markers.rd_data*}]
 
 # Each reset pin also clears the other side of the output buffers, through a reset synchronizer of that
-# side, and in test mode straight through its bypass multiplexer. Assertion is asynchronous there.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_core_n] -to [get_clocks clk_sc]
+# side, and in test mode straight through its bypass multiplexer. Assertion is asynchronous there, so as
+# for dp_power_good the bound leaves the other side one period of the pin's own clock from the board's
+# launch. The crossing bound above counted the input budget and the mean clock arrival into 6.0 ns as
+# well, which left 0.8 ns for the pin's wire and missed by 0.85 ns (run record "Detailed route").
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n] -to [get_clocks clk_sc]
 # No removal check against the other domain's clock
 set_false_path -hold -from [get_ports rst_core_n] -to [get_clocks clk_sc]
 # The same for the clk_sc reset into the clk_core side
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_sc_n] -to [get_clocks clk_core]
+set_max_delay $sc_period -ignore_clock_latency -from [get_ports rst_sc_n] -to [get_clocks clk_core]
 # No removal check against the other domain's clock
 set_false_path -hold -from [get_ports rst_sc_n] -to [get_clocks clk_core]
 
