@@ -683,6 +683,7 @@ module frc_tb;
   int pending_marked = 0;
   real last_pending_present = 0.0;
   bit pending_groups[int];
+  bit lost_groups[int];
   int cut_ends_allowed = 0;
   int cut_ends = 0;
   // A status beat must follow every line end that was due before this time
@@ -1921,6 +1922,7 @@ module frc_tb;
     pending_ends = 0;
     pending_marked = 0;
     pending_groups.delete();
+    lost_groups.delete();
   endtask
 
   // Lowest amplitude of a compressed code, plus a random part of its step
@@ -2119,6 +2121,38 @@ module frc_tb;
       end
     end
     $display("overflow groups: %0d pending line ends, %0d with the transmit mark", pending_ends, pending_marked);
+
+    // A full buffer, then 18 groups of one beat. Sixteen line ends can be
+    // pending, and the groups after them are lost.
+    config_write(16'h0001, 16'd20);
+    pending_ends = 0;
+    ready_mode = 0;
+    for (int group = 0; group < 19; group++) begin
+      int length;
+      length = group == 0 ? 1024 : 1;
+      sector_group(group, length, 1.0, lines);
+      if (group > 16) begin
+        lost_groups[group_count] = 1'b1;
+      end
+      send_group(lines, length, group == 0);
+    end
+    foreach (expected[index]) begin
+      if (lost_groups.exists(expected[index].group)) begin
+        expected[index].cuttable = 1'b1;
+        status_check.add_optional(OVERFLOW, expected[index].write_time - core_period,
+                                  expected[index].write_time + core_period);
+      end
+    end
+    idle(50);
+    ready_mode = 1;
+    speckle_transmit(3, 64, 1.0, 0);
+    drain(3000);
+    status_now();
+    drain(500);
+    if (pending_ends != 16) begin
+      fail($sformatf("%0d pending line ends from 18 groups of one beat, expected 16", pending_ends));
+    end
+    $display("overflow groups: %0d pending line ends from 18 groups of one beat", pending_ends);
   endtask
 
   // dp_power_good falls at cycle 2,000 of a functional transmit of 12,288
