@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the customer's requirements before design work started, by reviewers who had no part in writing it.
 Each finding below comes with the case that fails, and each fix names the test or run that covers it.
-Findings F11 to F13 came up while the specification was written from the plan, and F14 at the first global route.
+Findings F11 to F13 came up while the specification was written from the plan, F14 at the first global route, and F15 to F19 in a second review of the plan against the requirements.
 
 .. list-table::
    :header-rows: 1
@@ -84,3 +84,28 @@ Findings F11 to F13 came up while the specification was written from the plan, a
      - high
      - Every switched SRAM stands at the east end of the region, 40 um from the core's east edge, and table K stands 40 um above delay line K with its pins facing north into band K. The west end next to the strip stays free for north-south wires.
      - run grt_tables, global route: 559 tracks of overflow, 0.0% of the die over capacity, no GRT-0116. Detailed routing not run yet
+   * - F15
+     - Two identical neighbor lines whose compressed code rises by one a sample (160 to 191 over a segment) have a true offset of 0, but the product sum of codes less 128 grows by 1,520 with each lag, so lag +7 wins and both lines are moved 3.5 samples apart and blurred. Any segment beside brighter tissue is pulled the same way.
+     - high
+     - The lag sum is b'(2a' - b'), which is the sum of a'^2 less the squared difference, so the largest sum is the lag with the smallest squared difference. Sums grow from 21 to 22 bits and each lag keeps one multiplier (8 by 10 bits).
+     - correlator unit test (ramps 160 to 191 and 128 to 223 give half code 0, lines shifted by +3 and -5 give P = +3 and -5, seen to fail with the old formula) and bench run test=cases: pass
+   * - F16
+     - With tready low through two 1,024-beat groups, the first group's last beat takes the one free entry, and the second group's last beat finds none, so the scan converter sees 11 line ends for 12 groups and places every later group of the transmit too early.
+     - high
+     - A last beat that finds no free entry becomes one of up to 16 pending line ends, written in order as entries free up and ahead of every later beat, with the transmit mark kept. Status beats wait behind them.
+     - always-on unit test (two groups and 18 groups dropped in a row, seen to fail on the previous RTL) and bench runs test=overflow and test=cases: pass
+   * - F17
+     - A fall of dp_power_good at cycle 2,000 of a transmit, if handled as a power-down at the next transmit boundary, would leave the clamps open for up to 10,288 cycles on an unpowered region.
+     - high
+     - The design already started the power-down at once and enabled the clamps at the fourth clk_core edge after the fall. The specification now says so, and a line that the fall cuts gets its line end.
+     - assertion fault_clamp in ingress, always-on unit test (seen to fail with the clamp step a cycle later) and bench runs test=power and test=cases: pass
+   * - F18
+     - With 993-sample groups back to back, the one-sample last segment would need its own peak fit one cycle after the full segment's and a table fetch that meets the next group's fetch on the single-port table.
+     - medium
+     - Any line length from 1 to 1,024 is accepted. A short last segment has no sums, fit or fetch and is warped with the segment before it, and a line under 32 samples gives the plain average.
+     - correlator and datapath unit tests (lengths 1, 2, 17, 31, 33, 63, 993 back to back and 1,024) and bench run test=cases: pass
+   * - F19
+     - With s_axis_tuser bit 1 held through the whole first group, a reset that ends at sample 500 would restart the output at sample 501 marked as the first beat of a transmit.
+     - medium
+     - Bit 1 is set only on the first beat of a transmit, and after a reset egress writes nothing until the next beat with bit 1.
+     - bench run test=cases (core reset and scan converter reset ending at sample 500, seen to fail with bit 1 on every beat of the group): pass

@@ -213,6 +213,7 @@ Delay lines are written at every cycle at a free-running address and read 56 add
 The ping-pong store has two banks of two 512x16 memories, 1,024 samples a bank.
 Line ``LANES-1`` of each group is written into one bank while pair 0 reads the other, so no address is read and written in the same cycle, and the banks swap after every group's last beat.
 Its read address for sample ``n`` is sampled at the edge that captures sample ``n`` in the input register, so the sample reaches the crossing register together with the lanes.
+A group of one or two samples that follows the previous group within two cycles would read its samples before or while they are written, so pair 0 then takes the previous group's last line from the crossing register one or two cycles back, and the store is not read.
 
 Read budget.
 At the slow corner the read access is 5.1 ns for the 256-word memories and 6.4 ns for the 512x16.
