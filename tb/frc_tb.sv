@@ -2155,65 +2155,82 @@ module frc_tb;
     $display("overflow groups: %0d pending line ends from 18 groups of one beat", pending_ends);
   endtask
 
+  // dp_power_good falls a given number of cycles after the next transmit's
+  // first beat and stays low until the rail is off
+  task automatic rail_fault_at(int cycles, bit [3:0] states, output longint fourth_edge);
+    real fall_time;
+    int waited;
+    @(posedge s_axis_tvalid);
+    repeat (cycles + 1) @(posedge clk_core);
+    #(DRIVE_DELAY);
+    fall_time = $realtime;
+    rail_cut();
+    levels(states, 2'b11);
+    u_rail.dropout = 1'b1;
+    repeat (4) @(posedge clk_core);
+    fourth_edge = edge_of($realtime);
+    waited = 0;
+    while (dp_power_en !== 1'b0 && waited < 20) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (dp_power_en !== 1'b0) begin
+      fail("dp_power_en still 1 20 cycles after dp_power_good fell");
+    end
+    status_check.add(POWERED_DOWN, fall_time, fall_time + 20.0 * core_period);
+    repeat (20) @(posedge clk_core);
+    power_state = OFF;
+    levels(4'b1001, 2'b11);
+    while (u_rail.level !== 1'b0) begin
+      @(posedge clk_core);
+    end
+    u_rail.dropout = 1'b0;
+    levels(4'b0001, 2'b11);
+  endtask
+
   // dp_power_good falls at cycle 2,000 of a functional transmit of 12,288
   // cycles. No datapath beat may be written after the fourth clk_core edge
   // that follows, the cut line gets its line end, and the output resumes at
-  // the next transmit in bypass.
+  // the next transmit in bypass. Then a fall in LOADING between two groups of
+  // a transmit, with no output line open, must add no line end.
   task automatic test_rail_fault();
-    real fall_time;
     longint fourth_edge;
-    int waited;
-    config_write(16'h0001, 16'd12);
     make_speckle(1024 + 160);
-    last_functional_capture = 0.0;
-    fork
-      speckle_transmit(12, 1024, 1.5, 0);
-      begin
-        @(posedge s_axis_tvalid);
-        repeat (2001) @(posedge clk_core);
-        #(DRIVE_DELAY);
-        fall_time = $realtime;
-        rail_cut();
-        levels(4'b1101, 2'b11);
-        u_rail.dropout = 1'b1;
-        repeat (4) @(posedge clk_core);
-        fourth_edge = edge_of($realtime);
-        waited = 0;
-        while (dp_power_en !== 1'b0 && waited < 20) begin
-          @(posedge clk_core);
-          waited++;
-        end
-        if (dp_power_en !== 1'b0) begin
-          fail("dp_power_en still 1 20 cycles after dp_power_good fell");
-        end
-        status_check.add(POWERED_DOWN, fall_time, fall_time + 20.0 * core_period);
-        repeat (20) @(posedge clk_core);
-        power_state = OFF;
-        levels(4'b1001, 2'b11);
-        while (u_rail.level !== 1'b0) begin
-          @(posedge clk_core);
-        end
-        u_rail.dropout = 1'b0;
-        levels(4'b0001, 2'b11);
+    for (int phase = 0; phase < 2; phase++) begin
+      int length;
+      length = phase == 0 ? 1024 : 256;
+      if (phase == 1) begin
+        cut_ends = 0;
+        power_up(1'b0);
       end
-    join
-    idle(200);
-    config_write(16'h0001, 16'd2);
-    speckle_transmit(2, 1024, 1.0, 0);
-    status_now();
-    drain(3000);
-    if (edge_of(last_functional_capture) + DATA_LATENCY - 1 > fourth_edge) begin
-      fail($sformatf("datapath beat captured at edge %0d reached egress after the clamp limit at edge %0d",
-                     edge_of(last_functional_capture), fourth_edge));
+      config_write(16'h0001, phase == 0 ? 16'd12 : 16'd3);
+      last_functional_capture = 0.0;
+      fork
+        speckle_transmit(phase == 0 ? 12 : 3, length, 1.5, phase == 0 ? 0 : 200);
+        rail_fault_at(phase == 0 ? 2000 : length + 100, phase == 0 ? 4'b1101 : 4'b1011, fourth_edge);
+      join
+      idle(200);
+      config_write(16'h0001, 16'd2);
+      speckle_transmit(2, length, 1.0, 0);
+      status_now();
+      drain(3000);
+      if (phase == 0 && edge_of(last_functional_capture) + DATA_LATENCY - 1 > fourth_edge) begin
+        fail($sformatf("datapath beat captured at edge %0d reached egress after the clamp limit at edge %0d",
+                       edge_of(last_functional_capture), fourth_edge));
+      end
+      if (cut_ends != 1 - phase) begin
+        fail($sformatf("%0d line ends added after the rail fault %s", cut_ends,
+                       phase == 0 ? "in a line, expected 1" : "between groups, expected 0"));
+      end
+      cut_ends_allowed = 0;
+      if (dp_power_en !== 1'b0) begin
+        fail("dp_power_en set again after a rail fault cleared CONTROL");
+      end
+      if (phase == 0) begin
+        $display("rail fault: last datapath beat captured at edge %0d, clamp limit at edge %0d, %0d beats cut",
+                 edge_of(last_functional_capture), fourth_edge, beats_lost);
+      end
     end
-    if (cut_ends != 1) begin
-      fail($sformatf("%0d line ends for the output line cut by the rail fault", cut_ends));
-    end
-    if (dp_power_en !== 1'b0) begin
-      fail("dp_power_en set again after a rail fault cleared CONTROL");
-    end
-    $display("rail fault: last datapath beat captured at edge %0d, clamp limit at edge %0d, %0d beats cut",
-             edge_of(last_functional_capture), fourth_edge, beats_lost);
   endtask
 
   // One group of a transmit with a reset from its sample 479 to its sample 500
