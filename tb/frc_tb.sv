@@ -1342,6 +1342,14 @@ module frc_tb;
     drain(500);
   endtask
 
+  // Mostly whole segments, and one line in three of any length
+  function automatic int random_length();
+    if (random_below(3) == 0) begin
+      return 1 + random_below(256);
+    end
+    return SEGMENT * (1 + random_below(8));
+  endfunction
+
   task automatic test_random();
     start_up();
     ready_mode = 2;
@@ -1354,7 +1362,7 @@ module frc_tb;
       int count;
       int length;
       count = transmit == 2 ? 2 : 3;
-      length = SEGMENT * (1 + random_below(8));
+      length = random_length();
       for (int group = 0; group < count; group++) begin
         line_t lines[];
         if (random_below(4) == 0) begin
@@ -1363,7 +1371,7 @@ module frc_tb;
           sector_group(group + transmit, length, 1.0 + random_unit(), lines);
         end
         if (random_below(3) == 0) begin
-          length = SEGMENT * (1 + random_below(8));
+          length = random_length();
           sector_group(group, length, 1.2, lines);
         end
         send_group(lines, length, group == 0);
@@ -2465,8 +2473,8 @@ module frc_tb;
     $display("data beats %0d, status beats %0d, lost to resets %0d, dropped %0d", data_matched, status_seen,
              beats_lost, beats_dropped);
     $display("latency checked on %0d beats, worst %0.1f ns", latency_checked, latency_worst);
-    $display("interpolated segments %0d, with the peak inside the lag range %0d", segments_checked,
-             segments_interior);
+    $display("interpolated segments %0d, with the peak inside the lag range %0d, short segments %0d",
+             segments_checked, segments_interior, short_segments);
     if (data_matched == 0) begin
       fail("no data beat was checked");
     end
