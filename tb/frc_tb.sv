@@ -2226,9 +2226,11 @@ module frc_tb;
         fail($sformatf("datapath beat captured at edge %0d reached egress after the clamp limit at edge %0d",
                        edge_of(last_functional_capture), fourth_edge));
       end
-      if (cut_ends != 1 - phase) begin
-        fail($sformatf("%0d line ends added after the rail fault %s", cut_ends,
-                       phase == 0 ? "in a line, expected 1" : "between groups, expected 0"));
+      if (phase == 0 && cut_ends != 1) begin
+        fail($sformatf("%0d line ends added after the rail fault in a line, expected 1", cut_ends));
+      end
+      if (phase == 1 && cut_ends != 0) begin
+        fail($sformatf("%0d line ends added after the rail fault between groups, expected 0", cut_ends));
       end
       cut_ends_allowed = 0;
       if (dp_power_en !== 1'b0) begin
