@@ -10,25 +10,27 @@ include tools/tools.mk
 RTL_FILES := rtl/frc_pkg.sv $(filter-out rtl/frc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 SYNTH_INPUTS := $(RTL_FILES) constraints/frc.sdc tools/synth.tcl tools/tools.mk
-FLOORPLAN_INPUTS := flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl constraints/frc.sdc \
+FLOORPLAN_INPUTS := flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/post_floorplan.tcl flow/scan_swap.tcl flow/tie_groups.tcl constraints/frc.sdc \
   flow/floorplan.tcl flow/names.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/domains.tcl \
   flow/pdn.tcl flow/supply_pins.tcl $(wildcard flow/frc.upf)
 PLACE_INPUTS := flow/config.mk flow/names.tcl flow/scan_stitch.tcl flow/domains.tcl flow/timing_report.tcl
 CTS_INPUTS := flow/config.mk flow/domains.tcl flow/post_cts.tcl flow/timing_report.tcl flow/clock_report.tcl
 GRT_INPUTS := flow/config.mk flow/domains.tcl flow/global_route_layers.tcl flow/timing_report.tcl
-ROUTE_INPUTS := flow/config.mk
+ROUTE_INPUTS := flow/config.mk flow/route.mk flow/route_rounds.tcl flow/fill_supplies.tcl flow/domains.tcl flow/names.tcl
+FINAL_INPUTS := flow/config.mk flow/route.mk flow/timing_report.tcl
 ROUTE_THREADS := 8
 
 RESULTS := $(call FLOW_RESULTS,$(FLOW_WORK))
 
-.PHONY: all synth floorplan place cts grt route FORCE
-all: synth place
+.PHONY: all synth floorplan place cts grt route final FORCE
+all: final
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.done
 place: $(BUILD)/place.done $(BUILD)/placed.def
 cts: $(BUILD)/cts.done
 grt: $(BUILD)/grt.done
 route: $(BUILD)/route.done
+final: $(BUILD)/synth.v $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/final.v
 
 # Hash of files $(1) and text $(2), kept only if it changed
 define write_key
@@ -110,23 +112,40 @@ $(BUILD)/grt.done: $(BUILD)/keys/grt
 	  FRC_STAGE=5_1_grt FRC_TREE=1 FRC_ROUTED=1
 	touch $@
 
-# Detailed route and fill
+# Detailed route, further calls while violations remain, and fill cells
 $(BUILD)/keys/route: $(BUILD)/grt.done FORCE
 	$(call write_key,$(BUILD)/keys/grt $(ROUTE_INPUTS),$(TOOL_VERSIONS))
 
 $(BUILD)/route.done: $(BUILD)/keys/route
-	rm -f $@
-	$(call FLOW_CMD,$(FLOW_WORK)) do-route NUM_CORES=$(ROUTE_THREADS)
+	rm -f $@ $(BUILD)/final.done
+	$(call FLOW_CMD,$(FLOW_WORK)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_THREADS)
 	touch $@
 
-# Checks of every landing: unit tests, bench, coverage and mutants, the flow through placement,
-# the early sign-off run, the floorplan check, the equivalence of the placed netlist and the scan shift
+# Final report with extracted parasitics, the final DEF and netlist, and the GDS with the SRAMs merged
+$(BUILD)/keys/final: $(BUILD)/route.done FORCE
+	$(call write_key,$(BUILD)/keys/route $(FINAL_INPUTS),$(TOOL_VERSIONS))
+
+$(BUILD)/final.done: $(BUILD)/keys/final
+	rm -f $@
+	$(call FLOW_CMD,$(FLOW_WORK)) do-finish do-gds
+	$(call FLOW_CMD,$(FLOW_WORK)) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl RUN_LOG_NAME_STEM=6_timing \
+	  FRC_STAGE=6_1_fill FRC_TREE=1 FRC_EXTRACT=1
+	cp $(RESULTS)/6_final.def $(BUILD)/final.def
+	cp $(RESULTS)/6_final.v $(BUILD)/final.v
+	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
+	touch $@
+
+$(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.done
+
+# Checks of every landing: unit tests, bench, coverage and mutants, the flow through routing and GDS,
+# the early sign-off run, sign-off's layout and timing checks on the routed layout, the floorplan check,
+# the equivalence of the final netlist and the scan shift
 .PHONY: ci
 ci:
 	scripts/ci.sh
 include tools/equivalence.mk
 
-# Walking-one shift through every scan chain of the placed netlist
+# Walking-one shift through every scan chain of the final netlist
 .PHONY: scan-walk
-scan-walk: $(BUILD)/placed.def
+scan-walk: $(BUILD)/final.def
 	scripts/scan_walk.sh

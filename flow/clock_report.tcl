@@ -73,6 +73,87 @@ foreach name [lrange $outside 0 19] {
   lappend lines "  outside u_dp: $name"
 }
 
+# Clock arrival at a pin, midway between early and late, at one corner
+proc frc_arrival {pin clock corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "frc clock report: no arrival of $clock at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Spread of arrivals over a list of clock pins: count, earliest, latest
+proc frc_spread {pins clock corner} {
+  if {[llength $pins] == 0} {
+    error "frc clock report: no register clock pins for $clock"
+  }
+  set times [lmap pin $pins {frc_arrival $pin $clock $corner}]
+  return [list [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+proc frc_clock_pins {cells} {
+  set pins {}
+  set seen [dict create]
+  foreach cell $cells {
+    set name [get_full_name $cell]
+    if {$name eq "" || [dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"] {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Port registers: the first registers behind each input port and the last ahead of each output port
+set port_groups {
+  clk_core {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser*} {dp_power_en}
+  clk_sc {m_axis_tready} {m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser*}
+}
+foreach {clock inputs outputs} $port_groups {
+  set capture [get_fanout -from [get_ports $inputs] -endpoints_only -flat -only_cells]
+  set launch [get_fanin -to [get_ports $outputs] -startpoints_only -flat -only_cells]
+  set pins [frc_clock_pins [concat $capture $launch]]
+  foreach corner {slow fast} {
+    lassign [frc_spread $pins $clock $corner] count earliest latest
+    lappend lines [format "%-9s port registers, %s: %4d registers, arrival %.3f to %.3f ns, skew %.3f ns" \
+      $clock $corner $count $earliest $latest [expr {$latest - $earliest}]]
+  }
+}
+
+# Each SRAM's clock against the registers that capture its read data
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set clock [expr {[string match u_egress.* $name] ? "clk_sc" : "clk_core"}]
+  # The read port is the one whose data output drives a register
+  set port ""
+  foreach side {A B} {
+    set iterm [$inst findITerm ${side}_DOUT\[0\]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+      set port $side
+    }
+  }
+  if {$port eq ""} {
+    error "frc clock report: $name has no read port that drives a register"
+  }
+  set sram_clock [get_pins "[string map {[ \\[ ] \\]} $name]/${port}_CLK"]
+  set capture [get_fanout -from [get_pins "[string map {[ \\[ ] \\]} $name]/${port}_DOUT*"] -endpoints_only -flat -only_cells]
+  set pins [frc_clock_pins $capture]
+  foreach corner {slow fast} {
+    set own [frc_arrival $sram_clock $clock $corner]
+    lassign [frc_spread $pins $clock $corner] count earliest latest
+    lappend lines [format "%-52s %s %s: clock %.3f ns, %3d capture registers %.3f to %.3f ns (%+.3f to %+.3f)" \
+      $name ${port}_CLK $corner $own $count $earliest $latest [expr {$earliest - $own}] [expr {$latest - $own}]]
+  }
+}
+
 set summary [open $summary_path a]
 foreach line $lines {
   puts $line

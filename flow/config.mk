@@ -35,7 +35,7 @@ export CORE_UTILIZATION = 62
 export CORE_ASPECT_RATIO = 2
 export FOOTPRINT_TCL = $(FRC_ROOT)/flow/floorplan.tcl
 export MAKE_TRACKS = $(FRC_ROOT)/flow/tracks.tcl
-export POST_FLOORPLAN_TCL = $(FRC_ROOT)/flow/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FRC_ROOT)/flow/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FRC_ROOT)/flow/macros.tcl
 export TAPCELL_TCL = $(FRC_ROOT)/flow/tapcell.tcl
 export PDN_TCL = $(FRC_ROOT)/flow/pdn.tcl
@@ -76,5 +76,5 @@ export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FRC_ROOT)/flow/post_cts.tcl
 
-# Fill without decap cells, which break the Metal1 spacing rule
-export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# Detailed routing and fill, kept apart so that a change there redoes only those stages
+include $(FRC_ROOT)/flow/route.mk

@@ -107,6 +107,13 @@ proc frc_assign_domains {} {
   }
   set group [lindex [$region getGroups] 0]
   set box [lindex [$region getBoundaries] 0]
+  # The strip's rows stop short of the region, so its cells go to their end
+  set strip_ux [$box xMin]
+  foreach row [$block getRows] {
+    if {[string match *_strip [$row getName]]} {
+      set strip_ux [expr {min($strip_ux, [[$row getBBox] xMax])}]
+    }
+  }
   set joined 0
   set left 0
   set moved 0
@@ -117,8 +124,12 @@ proc frc_assign_domains {} {
     if {![frc_has_signals $inst]} {
       continue
     }
-    set switched 0
+    # Antenna diodes have no output: they stay where repair put them and take the supply there
     set output [frc_output_net $inst]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set switched 0
     if {[frc_driven_from_switched $inst]} {
       set switched 1
     } elseif {$output ne "NULL" && [frc_feeds_only_switched $output]} {
@@ -140,8 +151,8 @@ proc frc_assign_domains {} {
     if {$switched && $x < [$box xMin]} {
       $inst setLocation [$box xMin] $y
       incr moved
-    } elseif {!$switched && $x + $width > [$box xMin]} {
-      $inst setLocation [expr {[$box xMin] - $width}] $y
+    } elseif {!$switched && $x + $width > $strip_ux} {
+      $inst setLocation [expr {$strip_ux - $width}] $y
       incr moved
     }
   }
@@ -171,7 +182,7 @@ proc frc_connect_supplies {} {
     set net $always_on
     if {[$inst getGroup] ne "NULL" || [frc_switched_name [$inst getName]]} {
       set net $switched
-    } elseif {![frc_has_signals $inst] && [$inst isPlaced]} {
+    } elseif {(![frc_has_signals $inst] || [frc_output_net $inst] eq "NULL") && [$inst isPlaced]} {
       lassign [$inst getLocation] x y
       if {$x >= [$box xMin]} {
         set net $switched
@@ -181,6 +192,11 @@ proc frc_connect_supplies {} {
       $iterm connect $net
     }
   }
+}
+
+# After detailed routing cells must not move, so a routed stage sets ::frc_routed first
+if {[info exists ::frc_routed] && $::frc_routed} {
+  return
 }
 
 # Run the assignment ahead of every detailed placement of this stage

@@ -14,8 +14,10 @@ if {[info exists ::env(FRC_TREE)] && $::env(FRC_TREE)} {
   read_sdc $::env(FRC_FLOW_SDC)
 }
 
-# Wires from the global route once there is one
-if {[info exists ::env(FRC_ROUTED)] && $::env(FRC_ROUTED)} {
+# Extracted wires once detailed routing is done, else those of the global route once there is one
+if {[info exists ::env(FRC_EXTRACT)] && $::env(FRC_EXTRACT)} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} elseif {[info exists ::env(FRC_ROUTED)] && $::env(FRC_ROUTED)} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
