@@ -43,16 +43,24 @@ step units_aon sh tests/units/run_aon.sh
 step signoff_function signoff_step build/ci_function --only lock,design,bench,coverage,mutants
 
 # Full-size flow through placement
-step flow make place
+step flow_place make place
 
 # Constraints on the placed layout, and the floorplan targets
 step signoff_early signoff_step build/ci_early --early build/frc/placed.def
 step floorplan_check env DEF=build/frc/placed.def openroad -no_init -exit scripts/check_floorplan.tcl
 
-# The placed netlist against the RTL
+# Clock tree, routing, fill and GDS
+step flow_route make final
+
+# The routed layout: constraints that match nothing, unconstrained endpoints, macros, supplies, opens,
+# router faults and slack with extracted wires, each failing unless signoff/pending lists it
+step signoff_routed signoff_step build/ci_routed \
+  --only sdc,constrained,exceptions,placement,macros,grid,routing,parasitics,slack
+
+# The final netlist against the RTL
 step equivalence make equivalence
 
-# Walking-one shift through every scan chain
+# Walking-one shift through every scan chain of the final netlist
 step scan_walk make scan-walk
 
 echo

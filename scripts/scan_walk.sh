@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Walking-one shift simulation of the placed netlist's scan chains
+# Walking-one shift simulation of the final netlist's scan chains
 # scripts/scan_walk.sh, or with NETLIST=FILE and CHAINS=FILE to simulate a netlist copy as it is
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -15,8 +15,8 @@ mkdir -p "$work/input"
 
 # Inputs copied first, so a rebuild of the layout meanwhile does not change them
 if [ -z "${NETLIST:-}" ]; then
-  cp "$source_dir/placed.def" "$source_dir/scan_chains.txt" "$work/input/"
-  DEF="$work/input/placed.def" VERILOG="$work/frc.v" openroad -no_init -exit scripts/scan_walk_netlist.tcl \
+  cp "$source_dir/final.def" "$source_dir/scan_chains.txt" "$work/input/"
+  DEF="$work/input/final.def" VERILOG="$work/frc.v" openroad -no_init -exit scripts/scan_walk_netlist.tcl \
     > "$work/netlist.log" 2>&1 || { tail -20 "$work/netlist.log"; exit 1; }
   netlist=$work/frc.v
   chains=$work/input/scan_chains.txt
