@@ -1,5 +1,5 @@
-# Equivalence of the placed netlist with the RTL
-EQ_STAGE ?= 3_6_place_repair_timing
+# Equivalence of the final netlist with the RTL
+EQ_STAGE ?= 6_final
 EQ_THREADS ?= 3
 EQ_BUDGET_S ?= 1800
 EQ_CLOCKS := clk_core clk_sc
@@ -28,7 +28,7 @@ EQ_CUT_PORTS = perl -0p \
   -e 's{^(\s*)output(\s+\[\d+:\d+\])?\s+($(call eq_alternatives,$(EQ_SCAN_OUTPUTS)));}{$$1wire$$2 $$3;}mg'
 
 .PHONY: equivalence
-equivalence: $(BUILD)/synth/frc.v $(BUILD)/place.done
+equivalence: $(BUILD)/synth/frc.v $(BUILD)/final.v
 	rm -rf $(EQ_WORK)
 	mkdir -p $(EQ_WORK)/in
 
@@ -37,12 +37,10 @@ equivalence: $(BUILD)/synth/frc.v $(BUILD)/place.done
 	  --findings $(EQ_WORK)/in/ref_findings.txt -o $(EQ_WORK)/in/ref.v $(RTL_FILES) > $(EQ_WORK)/ref.log 2>&1 \
 	  || { tail -20 $(EQ_WORK)/ref.log; exit 1; }
 
-# Netlist of the placed database
-	ODB_FILE=$(abspath $(RESULTS))/$(EQ_STAGE).odb VERILOG_FILE=$(abspath $(EQ_WORK))/$(EQ_STAGE).v \
-	  laypnr -no_init -exit $(FLOW_HOME)/scripts/write_verilog.tcl > $(EQ_WORK)/write_verilog.log 2>&1 \
-	  || { tail -20 $(EQ_WORK)/write_verilog.log; exit 1; }
-	$(EQ_CUT_PORTS) $(EQ_WORK)/$(EQ_STAGE).v > $(EQ_WORK)/in/place.v
-	! grep -qE '^\s*output.*\b($(call eq_alternatives,$(EQ_SCAN_OUTPUTS)))\b' $(EQ_WORK)/in/place.v
+# Netlist of the final database, physical-only cells left out
+	cp $(BUILD)/final.v $(EQ_WORK)/$(EQ_STAGE).v
+	$(EQ_CUT_PORTS) $(EQ_WORK)/$(EQ_STAGE).v > $(EQ_WORK)/in/final.v
+	! grep -qE '^\s*output.*\b($(call eq_alternatives,$(EQ_SCAN_OUTPUTS)))\b' $(EQ_WORK)/in/final.v
 
 # Inner stages of the synthesis run that made this netlist
 	cp -r $(BUILD)/synth/stages $(EQ_WORK)/in/stages
@@ -52,7 +50,7 @@ equivalence: $(BUILD)/synth/frc.v $(BUILD)/place.done
 	printf '%s\n' \
 	  'input_paths:' \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
-	  "  - ['in/place.v', 'in/ref.v.boxes']" \
+	  "  - ['in/final.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: 'frc'" \
 	  "verilog_design2_top: 'frc'" \
 	  "liberty_files: $(call eq_list,$(EQ_LIBS))" \
