@@ -13,11 +13,11 @@ SYNTH_INPUTS := $(RTL_FILES) constraints/frc.sdc tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS := flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/post_floorplan.tcl flow/scan_swap.tcl flow/tie_groups.tcl constraints/frc.sdc \
   flow/floorplan.tcl flow/names.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/domains.tcl \
   flow/pdn.tcl flow/supply_pins.tcl $(wildcard flow/frc.upf)
-PLACE_INPUTS := flow/config.mk flow/names.tcl flow/scan_stitch.tcl flow/domains.tcl flow/timing_report.tcl
+PLACE_INPUTS := flow/config.mk flow/port_buffers.tcl flow/names.tcl flow/scan_stitch.tcl flow/domains.tcl flow/timing_report.tcl
 CTS_INPUTS := flow/config.mk flow/domains.tcl flow/post_cts.tcl flow/timing_report.tcl flow/clock_report.tcl
 GRT_INPUTS := flow/config.mk flow/domains.tcl flow/global_route_layers.tcl flow/timing_report.tcl
 ROUTE_INPUTS := flow/config.mk flow/route.mk flow/route_rounds.tcl flow/fill_supplies.tcl flow/domains.tcl flow/names.tcl
-FINAL_INPUTS := flow/config.mk flow/route.mk flow/timing_report.tcl
+FINAL_INPUTS := flow/config.mk flow/route.mk flow/timing_report.tcl flow/clock_report.tcl
 ROUTE_THREADS := 8
 
 RESULTS := $(call FLOW_RESULTS,$(FLOW_WORK))
@@ -130,6 +130,8 @@ $(BUILD)/final.done: $(BUILD)/keys/final
 	$(call FLOW_CMD,$(FLOW_WORK)) do-finish do-gds
 	$(call FLOW_CMD,$(FLOW_WORK)) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl RUN_LOG_NAME_STEM=6_timing \
 	  FRC_STAGE=6_1_fill FRC_TREE=1 FRC_EXTRACT=1
+	$(call FLOW_CMD,$(FLOW_WORK)) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=6_clock \
+	  FRC_STAGE=6_1_fill FRC_EXTRACT=1
 	cp $(RESULTS)/6_final.def $(BUILD)/final.def
 	cp $(RESULTS)/6_final.v $(BUILD)/final.v
 	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
@@ -149,3 +151,25 @@ include tools/equivalence.mk
 .PHONY: scan-walk
 scan-walk: $(BUILD)/final.def
 	scripts/scan_walk.sh
+
+# Static IR drop of each rail from its own feed points at 1.25 times the workload's power, from the
+# instance powers of the last sign-off run
+SIGNOFF_OUT := build/signoff/frc
+.PHONY: ir
+ir: $(BUILD)/final.done
+	$(call FLOW_CMD,$(FLOW_WORK)) run RUN_SCRIPT=$(CURDIR)/flow/ir_drop.tcl RUN_LOG_NAME_STEM=6_ir \
+	  FRC_POWER=$(abspath $(SIGNOFF_OUT))/power/instances.tsv FRC_IR_REPORT=$(abspath $(BUILD))/ir_drop.txt
+	cat $(BUILD)/ir_drop.txt
+
+# Everything from a clean checkout to GDS, the whole sign-off run, and the project's own checks:
+# the scan shift on the final netlist and the IR drop at 1.25 times the workload. Outside CI.
+.PHONY: signoff
+signoff: final
+	rm -rf $(SIGNOFF_OUT)
+	mkdir -p $(dir $(SIGNOFF_OUT))
+	set -o pipefail; status=0; \
+	signoff run signoff/frc.toml --out $(SIGNOFF_OUT) -j 8 | tee $(SIGNOFF_OUT).log || status=1; \
+	$(MAKE) --no-print-directory scan-walk || status=1; \
+	$(MAKE) --no-print-directory ir || status=1; \
+	tail -1 $(SIGNOFF_OUT).log; \
+	exit $$status

@@ -4,7 +4,11 @@ set stage $::env(FRC_STAGE)
 load_design $stage.odb $stage.sdc
 set ::clock_tree_built 1
 read_sdc $::env(FRC_FLOW_SDC)
-estimate_parasitics -placement
+if {[info exists ::env(FRC_EXTRACT)] && $::env(FRC_EXTRACT)} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 set summary_path $::env(REPORTS_DIR)/${stage}_clock.txt
 

@@ -56,7 +56,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 
 # Cells added by repair join the power domain of what they drive, ahead of each legalization
-export PRE_RESIZE_TCL = $(FRC_ROOT)/flow/domains.tcl
+export PRE_RESIZE_TCL = $(FRC_ROOT)/flow/port_buffers.tcl
 export PRE_DETAIL_PLACE_TCL = $(FRC_ROOT)/flow/domains.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FRC_ROOT)/flow/domains.tcl
 export PRE_CTS_TCL = $(FRC_ROOT)/flow/domains.tcl

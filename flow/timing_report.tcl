@@ -14,9 +14,10 @@ if {[info exists ::env(FRC_TREE)] && $::env(FRC_TREE)} {
   read_sdc $::env(FRC_FLOW_SDC)
 }
 
-# Extracted wires once detailed routing is done, else those of the global route once there is one
+# Extracted wires once detailed routing is done, as the final report wrote them, else those of the
+# global route once there is one
 if {[info exists ::env(FRC_EXTRACT)] && $::env(FRC_EXTRACT)} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  read_spef $::env(RESULTS_DIR)/6_final.spef
 } elseif {[info exists ::env(FRC_ROUTED)] && $::env(FRC_ROUTED)} {
   estimate_parasitics -global_routing
 } else {
