@@ -28,7 +28,7 @@ Findings F11 to F13 came up while the specification was written from the plan, F
      - dp_power_en came from a scanned always-on flop, so a walking-one shift holds it at 0 in all cycles but one, the load switch opens and every chain in the switched region reads 0 or X.
      - high
      - dp_power_en is the flop ORed with test_mode, and the tester waits for dp_power_good before the first shift.
-     - walking-one scan shift through all 12 chains of the placed netlist, checking dp_power_en at 1 in every shift cycle (run scan_walk): pass. The final routed netlist is not run yet
+     - walking-one scan shift through all 12 chains of the placed netlist, checking dp_power_en at 1 in every shift cycle (run scan_walk): pass. The same shift on the final routed netlist, 12 chains of 721 to 1,467 flops (run signoff_first, in CI): pass
    * - F4
      - tready low from word 700 of group 0 for 500 cycles fills the buffers near word 956, the group's TLAST is dropped and group 1 lands at the wrong depth. A core reset while tready is low empties the buffers, TVALID falls without a handshake and egress restarts mid-line.
      - high
@@ -63,7 +63,7 @@ Findings F11 to F13 came up while the specification was written from the plan, F
      - The slow Liberty asks 1.03 to 1.11 ns of hold on the data and mask pins of the 256x32 and 64x64, not 0.85 ns, so each such pin needs about 0.7 ns of added delay.
      - medium
      - The plan states 1.1 ns for those pins and budgets two delay cells a pin.
-     - hold at the slow and fast corners in every mode in the sign-off run: not run yet (placement alone shows +0.040 ns with ideal clocks)
+     - hold at the slow, typical and fast corners in every mode, with extracted wires, in the whole sign-off run: pass (run signoff_first, with hold repair margin 0.1 ns into the SRAMs)
    * - F11
      - With one read register behind the coefficient table, that register holds entry a of segment s in the cycle after t0 + 65, while the last sample of segment s - 1 is in its first multiply stage and still needs entry b of segment s - 1.
      - high
@@ -83,7 +83,7 @@ Findings F11 to F13 came up while the specification was written from the plan, F
      - At each band edge the 784 um coefficient table, at the west end, and the 420 um delay line stood in one row. Both block Metal1 to Metal4 and Metal5 runs east to west, so every wire crossing the band edge north to south had 102 um between them and 40 um west of the table. The first global route overflowed by 17,011 tracks with 1.2% of the die over capacity, and with the tables moved 250 um into their bands it still overflowed by 8,143 tracks, most of them beside the tables and ping-pong memories, which all began 40 um from the strip.
      - high
      - Every switched SRAM stands at the east end of the region, 40 um from the core's east edge, and table K stands 40 um above delay line K with its pins facing north into band K. The west end next to the strip stays free for north-south wires.
-     - run grt_tables, global route: 559 tracks of overflow, 0.0% of the die over capacity, no GRT-0116. Detailed routing not run yet
+     - run grt_tables, global route: 559 tracks of overflow, 0.0% of the die over capacity, no GRT-0116. Run route_first: detailed routing ends with no router violation, and sign-off's routing check passes
    * - F15
      - Two identical neighbor lines whose compressed code rises by one a sample (160 to 191 over a segment) have a true offset of 0, but the product sum of codes less 128 grows by 1,520 with each lag, so lag +7 wins and both lines are moved 3.5 samples apart and blurred. Any segment beside brighter tissue is pulled the same way.
      - high

@@ -280,3 +280,35 @@ that of the placed instances, macros included, and its share of the core.
      - 559 tracks, 0.0% of the die
      - not routed
      - 3.30 mm2, 65%
+   * - :doc:`route_first`, netlist of grt_tables
+     - detailed route, two calls
+     - none
+     - none
+     - none
+     - 559 tracks at global route
+     - 147 after the first call, 11 after the second; grid faults found, VSS in two pieces
+     - 3.30 mm2, 65%
+   * - :doc:`route_first`, frozen netlist
+     - global route, repaired
+     - +0.499 / +0.342
+     - 0 / 0
+     - +0.096
+     - 537 tracks, 0.0% of the die
+     - not routed
+     - 3.40 mm2, 65%
+   * - :doc:`signoff_first`, run A
+     - GDS, whole sign-off run
+     - +0.344 (every mode and corner)
+     - 0
+     - +0.053
+     - 477 tracks at global route
+     - router 0, deck 12 (M2.b); electrical fails on 2 ports
+     - 2.17 mm2 of cells, 64.7%
+   * - :doc:`signoff_first`, run B
+     - GDS, whole sign-off run
+     - +0.100 (every mode and corner)
+     - 0
+     - +0.052
+     - 497 tracks at global route
+     - router 0, deck 8 (M2.b)
+     - 2.17 mm2 of cells, 64.7%

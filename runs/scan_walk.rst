@@ -108,3 +108,10 @@ Not checked
   joins the registers in the order of the file, so both must come from the same placement. The script
   copies them together but does not compare them.
 - The netlists after the clock tree and routing. Each needs its DEF in place of ``placed.def``.
+
+Later runs
+----------
+
+Since run route_first the script reads ``build/frc/final.def``, the routed layout with its fill, and
+CI runs it there. On the frozen netlist the 12 chains hold 721 to 1,467 flops and all pass, with
+dp_power_en at 1 in every shift cycle (run signoff_first).
