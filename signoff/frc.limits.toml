@@ -47,3 +47,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_transmit_cycles"
 max = 12900
+
+# outline of the frozen netlist at 62% starting utilization, 1,636.8 x 3,273.6 um
+[[goal]]
+figure = "die_area_um2"
+max = 5358300
