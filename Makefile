@@ -173,3 +173,12 @@ signoff: final
 	$(MAKE) --no-print-directory ir || status=1; \
 	tail -1 $(SIGNOFF_OUT).log; \
 	exit $$status
+
+# Clock gates of the final netlist and the share of registers behind them; with the last sign-off run's
+# instance powers, the power split into clock, sequential, combinational and macro
+.PHONY: gating power-split
+gating: $(BUILD)/final.v
+	python3 scripts/clock_gates.py $(BUILD)/final.v | tee $(BUILD)/clock_gates.txt
+
+power-split: $(BUILD)/final.v
+	python3 scripts/clock_gates.py $(BUILD)/final.v --power $(SIGNOFF_OUT)/power/instances.tsv | tee $(BUILD)/power_split.txt
