@@ -54,6 +54,15 @@ proc frc_clock_tree {net} {
   return [list $sinks $cells]
 }
 
+proc frc_tree_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
 set block [ord::get_db_block]
 set lines {}
 foreach clock {clk_core clk_sc} {
@@ -76,6 +85,36 @@ lappend lines "u_cg_dp gated clock: $sinks sinks, [llength $cells] tree cells, [
 foreach name [lrange $outside 0 19] {
   lappend lines "  outside u_dp: $name"
 }
+
+# Every bank gate's subtree: its size, its widest net, and tree cells on the other domain's supply
+set always_on_supply [$block findNet VDD]
+set gate_count 0
+set gate_sinks 0
+set widest 0
+set misplaced 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [$inst getName] eq "u_cg_dp.u_cell"} {
+    continue
+  }
+  incr gate_count
+  set switched [string match u_dp.* [$inst getName]]
+  set gclk [[$inst findITerm GCLK] getNet]
+  lassign [frc_clock_tree $gclk] sinks cells
+  incr gate_sinks $sinks
+  foreach net [concat [list $gclk] [lmap cell $cells {frc_tree_output $cell}]] {
+    if {$net ne "NULL"} {
+      set widest [expr {max($widest, [llength [$net getITerms]] - 1)}]
+    }
+  }
+  foreach cell $cells {
+    set supply [[$cell findITerm VDD] getNet]
+    if {($switched && $supply ne $switched_supply) || (!$switched && $supply ne $always_on_supply)} {
+      incr misplaced
+      lappend lines "  tree cell on the wrong supply: [$cell getName] below [$inst getName]"
+    }
+  }
+}
+lappend lines "bank gates: $gate_count, $gate_sinks sinks behind them, widest gated net fanout $widest, $misplaced tree cells on the wrong supply"
 
 # Clock arrival at a pin, midway between early and late, at one corner
 proc frc_arrival {pin clock corner} {

@@ -55,6 +55,40 @@ foreach clock {clk_core clk_sc} {
 }
 close $summary
 
+# Clock-gate enables, checked against the clock edge at each gate
+set gate_pins {}
+foreach gate [get_cells -hierarchical * -filter "ref_name == sg13g2_slgcp_1"] {
+  lappend gate_pins [get_pins [get_full_name $gate]/GATE]
+}
+set gates [open $::env(REPORTS_DIR)/${stage}_gate_enables.txt w]
+puts $gates "clock gates: [llength $gate_pins]"
+foreach {delay check corners} {max setup {slow} min hold {slow fast}} {
+  foreach corner $corners {
+    set paths [find_timing_paths -to $gate_pins -path_delay $delay -scenes $corner \
+      -group_path_count 100000 -endpoint_path_count 1]
+    set worst none
+    set failing 0
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if {$worst eq "none" || $slack < $worst} {
+        set worst $slack
+      }
+      if {$slack < 0.0} {
+        incr failing
+      }
+    }
+    if {$worst ne "none"} {
+      set worst [format %.3f $worst]
+    }
+    set line [format "gate enables %-6s %-5s worst %8s failing %d of %d" $check $corner $worst $failing [llength $paths]]
+    puts $line
+    puts $gates $line
+  }
+}
+close $gates
+report_checks -to $gate_pins -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -digits 3 \
+  > $::env(REPORTS_DIR)/${stage}_paths_gate_enables.rpt
+
 # Worst paths of each clock, for the RTL
 foreach clock {clk_core clk_sc} {
   report_checks -path_delay max -path_group $clock -scenes slow -group_path_count 10 -endpoint_path_count 1 \
