@@ -303,7 +303,7 @@ The die is 2:1 with its long edge on the west, where every signal pin sits, sout
 Every bus has bit 0 at its south end.
 
 The core is sized at 62% utilization from the synthesized cell area, with every flop counted at the size of its scan twin, plus the SRAM area.
-On the frozen netlist (run route_first) that is 2.03 mm2 of cells and 1.23 mm2 of SRAMs, so the core needs 5.25 mm2 and the die, with 10 um around the core, is 1,636.8 by 3,273.6 um (5,358,248 um2).
+On the frozen netlist (run route_first) that is 2.03 mm2 of cells and 1.23 mm2 of SRAMs, so the core needs 5.25 mm2 and the die, with 10 um around the core, is 1,636.8 by 3,273.6 um (5,358,228 um2, as sign-off records it in run signoff_first).
 
 The always-on strip runs the full height of the west edge.
 Its width is chosen so that the rows of both domains fill alike, and with 0.20 mm2 of always-on cells against 1.83 mm2 of switched cells it comes out at 239 um, narrower than the 340 um first planned.
