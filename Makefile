@@ -173,3 +173,116 @@ signoff: final
 	$(MAKE) --no-print-directory ir || status=1; \
 	tail -1 $(SIGNOFF_OUT).log; \
 	exit $$status
+
+# Hand-off views of the final layout that build/frc holds, into build/frc/handoff: the merged GDS, the
+# abstract, Liberty and parasitics of the slow, typical and fast corners, the netlist with and without
+# supplies, standalone constraints of each mode and the power intent. They read the layout and do not
+# rebuild it, so run make final first. They depend only on the flow's results, never on a stage's key.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff.work
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func bypass shift
+HANDOFF_THREADS := 2
+HANDOFF_FILES := $(HANDOFF)/frc.gds $(HANDOFF)/frc.lef $(HANDOFF)/frc.v $(HANDOFF)/frc_pg.v $(HANDOFF)/frc.upf \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/frc_$(corner).lib $(HANDOFF)/frc_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/frc_$(mode).sdc)
+
+# Parasitics by corner as sign-off takes them: the flow's own extraction at the typical corner, and the
+# same with every capacitance 12% higher at the slow corner and 12% lower at the fast
+SPEF_CAP_UNIT_slow := 1.12
+SPEF_CAP_UNIT_fast := 0.88
+
+# One corner's libraries in a session, the typical ones named after the slow ones
+HANDOFF_FLOW = $(call FLOW_CMD,$(FLOW_WORK)) run NUM_CORES=$(HANDOFF_THREADS) FRC_HANDOFF=$(abspath $(HANDOFF)) \
+  TYP_LIB_FILES='$$(subst slow_1p08V_125C,typ_1p20V_25C,$$(SLOW_LIB_FILES))'
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES)
+	ls -l $(HANDOFF)
+
+$(HANDOFF_WORK)/abstract.done: $(RESULTS)/6_final.odb flow/handoff_abstract.tcl
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	$(HANDOFF_FLOW) RUN_SCRIPT=$(CURDIR)/flow/handoff_abstract.tcl RUN_LOG_NAME_STEM=handoff_abstract \
+	  FRC_RAW_LEF=$(abspath $(HANDOFF_WORK))/raw.lef
+	touch $@
+
+$(HANDOFF)/frc_pg.v: $(HANDOFF_WORK)/abstract.done
+
+$(HANDOFF)/frc_typ.spef: $(RESULTS)/6_final.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/frc_slow.spef $(HANDOFF)/frc_fast.spef: $(HANDOFF)/frc_%.spef: $(HANDOFF)/frc_typ.spef
+	sed '1,30s/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_CAP_UNIT_$*) PF/' $< > $@.new
+	head -30 $@.new | grep -qx '\*C_UNIT $(SPEF_CAP_UNIT_$*) PF'
+	mv $@.new $@
+
+$(HANDOFF)/frc.lef: $(HANDOFF_WORK)/abstract.done $(RESULTS)/6_final.def scripts/handoff_lef.py scripts/feed_points.py
+	python3 scripts/handoff_lef.py $(HANDOFF_WORK)/raw.lef $(RESULTS)/6_final.def $@
+
+# The views' constraints are the flow's own, which time every port, without the driving cells
+$(HANDOFF_WORK)/views.sdc: constraints/frc.sdc
+	mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+$(HANDOFF)/frc_%.lib: $(HANDOFF)/frc_%.spef $(HANDOFF_WORK)/views.sdc flow/handoff_views.tcl
+	$(HANDOFF_FLOW) RUN_SCRIPT=$(CURDIR)/flow/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_view_$* \
+	  CORNERS=$* FRC_CORNER=$* FRC_VIEW_SDC=$(abspath $(HANDOFF_WORK))/views.sdc
+
+# Clock arrival at each mode's reference registers, at the slow and the fast corner
+define arrival_rule
+$(HANDOFF_WORK)/arrivals_$(1)_$(2).txt: $(HANDOFF)/frc_$(2).spef flow/handoff_arrivals.tcl constraints/$(1).sdc constraints/frc.sdc
+	$$(HANDOFF_FLOW) RUN_SCRIPT=$(CURDIR)/flow/handoff_arrivals.tcl RUN_LOG_NAME_STEM=handoff_arrivals_$(1)_$(2) \
+	  CORNERS=$(2) FRC_SPEF=$(abspath $(HANDOFF))/frc_$(2).spef FRC_MODE_SDC=$(CURDIR)/constraints/$(1).sdc \
+	  FRC_ARRIVALS=$$(abspath $$@)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(eval $(call arrival_rule,$(mode),$(corner)))))
+
+$(HANDOFF)/frc_%.sdc: $(HANDOFF_WORK)/arrivals_%_slow.txt $(HANDOFF_WORK)/arrivals_%_fast.txt scripts/handoff_sdc.tcl \
+  constraints/%.sdc constraints/frc.sdc
+	tclsh scripts/handoff_sdc.tcl constraints/$*.sdc $(word 1,$^) $(word 2,$^) $@
+
+$(HANDOFF)/frc.gds: $(RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/frc.v: $(RESULTS)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/frc.upf: flow/frc.upf
+	mkdir -p $(@D)
+	cp $< $@
+
+# Read-back of the abstract and the Liberty views in a small wrapper that OpenROAD places and times, against
+# the flat block's port slacks under the mode's own and the standalone constraints. A record for
+# runs/handoff.rst, outside CI.
+READBACK_MODE := func
+READBACK = $(HANDOFF_WORK)/readback_$(READBACK_MODE)
+KIT_CELL_LIB_slow := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+KIT_CELL_LIB_fast := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+define readback_corner
+	$(HANDOFF_FLOW) RUN_SCRIPT=$(CURDIR)/flow/handoff_ports.tcl RUN_LOG_NAME_STEM=handoff_ports_$(1) CORNERS=$(1) \
+	  FRC_SPEF=$(abspath $(HANDOFF))/frc_$(1).spef FRC_PORT_SDC=$(CURDIR)/constraints/$(READBACK_MODE).sdc \
+	  FRC_PORT_SLACK=$(abspath $(READBACK))/flat_$(1).tsv > $(READBACK)/flat_$(1).log 2>&1
+	$(HANDOFF_FLOW) RUN_SCRIPT=$(CURDIR)/flow/handoff_ports.tcl RUN_LOG_NAME_STEM=handoff_ports_standalone_$(1) CORNERS=$(1) \
+	  FRC_SPEF=$(abspath $(HANDOFF))/frc_$(1).spef FRC_PORT_SDC=$(abspath $(HANDOFF))/frc_$(READBACK_MODE).sdc \
+	  FRC_PORT_SLACK=$(abspath $(READBACK))/standalone_$(1).tsv > $(READBACK)/standalone_$(1).log 2>&1
+	FRC_HANDOFF=$(abspath $(HANDOFF)) FRC_CORNER=$(1) FRC_MODE=$(READBACK_MODE) FRC_WORK=$(abspath $(READBACK)) \
+	  FRC_CELL_LIB=$(KIT_CELL_LIB_$(1)) FRC_PORT_SLACK=$(abspath $(READBACK))/wrapper_$(1).tsv \
+	  openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_readback.tcl \
+	  > $(READBACK)/wrapper_$(1).log 2>&1 || { tail -20 $(READBACK)/wrapper_$(1).log; exit 1; }
+	echo "$(1) corner, mode $(READBACK_MODE)" >> $(READBACK)/compare.txt
+	python3 scripts/handoff_compare.py standalone=$(READBACK)/standalone_$(1).tsv \
+	  wrapper=$(READBACK)/wrapper_$(1).tsv flat=$(READBACK)/flat_$(1).tsv >> $(READBACK)/compare.txt
+
+endef
+
+.PHONY: handoff-readback
+handoff-readback: handoff
+	rm -rf $(READBACK)
+	mkdir -p $(READBACK)
+	$(call readback_corner,slow)
+	$(call readback_corner,fast)
+	cat $(READBACK)/compare.txt

@@ -32,4 +32,5 @@ def main():
         print(f"sources.{rail} = [{rows}]")
 
 
-main()
+if __name__ == "__main__":
+    main()
