@@ -312,3 +312,11 @@ that of the placed instances, macros included, and its share of the core.
      - 497 tracks at global route
      - router 0, deck 8 (M2.b)
      - 2.17 mm2 of cells, 64.7%
+   * - :doc:`handoff`, layout of signoff_first run A
+     - hand-off views, read back in a placed wrapper
+     - +0.600 at the ports (view, func, slow)
+     - 0
+     - +0.084 at the ports (view, func, fast)
+     - 0 in the wrapper's global route
+     - not checked
+     - as run A
