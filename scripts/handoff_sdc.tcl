@@ -178,7 +178,7 @@ proc set_output_delay {args} {
   port_delay set_output_delay -1 $args
 }
 
-# The sign-off tool's helper is replaced by the procs above
+# The sign-off tool's own SDC procs give way to those above
 rename source tcl_source
 proc source {path} {
   if {[string match /opt/signoff/* $path]} {
