@@ -104,12 +104,13 @@ dp_power_good    in    1 while VDD_SW is in regulation. Asynchronous, taken thro
                        of two cycles or more is seen
 ===============  ====  ==============================================================================
 
-The power controller changes state only at a transmit boundary (no transmit in progress and no data
-beat for 96 cycles). Counted in clk_core cycles, power-up runs as follows:
+Power-up starts as soon as the host asks for it in state OFF, while the change to interpolation, and
+power-down from FUNCTIONAL, wait for a transmit boundary (no transmit in progress and no data beat for
+96 cycles). Counted in clk_core cycles, power-up runs as follows:
 
 #. CONTROL bit 0 (FUNCTIONAL) is written in state OFF.
-#. Once the synchronized ``dp_power_good`` reads 0, ``dp_power_en`` rises. A switch that still reports
-   good from a previous cycle is waited for without limit.
+#. Once the synchronized ``dp_power_good`` reads 0, ``dp_power_en`` rises. While the switch still
+   reports good, the block waits, without a time-out.
 #. When the synchronized ``dp_power_good`` has read 1 for 16 cycles in a row, the clock gate of ``u_dp``
    opens, and its reset is released two cycles later. A fall of ``dp_power_good`` in those 16 cycles
    starts the count again. The state is LOADING, with a POWERED_UP status beat.
