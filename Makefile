@@ -155,11 +155,40 @@ scan-walk: $(BUILD)/final.def
 # Static IR drop of each rail from its own feed points at 1.25 times the workload's power, from the
 # instance powers of the last sign-off run
 SIGNOFF_OUT := build/signoff/frc
+define ir_solve
+	rm -rf $(BUILD)/ir
+	mkdir -p $(BUILD)/ir
+	$(call FLOW_CMD,$(FLOW_WORK)) run RUN_SCRIPT=$(CURDIR)/flow/ir_drop.tcl RUN_LOG_NAME_STEM=6_ir \
+	  FRC_POWER=$(abspath $(SIGNOFF_OUT))/power/instances.tsv FRC_IR_REPORT=$(abspath $(BUILD))/ir_drop.txt \
+	  FRC_IR_MAPS=$(abspath $(BUILD))/ir
+endef
+
 .PHONY: ir
 ir: $(BUILD)/final.done
-	$(call FLOW_CMD,$(FLOW_WORK)) run RUN_SCRIPT=$(CURDIR)/flow/ir_drop.tcl RUN_LOG_NAME_STEM=6_ir \
-	  FRC_POWER=$(abspath $(SIGNOFF_OUT))/power/instances.tsv FRC_IR_REPORT=$(abspath $(BUILD))/ir_drop.txt
+	$(ir_solve)
 	cat $(BUILD)/ir_drop.txt
+
+# Pictures in doc/images: the routed layout, placement density, routing congestion and each rail's IR
+# drop, from the final layout and the voltage maps of the IR solve
+IMAGES := doc/images
+IR_RAILS := VDD VDD_SW VSS
+IR_MAPS := $(foreach rail,$(IR_RAILS),$(BUILD)/ir/$(rail).csv)
+
+$(IR_MAPS) &: $(BUILD)/final.done flow/ir_drop.tcl $(SIGNOFF_OUT)/power/instances.tsv
+	$(ir_solve)
+
+# The heat maps need OpenROAD's own GUI, so the run target gets openroad in place of the layout tool.
+.PHONY: pictures
+pictures: $(BUILD)/final.def $(BUILD)/final.gds $(IR_MAPS)
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(BUILD)/final.gds -rd out=$(IMAGES)/frc_routed.png -rd height=900
+	$(call FLOW_CMD,$(FLOW_WORK)) run OPENROAD_EXE=$(shell command -v openroad) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/layout_pictures.tcl RUN_LOG_NAME_STEM=6_pictures \
+	  FRC_DEF=$(abspath $(BUILD))/final.def FRC_IMAGES=$(abspath $(IMAGES))
+	for rail in $(IR_RAILS); do \
+	  klayout -zz -r scripts/ir_map.py -rd voltages=$(BUILD)/ir/$$rail.csv -rd sources=$(BUILD)/ir/$$rail.sources \
+	    -rd gds=$(BUILD)/final.gds -rd rail=$$rail -rd out=$(IMAGES)/frc_ir_$$rail.png || exit 1; \
+	done
+	ls -l $(IMAGES)
 
 # Everything from a clean checkout to GDS, the whole sign-off run, and the project's own checks:
 # the scan shift on the final netlist and the IR drop at 1.25 times the workload. Outside CI.

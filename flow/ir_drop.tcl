@@ -1,7 +1,8 @@
 # Static IR drop of each rail from its own feed points, at 1.25 times the workload's power
 # Instance powers are those of sign-off's workload run (FRC_POWER, its power/instances.tsv). Static drop
 # is linear in the currents, so the figures scale with the factor. The target is 2% of the 1.2 V supply
-# of sign-off's power corner on each rail.
+# of sign-off's power corner on each rail. Each rail's feed points and pin voltages are left in
+# FRC_IR_MAPS as NET.sources and NET.csv, for its map.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
@@ -50,7 +51,7 @@ foreach net_name {VDD VDD_SW VSS} {
   set_pdnsim_net_voltage -net $net_name -voltage $volts
 
   # Feed points: the net's own TopMetal2 pins, the taps and pads of the plan
-  set sources [file join $::env(REPORTS_DIR) ir_$net_name.sources]
+  set sources [file join $::env(FRC_IR_MAPS) $net_name.sources]
   set file [open $sources w]
   set count 0
   foreach bpin [[$block findBTerm $net_name] getBPins] {
@@ -64,7 +65,7 @@ foreach net_name {VDD VDD_SW VSS} {
   }
   close $file
 
-  set voltages [file join $::env(REPORTS_DIR) ir_$net_name.csv]
+  set voltages [file join $::env(FRC_IR_MAPS) $net_name.csv]
   analyze_power_grid -net $net_name -corner slow -vsrc $sources -voltage_file $voltages
 
   # Worst pin voltage against the supply
