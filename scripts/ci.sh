@@ -1,71 +1,161 @@
 #!/usr/bin/env bash
-# Checks run on every landing, with a closing count of passed and failed steps
+# Checks run on every landing, side by side where they read different files, with a closing table
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-jobs=${CI_JOBS:-8}
-passed=0
-failed=0
-failures=""
+# Threads
+# The machine has 15 cores and 47 GB. The flow takes 8 and the checks beside it share the other 7:
+# sign-off on the RTL 4 and the early run 3, then on the routed layout sign-off 8, the equivalence 3
+# and the scan shift 4 (its own setting). A routed sign-off run needs up to about 30 GB.
+flow_threads=${CI_FLOW_THREADS:-8}
+function_jobs=${CI_FUNCTION_JOBS:-4}
+early_jobs=${CI_EARLY_JOBS:-3}
+routed_jobs=${CI_ROUTED_JOBS:-8}
 
+logs=build/ci
+rm -rf "$logs"
+mkdir -p "$logs"
+started=$SECONDS
+
+# One step: its output goes to its own log, its verdict and times to a result file
 step() {
   local name=$1
   shift
-  echo "=== $name"
   local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== $name: pass ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  echo "=== $name started at $((start - started)) s"
+  local verdict=FAIL
+  if "$@" > "$logs/$name.log" 2>&1; then
+    verdict=pass
   fi
+  echo "$verdict $((start - started)) $((SECONDS - start))" > "$logs/$name.result"
+  echo "=== $name: $verdict ($((SECONDS - start)) s)"
+}
+
+# A step whose inputs were not made fails without running
+not_run() {
+  local name=$1
+  local reason=$2
+  echo "not run: $reason" > "$logs/$name.log"
+  echo "FAIL $((SECONDS - started)) 0" > "$logs/$name.result"
+  echo "=== $name: FAIL (not run: $reason)"
+}
+
+passed() {
+  [ -f "$logs/$1.result" ] && [ "$(cut -d' ' -f1 "$logs/$1.result")" = pass ]
 }
 
 # Sign-off's verdict line must be one that passes
 signoff_step() {
   local out=$1
-  shift
+  local jobs=$2
+  shift 2
   signoff run signoff/frc.toml --out "$out" -j "$jobs" "$@" | tee "$out.log"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] && tail -1 "$out.log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-mkdir -p build
+# Unit tests, one after another
+units_lane() {
+  step units_corr sh tests/units/run_corr.sh 1
+  step units_dp sh tests/units/run_dp.sh
+  step units_aon sh tests/units/run_aon.sh
+}
 
-# Unit tests
-step units_corr sh tests/units/run_corr.sh 1
-step units_dp sh tests/units/run_dp.sh
-step units_aon sh tests/units/run_aon.sh
+# Checks of the routed layout, side by side
+# Sign-off stays one run, because its routing check alone takes nearly all of the run's time. make is
+# told not to remake the layout here, so that no two make runs rewrite the stage keys at once.
+routed_lane() {
+  step signoff_routed signoff_step build/ci_routed "$routed_jobs" \
+    --only sdc,constrained,exceptions,placement,macros,grid,routing,parasitics,slack &
+  local routed=$!
 
-# Bench, coverage and mutants on the RTL
-step signoff_function signoff_step build/ci_function --only lock,design,bench,coverage,mutants
+  {
+    step equivalence make --no-print-directory -o build/frc/synth/frc.v -o build/frc/final.v equivalence
+    # The four-state power-down and power-up simulation of the final netlist (make power-sim) is the
+    # next step of this lane once the Makefile has that target, with make's -o for the files it reads.
+  } &
+  local equivalence=$!
 
-# Full-size flow through placement
-step flow_place make place
+  step scan_walk make --no-print-directory -o build/frc/final.def scan-walk &
+  local scan_walk=$!
 
-# Constraints on the placed layout, and the floorplan targets
-step signoff_early signoff_step build/ci_early --early build/frc/placed.def
-step floorplan_check env DEF=build/frc/placed.def openroad -no_init -exit scripts/check_floorplan.tcl
+  wait "$routed" "$equivalence" "$scan_walk"
+}
 
-# Clock tree, routing, fill and GDS
-step flow_route make final
+# Full-size flow, with the checks of each layout beside the next stage
+flow_lane() {
+  step flow_place make place THREADS="$flow_threads"
+  if ! passed flow_place; then
+    for name in signoff_early floorplan_check flow_route signoff_routed equivalence scan_walk; do
+      not_run "$name" "flow_place failed"
+    done
+    return
+  fi
 
-# The routed layout: constraints that match nothing, unconstrained endpoints, macros, supplies, opens,
-# router faults and slack with extracted wires, each failing unless signoff/pending lists it
-step signoff_routed signoff_step build/ci_routed \
-  --only sdc,constrained,exceptions,placement,macros,grid,routing,parasitics,slack
+  # The early run and the floorplan check read a copy of the placed layout, so that routing,
+  # which writes into build/frc meanwhile, cannot change what they judge.
+  mkdir -p build/ci_placed
+  cp build/frc/placed.def build/ci_placed/placed.def
+  step signoff_early signoff_step build/ci_early "$early_jobs" --early build/ci_placed/placed.def &
+  local early=$!
+  step floorplan_check env DEF=build/ci_placed/placed.def openroad -no_init -exit scripts/check_floorplan.tcl &
+  local floorplan=$!
 
-# The final netlist against the RTL
-step equivalence make equivalence
+  step flow_route make final THREADS="$flow_threads"
+  if passed flow_route; then
+    routed_lane
+  else
+    for name in signoff_routed equivalence scan_walk; do
+      not_run "$name" "flow_route failed"
+    done
+  fi
+  wait "$early" "$floorplan"
+}
 
-# Walking-one shift through every scan chain of the final netlist
-step scan_walk make scan-walk
+units_lane &
+units=$!
+# Bench, coverage and mutants on the RTL, which read no file of the flow
+step signoff_function signoff_step build/ci_function "$function_jobs" --only lock,design,bench,coverage,mutants &
+function=$!
+flow_lane &
+flow=$!
+wait "$units" "$function" "$flow"
+
+# Logs, then the table of steps
+steps="units_corr units_dp units_aon signoff_function flow_place signoff_early floorplan_check flow_route
+  signoff_routed equivalence scan_walk"
+for name in $steps; do
+  echo
+  echo "=== $name: last lines of $logs/$name.log"
+  tail -n 40 "$logs/$name.log" 2>/dev/null || echo "no log"
+done
 
 echo
+printf '%-18s %-6s %8s %8s\n' step result start_s seconds
+pass_count=0
+fail_count=0
+failures=""
+for name in $steps; do
+  if [ -f "$logs/$name.result" ]; then
+    read -r verdict start seconds < "$logs/$name.result"
+  else
+    verdict=FAIL
+    start=-
+    seconds=-
+  fi
+  printf '%-18s %-6s %8s %8s\n' "$name" "$verdict" "$start" "$seconds"
+  if [ "$verdict" = pass ]; then
+    pass_count=$((pass_count + 1))
+  else
+    fail_count=$((fail_count + 1))
+    failures="$failures $name"
+  fi
+done
+
+echo
+echo "wall time $((SECONDS - started)) s"
 if [ -n "$failures" ]; then
   echo "failed:$failures"
 fi
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+echo "$pass_count passed, $fail_count failed"
+[ "$fail_count" -eq 0 ]
