@@ -312,3 +312,11 @@ that of the placed instances, macros included, and its share of the core.
      - 497 tracks at global route
      - router 0, deck 8 (M2.b)
      - 2.17 mm2 of cells, 64.7%
+   * - :doc:`scan_walk`, run scan_walk_order
+     - routed layout, walking-one shift with the order check, all 12 chains in order
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none

@@ -104,10 +104,10 @@ Not checked
 - The capture cycle (``scan_en`` low) and the SRAMs' contents.
 - Entry into test mode. ``test_mode`` and ``scan_en`` are 1 from the start, and Verilator folds them
   into the netlist as constants.
-- The order inside a chain. The walk proves each chain's length and its ports, not that the netlist
-  joins the registers in the order of the file, so both must come from the same placement. The script
-  copies them together but does not compare them.
 - The netlists after the clock tree and routing. Each needs its DEF in place of ``placed.def``.
+
+The order inside a chain was not checked at first: the walk proved each chain's length and its ports only.
+Run scan_walk_order below adds that check.
 
 Later runs
 ----------
@@ -115,3 +115,107 @@ Later runs
 Since run route_first the script reads ``build/frc/final.def``, the routed layout with its fill, and
 CI runs it there. On the frozen netlist the 12 chains hold 721 to 1,467 flops and all pass, with
 dp_power_en at 1 in every shift cycle (run signoff_first).
+
+Order inside each chain
+-----------------------
+
+The walk now also holds the order of the registers in every chain to the order file that the stitch writes
+at placement (``scan_chains.txt``, one line per register with its chain, position and instance name).
+``scripts/scan_flop_refs.py`` finds every scan flop of the simulated netlist (``sg13g2_sdfrbpq_*``) and
+writes an include that ties the Q output of each one, by its instance name, to one bit of a vector in the
+testbench, with the list of names beside it. The testbench reads that list and the order file at the start
+and maps every line of the file to its flop. It fails when the file names an instance that is no scan
+flop of the netlist, names one twice, or leaves a scan flop of the netlist on no chain.
+
+During the walk of a chain, after k shift edges the one must stand in the flop that the file puts at
+position k - 1 and in no other scan flop of the block, and after the chain's length in none. Every scan
+flop must hold 0 at the end of the flush and in every cycle of the drain. A chain passes only when the
+walking one arrives at its output on time and was in order at every one of its positions.
+
+Since the names are read at run time, one build can check another order file. ``scripts/scan_walk_swapped.sh``
+copies the order file into ``build/scan_walk/swapped`` with two neighbouring positions of one chain traded
+(chain 5, positions 600 and 601, unless CHAIN and POSITION say otherwise), runs the built simulation on the
+copy and passes only when that chain alone fails, on its order and on nothing else.
+
+Run scan_walk_order
+~~~~~~~~~~~~~~~~~~~
+
+``scripts/scan_walk.sh`` ran with ``SOURCE`` set to the main checkout's ``build/frc`` and ``JOBS=2``, so it
+copied that routed ``final.def`` and its ``scan_chains.txt`` into ``build/scan_walk/input`` and wrote the
+netlist from the DEF as before. The netlist holds 15,699 scan flops (15,318 ``sg13g2_sdfrbpq_1`` and 381
+``sg13g2_sdfrbpq_2``), and the order file names each of them once. All 12 chains passed, in order at every
+position::
+
+   PASS chain  0  length  1467  one seen once after  1467 shift edges, in order in all 1467 registers
+   PASS chain 11  length   721  one seen once after   721 shift edges, in order in all 721 registers
+   PASS order file names all 15699 scan flops once, none kept a one after the flush or its walk
+   PASS dp_power_en at 1 in all 19481 shift cycles
+   12 passed, 0 failed
+
+=======  ==========  ========  ======  =====================
+Chain    Domain      Clock     Length  Walk and order
+=======  ==========  ========  ======  =====================
+0        always on   clk_core  1,467   pass
+1 to 9   u_dp        clk_core  1,351   pass
+10       u_dp        clk_core  1,352   pass
+11       always on   clk_sc    721     pass
+=======  ==========  ========  ======  =====================
+
+The whole run took 623 s on 2 cores: 613 s up to the end of the Verilator build and 10 s of simulation
+(779 us of simulated time). A first run of the same check, before a function of the testbench was moved
+and one message rewrapped, printed the same lines in 676 s. The earlier runs took 291 s to build on 4
+cores, and how much of the longer build is due to the 15,699 references rather than to the halved core
+count and the load on the machine was not measured.
+
+The swapped copies
+~~~~~~~~~~~~~~~~~~
+
+``scripts/scan_walk_swapped.sh`` then ran on the same build (about 10 s). It traded
+``u_dp.g_pair[1].u_warp.high_a[77]$_DFF_P_`` and ``u_dp.g_pair[1].u_warp.high_a[76]$_DFF_P_`` at positions
+600 and 601 of chain 5 in a copy of the order file. The lengths still agree, so the walk alone would have
+passed it, but the order check failed that chain and no other::
+
+   chain 5 shift 601: one expected in u_dp.g_pair[1].u_warp.high_a[76]$_DFF_P_ (position 600), found in u_dp.g_pair[1].u_warp.high_a[77]$_DFF_P_ (chain 5 position 601)
+   chain 5 shift 602: one expected in u_dp.g_pair[1].u_warp.high_a[77]$_DFF_P_ (position 601), found in u_dp.g_pair[1].u_warp.high_a[76]$_DFF_P_ (chain 5 position 600)
+   FAIL chain  5  length  1351  one first seen after  1351 shift edges (0 is never), 0 other ones, 2 of 1351 registers out of order
+   11 passed, 1 failed
+   scan_walk_swapped: the swap is found
+
+With ``COPY=netlist`` the script leaves the order file alone and rewires a copy of the netlist instead, so
+that the same two registers change places in the chain: ``high_a[76]`` takes its scan input from position
+599, ``high_a[77]`` from ``high_a[76]``, and position 602 from ``high_a[77]``. That copy needs a build of
+its own (555 s to build and 11 s to simulate on 2 cores, 9.5 minutes with the script), and it failed the
+same way::
+
+   chain 5 shift 601: one expected in u_dp.g_pair[1].u_warp.high_a[77]$_DFF_P_ (position 600), found in u_dp.g_pair[1].u_warp.high_a[76]$_DFF_P_ (chain 5 position 601)
+   chain 5 shift 602: one expected in u_dp.g_pair[1].u_warp.high_a[76]$_DFF_P_ (position 601), found in u_dp.g_pair[1].u_warp.high_a[77]$_DFF_P_ (chain 5 position 600)
+   FAIL chain  5  length  1351  one first seen after  1351 shift edges (0 is never), 0 other ones, 2 of 1351 registers out of order
+   11 passed, 1 failed
+   scan_walk_swapped: the swap is found
+
+Before and after:
+
+==========================================  ====================  ========================
+Input                                       Walk alone            Walk with order check
+==========================================  ====================  ========================
+netlist and order file as written           12 passed             12 passed
+order file with positions 600 and 601       12 passed             11 passed, chain 5 fails
+of chain 5 traded
+netlist with the same two registers         12 passed             11 passed, chain 5 fails
+rewired
+==========================================  ====================  ========================
+
+The "walk alone" column of the two bad copies is read from the same runs, whose walk verdict for chain 5
+(one seen once after 1,351 shift edges, no other ones) is the old pass condition.
+
+What the order check leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Only the cells named ``sg13g2_sdfrbpq_*`` are looked for. A register of any other cell would be reported
+  as a name of the order file that is no scan flop, and a non-scan register that is not in the file would
+  go unnoticed by this check.
+- The order file and the DEF are still taken from the same build folder. A DEF from another placement
+  would now fail the order check instead of passing unseen.
+- ``make scan-walk`` runs the same script on the worktree's own ``build/frc``. It was not run that way here,
+  because this worktree has no routed layout of its own.
+

@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 # Walking-one shift simulation of the final netlist's scan chains
-# scripts/scan_walk.sh, or with NETLIST=FILE and CHAINS=FILE to simulate a netlist copy as it is
+# scripts/scan_walk.sh, with SOURCE=DIR to copy the layout from another build folder, JOBS=N for the build,
+# or with NETLIST=FILE and CHAINS=FILE to simulate a netlist copy as it is
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 source_dir=${SOURCE:-build/frc}
 work=${WORK:-build/scan_walk}
-jobs=4
+jobs=${JOBS:-4}
 seed=${SEED:-1}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 start=$SECONDS
@@ -37,19 +38,22 @@ done
 rm -rf "$work/cells"
 python3 scripts/liberty_models.py "$work/cells" "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib" "${stubs[@]}"
 
+# Every scan flop's output by instance name, for the order check
+python3 scripts/scan_flop_refs.py "$netlist" "$work/scan_flops.svh" "$work/scan_flops.txt"
+
 # Build
 rm -rf "$work/obj"
 verilator --binary --timing -j "$jobs" --Mdir "$work/obj" --top-module scan_walk_tb \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
   --x-initial unique --x-assign unique \
-  -y tests/scan/cells -y "$work/cells" +libext+.v \
+  -y tests/scan/cells -y "$work/cells" +libext+.v +incdir+"$work" \
   "$netlist" tests/scan/scan_walk_tb.sv > "$work/build.log" 2>&1 || { tail -30 "$work/build.log"; exit 1; }
 built=$SECONDS
 echo "scan_walk: built in $((built - start)) s"
 
 # Run from random flop values
 status=0
-"$work/obj/Vscan_walk_tb" +chains="$chains" +verilator+rand+reset+2 +verilator+seed+"$seed" 2>&1 \
+"$work/obj/Vscan_walk_tb" +flops="$work/scan_flops.txt" +chains="$chains" +verilator+rand+reset+2 +verilator+seed+"$seed" 2>&1 \
   | tee "$work/run.log" || status=$?
 echo "scan_walk: simulated in $((SECONDS - built)) s, $((SECONDS - start)) s in all"
 

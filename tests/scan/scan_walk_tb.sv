@@ -48,6 +48,9 @@ module scan_walk_tb;
     .m_axis_tuser(m_axis_tuser)
   );
 
+  // Every scan flop's output, by instance name
+  `include "scan_flops.svh"
+
   // Shift clocks, both at 40 ns
   always #20 clk_core = ~clk_core;
   always #20 clk_sc = ~clk_sc;
@@ -62,14 +65,53 @@ module scan_walk_tb;
     dp_power_good = 1'b0;
   end
 
-  // Chain lengths from the stitch's written order
+  // Netlist flops by name
+  int index_of [string];
+  string flop_name [FLOPS];
+
+  task automatic read_flops(input string path);
+    int file;
+    int index;
+    int count;
+    string name;
+    string line;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $fatal(1, "cannot open %s", path);
+    end
+    count = 0;
+    while ($fgets(line, file)) begin
+      if ($sscanf(line, "%d %s", index, name) != 2 || index != count || index >= FLOPS) begin
+        $fatal(1, "flop list out of order at line %0d", count + 1);
+      end
+      flop_name[index] = name;
+      index_of[name] = index;
+      count++;
+    end
+    $fclose(file);
+    if (count != FLOPS) begin
+      $fatal(1, "flop list has %0d names for %0d flops", count, FLOPS);
+    end
+  endtask
+
+  // Chain order from the stitch's written order file
   int length [CHAINS];
   int max_length;
+  int order [int];
+  int chain_of [FLOPS];
+  int position_of [FLOPS];
+  int file_misses = 0;
+
+  // Flop index of each chain position, keyed by chain and position
+  function automatic int order_key(input int chain, input int position);
+    return chain * 65536 + position;
+  endfunction
 
   task automatic read_chains(input string path);
     int file;
     int chain;
     int position;
+    string name;
     string line;
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -77,22 +119,64 @@ module scan_walk_tb;
     end
     foreach (length[k])
       length[k] = 0;
+    foreach (chain_of[k])
+      chain_of[k] = -1;
     while ($fgets(line, file)) begin
       if (line.len() == 0 || line[0] == "#")
         continue;
-      if ($sscanf(line, "%d %d", chain, position) != 2)
-        continue;
+      if ($sscanf(line, "%d %d %s", chain, position, name) != 3) begin
+        $fatal(1, "chain file line not read: %s", line);
+      end
       if (chain < 0 || chain >= CHAINS || position != length[chain]) begin
         $fatal(1, "chain file out of order at chain %0d position %0d", chain, position);
       end
       length[chain]++;
+      if (!index_of.exists(name)) begin
+        if (file_misses < 5)
+          $display("FAIL chain %0d position %0d: %s is no scan flop of the netlist", chain, position, name);
+        file_misses++;
+        order[order_key(chain, position)] = -1;
+      end else begin
+        if (chain_of[index_of[name]] >= 0) begin
+          if (file_misses < 5)
+            $display("FAIL chain %0d position %0d: %s is already at chain %0d position %0d", chain, position, name,
+                     chain_of[index_of[name]], position_of[index_of[name]]);
+          file_misses++;
+        end
+        chain_of[index_of[name]] = chain;
+        position_of[index_of[name]] = position;
+        order[order_key(chain, position)] = index_of[name];
+      end
     end
     $fclose(file);
+    foreach (chain_of[k]) begin
+      if (chain_of[k] < 0) begin
+        if (file_misses < 5)
+          $display("FAIL %s is on no chain of the order file", flop_name[k]);
+        file_misses++;
+      end
+    end
     max_length = 0;
     foreach (length[k])
       if (length[k] > max_length)
         max_length = length[k];
   endtask
+
+  // Where a one was found instead
+  function automatic string found_ones();
+    string text;
+    int shown;
+    text = "";
+    shown = 0;
+    for (int index = 0; index < FLOPS && shown < 3; index++) begin
+      if (flop_state[index] !== 1'b0) begin
+        text = {text, $sformatf(" %s (chain %0d position %0d)", flop_name[index], chain_of[index],
+                                position_of[index])};
+        shown++;
+      end
+    end
+    return shown == 0 ? " none" : text;
+  endfunction
 
   // Shift edge count and checks
   // scan_in changes and scan_out is strobed at the falling edge, half a period from either rising edge.
@@ -103,6 +187,9 @@ module scan_walk_tb;
   int arrivals [CHAINS];
   int arrival_edge [CHAINS];
   int strays [CHAINS];
+  int order_misses [CHAINS];
+  int order_checks [CHAINS];
+  int left_ones = 0;
   int shift_cycles = 0;
 
   task automatic shift(input logic [CHAINS-1:0] value);
@@ -131,20 +218,51 @@ module scan_walk_tb;
         end
       end
     end
+
+    // The one must stand in the order file's register of this shift, and nowhere else
+    if (walking >= 0) begin
+      int step;
+      int expected;
+      step = edges - inject_edge + 1;
+      if (step <= length[walking]) begin
+        expected = order[order_key(walking, step - 1)];
+        order_checks[walking]++;
+        if (expected < 0 || flop_state[expected] !== 1'b1 || $countones(flop_state) != 1) begin
+          if (order_misses[walking] < 5)
+            $display("chain %0d shift %0d: one expected in %s (position %0d), found in%s", walking, step,
+                     expected < 0 ? "?" : flop_name[expected], step - 1, found_ones());
+          order_misses[walking]++;
+        end
+      end else if (flop_state != '0) begin
+        if (order_misses[walking] < 5)
+          $display("chain %0d shift %0d: one left past the chain's end in%s", walking, step, found_ones());
+        order_misses[walking]++;
+      end
+    end else if (flop_state != '0) begin
+      if (left_ones < 5)
+        $display("drain shift edge %0d: one left in%s", edges, found_ones());
+      left_ones++;
+    end
   endtask
 
   initial begin
+    string flop_file;
     string chain_file;
     int passed;
     int failed;
     logic rail_up;
+    if (!$value$plusargs("flops=%s", flop_file))
+      $fatal(1, "no +flops=FILE given");
     if (!$value$plusargs("chains=%s", chain_file))
       $fatal(1, "no +chains=FILE given");
+    read_flops(flop_file);
     read_chains(chain_file);
     foreach (length[k]) begin
       arrivals[k] = 0;
       arrival_edge[k] = 0;
       strays[k] = 0;
+      order_misses[k] = 0;
+      order_checks[k] = 0;
     end
 
     // Tester waits for the rail
@@ -167,6 +285,10 @@ module scan_walk_tb;
       if (dp_power_en !== 1'b1)
         power_misses++;
     end
+    if (flop_state != '0) begin
+      $display("flush: one left in%s", found_ones());
+      left_ones++;
+    end
 
     // Walking one, one chain at a time, every scan output watched
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -185,22 +307,27 @@ module scan_walk_tb;
     passed = 0;
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (arrivals[chain] == 1 && arrival_edge[chain] == length[chain] && strays[chain] == 0) begin
-        $display("PASS chain %2d  length %5d  one seen once after %5d shift edges", chain, length[chain],
-                 arrival_edge[chain]);
+      if (arrivals[chain] == 1 && arrival_edge[chain] == length[chain] && strays[chain] == 0
+          && order_misses[chain] == 0 && order_checks[chain] == length[chain]) begin
+        $display("PASS chain %2d  length %5d  one seen once after %5d shift edges, in order in all %0d registers",
+                 chain, length[chain], arrival_edge[chain], order_checks[chain]);
         passed++;
       end else begin
-        $display("FAIL chain %2d  length %5d  one first seen after %5d shift edges (0 is never), %0d other ones",
-                 chain, length[chain], arrival_edge[chain], strays[chain]);
+        $display("FAIL chain %2d  length %5d  one first seen after %5d shift edges (0 is never), %0d other ones, %0d of %0d registers out of order",
+                 chain, length[chain], arrival_edge[chain], strays[chain], order_misses[chain], order_checks[chain]);
         failed++;
       end
     end
+    if (file_misses == 0 && left_ones == 0)
+      $display("PASS order file names all %0d scan flops once, none kept a one after the flush or its walk", FLOPS);
+    else
+      $display("FAIL %0d order file misses, %0d cycles with a one left over", file_misses, left_ones);
     if (power_misses == 0)
       $display("PASS dp_power_en at 1 in all %0d shift cycles", shift_cycles);
     else
       $display("FAIL dp_power_en low in %0d of %0d shift cycles", power_misses, shift_cycles);
     $display("%0d passed, %0d failed", passed, failed);
-    if (failed != 0 || power_misses != 0 || !rail_up)
+    if (failed != 0 || power_misses != 0 || !rail_up || file_misses != 0 || left_ones != 0)
       $fatal(1, "scan walk failed");
     $finish;
   end
