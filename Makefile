@@ -139,7 +139,7 @@ $(BUILD)/final.done: $(BUILD)/keys/final
 
 $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.done
 
-# Checks of every landing: unit tests, bench, coverage and mutants, the flow through routing and GDS,
+# Checks of every landing: unit tests, bench, coverage and mutants, the commit mutant proof, the flow through routing and GDS,
 # the early sign-off run, sign-off's layout and timing checks on the routed layout, the floorplan check,
 # the equivalence of the final netlist and the scan shift
 .PHONY: ci
@@ -151,6 +151,11 @@ include tools/equivalence.mk
 .PHONY: scan-walk
 scan-walk: $(BUILD)/final.def
 	scripts/scan_walk.sh
+
+# The surviving mutant of the commit register's load enable, proved to change no table write
+.PHONY: coef-commit-proof
+coef-commit-proof:
+	scripts/coef_commit_proof.sh
 
 # Static IR drop of each rail from its own feed points at 1.25 times the workload's power, from the
 # instance powers of the last sign-off run

@@ -42,6 +42,9 @@ step units_aon sh tests/units/run_aon.sh
 # Bench, coverage and mutants on the RTL
 step signoff_function signoff_step build/ci_function --only lock,design,bench,coverage,mutants
 
+# The surviving commit register mutant, proved equivalent under the inputs of ingress
+step coef_commit_proof make coef-commit-proof
+
 # Full-size flow through placement
 step flow_place make place
 
