@@ -320,3 +320,11 @@ that of the placed instances, macros included, and its share of the core.
      - 0 in the wrapper's global route
      - not checked
      - as run A
+   * - :doc:`scan_walk`, run scan_walk_order
+     - routed layout, walking-one shift with the order check, all 12 chains in order
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none

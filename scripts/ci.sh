@@ -59,6 +59,8 @@ units_lane() {
   step units_corr sh tests/units/run_corr.sh 1
   step units_dp sh tests/units/run_dp.sh
   step units_aon sh tests/units/run_aon.sh
+  # The surviving commit register mutant, proved equivalent under the inputs of ingress
+  step coef_commit_proof make --no-print-directory coef-commit-proof
 }
 
 # Checks of the routed layout, side by side
@@ -122,7 +124,7 @@ flow=$!
 wait "$units" "$function" "$flow"
 
 # Logs, then the table of steps
-steps="units_corr units_dp units_aon signoff_function flow_place signoff_early floorplan_check flow_route
+steps="units_corr units_dp units_aon coef_commit_proof signoff_function flow_place signoff_early floorplan_check flow_route
   signoff_routed equivalence scan_walk"
 for name in $steps; do
   echo
