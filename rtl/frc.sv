@@ -151,6 +151,7 @@ module frc
   ) u_dp (
     .clk(dp_clk),
     .rst_n(dp_rst_n),
+    .scan_en(scan_en),
     .in_valid(in_valid),
     .in_data(in_data),
     .in_index(in_index),

@@ -10,6 +10,7 @@ module frc_dp
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   input  logic                      in_valid,
   input  logic [SAMPLE_W*LANES-1:0] in_data,

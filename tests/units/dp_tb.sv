@@ -38,6 +38,7 @@ module dp_tb;
   ) dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .in_valid      (in_valid),
     .in_data       (in_data),
     .in_index      (in_index),
