@@ -6,6 +6,7 @@ module frc_coef_commit
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic                coef_valid,
   input  logic [PHASE_W-1:0]  coef_phase,
@@ -31,11 +32,18 @@ module frc_coef_commit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (coef_valid) begin
-      table_phase <= coef_phase;
-      table_entry <= coef_data;
-    end
+  logic clk_staging;
+
+  frc_clock_gate u_cg_staging (
+    .clk         (clk),
+    .enable      (coef_valid),
+    .test_enable (scan_en),
+    .gclk        (clk_staging)
+  );
+
+  always_ff @(posedge clk_staging) begin
+    table_phase <= coef_phase;
+    table_entry <= coef_data;
   end
 
   // Commit waits at most two cycles

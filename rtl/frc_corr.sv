@@ -12,6 +12,8 @@ module frc_corr
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
+  input  logic                          in_flight,
 
   // Crossing register, registered at E_n + 1
   input  logic                          x_valid,
@@ -55,6 +57,24 @@ module frc_corr
   logic product_start;
   logic product_end;
 
+  // Clock gates
+  logic clk_pipeline;
+  logic clk_sums;
+
+  frc_clock_gate u_cg_pipeline (
+    .clk         (clk),
+    .enable      (in_flight),
+    .test_enable (scan_en),
+    .gclk        (clk_pipeline)
+  );
+
+  frc_clock_gate u_cg_sums (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (scan_en),
+    .gclk        (clk_sums)
+  );
+
   // Compression
   function automatic logic [CODE_W-1:0] compress(input logic [SAMPLE_W-1:0] sample);
     logic [3:0] exponent;
@@ -73,7 +93,7 @@ module frc_corr
   assign code_b = compress(x_line_b);
 
   // History, position 0 is the compression register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_pipeline) begin
     history_a[0] <= code_a;
     history_b[0] <= code_b;
     for (int position = 1; position < HISTORY_A; position++) begin
@@ -85,7 +105,7 @@ module frc_corr
   end
 
   // Sample flags beside the history
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_pipeline or negedge rst_n) begin
     if (!rst_n) begin
       valid_flags <= '0;
       start_flags <= '0;
@@ -138,7 +158,7 @@ module frc_corr
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_pipeline or negedge rst_n) begin
     if (!rst_n) begin
       past_end <= '0;
       before_start <= '0;
@@ -148,7 +168,7 @@ module frc_corr
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_pipeline) begin
     first_code <= first_code_next;
     last_code <= last_code_next;
   end
@@ -179,7 +199,7 @@ module frc_corr
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_pipeline) begin
     for (int lag = 0; lag < LAGS; lag++) begin
       terms[lag] <= TERM_W'(operand_b[HISTORY_B - 1 - lag] * difference[HISTORY_B - 1 - lag]);
     end
@@ -197,15 +217,13 @@ module frc_corr
     end
   end
 
-  // Accumulation
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      for (int lag = 0; lag < LAGS; lag++) begin
-        if (product_start) begin
-          sums[lag] <= SUM_W'(signed'(terms[lag]));
-        end else begin
-          sums[lag] <= sums[lag] + SUM_W'(signed'(terms[lag]));
-        end
+  // Accumulation, clocked only with a product
+  always_ff @(posedge clk_sums) begin
+    for (int lag = 0; lag < LAGS; lag++) begin
+      if (product_start) begin
+        sums[lag] <= SUM_W'(signed'(terms[lag]));
+      end else begin
+        sums[lag] <= sums[lag] + SUM_W'(signed'(terms[lag]));
       end
     end
   end

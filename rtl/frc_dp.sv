@@ -48,11 +48,44 @@ module frc_dp
   logic [2:0]                                win_trail;
   logic [LANES:0][WINDOW-1:0][SAMPLE_W-1:0]  win_line;
 
+  // Groups in flight
+  // The count restarts at every data beat and runs one cycle past the beat's
+  // exit, so that every valid flag behind the gates is back at 0 before the
+  // pipeline clocks stop. The gates also stay open in reset, because a
+  // simulation that starts in reset sees no reset edge and applies the reset
+  // only at a clock edge, which the delay line pointers need.
+  localparam int FLIGHT_W = $clog2(LATENCY + 1);
+
+  logic [FLIGHT_W-1:0] flight_count;
+  logic                in_flight;
+  logic                clk_flags;
+
+  assign in_flight = !rst_n || in_valid || (flight_count != '0);
+
+  frc_clock_gate u_cg_flags (
+    .clk         (clk),
+    .enable      (in_flight),
+    .test_enable (scan_en),
+    .gclk        (clk_flags)
+  );
+
+  always_ff @(posedge clk_flags or negedge rst_n) begin
+    if (!rst_n) begin
+      flight_count <= '0;
+    end else if (in_valid) begin
+      flight_count <= FLIGHT_W'(LATENCY);
+    end else begin
+      flight_count <= flight_count - 1'b1;
+    end
+  end
+
   frc_linebuf #(
     .LANES(LANES)
   ) u_linebuf (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .in_flight     (in_flight),
     .in_valid      (in_valid),
     .in_data       (in_data),
     .in_index      (in_index),
@@ -81,6 +114,7 @@ module frc_dp
   frc_coef_commit u_commit (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .coef_valid  (coef_valid),
     .coef_phase  (coef_phase),
     .coef_data   (coef_data),
@@ -100,7 +134,7 @@ module frc_dp
   assign short_end = x_valid && x_last && (x_index < INDEX_W'(SEGMENT - 1));
   assign plain_valid = short_start[PLAIN_DELAY];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_flags or negedge rst_n) begin
     if (!rst_n) begin
       short_start <= '0;
     end else begin
@@ -123,6 +157,8 @@ module frc_dp
     frc_corr u_corr (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .in_flight  (in_flight),
       .x_valid    (x_valid),
       .x_index    (x_index),
       .x_last     (x_last),
@@ -135,6 +171,7 @@ module frc_dp
     frc_peakfit u_peakfit (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .sums_valid (sums_valid),
       .sums       (sums),
       .half_valid (half_valid[k]),
@@ -144,9 +181,12 @@ module frc_dp
     frc_warp u_warp (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .in_flight    (in_flight),
       .half_valid   (half_valid[k]),
       .half_code    (half_code),
       .plain_valid  (plain_valid),
+      .window_valid (win_valid),
       .window_a     (win_line[k]),
       .window_b     (win_line[k+1]),
       .window_lead  (win_lead),
@@ -165,7 +205,7 @@ module frc_dp
   logic [OUTPUT_STAGES-1:1] stage_last;
   logic [OUTPUT_STAGES-1:1] stage_txfirst;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_flags or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
       stage_last <= '0;

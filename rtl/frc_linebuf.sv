@@ -11,6 +11,8 @@ module frc_linebuf
 ) (
   input  logic                                      clk,
   input  logic                                      rst_n,
+  input  logic                                      scan_en,
+  input  logic                                      in_flight,
 
   input  logic                                      in_valid,
   input  logic [SAMPLE_W*LANES-1:0]                 in_data,
@@ -38,6 +40,41 @@ module frc_linebuf
   localparam int FLAG_STAGES = 63;
   localparam int AHEAD = WINDOW - WINDOW_BEHIND - 1;
 
+  // Clock gates
+  logic clk_crossing;
+  logic clk_pointers;
+  logic clk_back;
+  logic clk_flags;
+  logic clk_index;
+
+  frc_clock_gate u_cg_crossing (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gclk        (clk_crossing)
+  );
+
+  frc_clock_gate u_cg_pointers (
+    .clk         (clk),
+    .enable      (in_flight),
+    .test_enable (scan_en),
+    .gclk        (clk_pointers)
+  );
+
+  frc_clock_gate u_cg_back (
+    .clk         (clk),
+    .enable      (in_flight),
+    .test_enable (scan_en),
+    .gclk        (clk_back)
+  );
+
+  frc_clock_gate u_cg_flags (
+    .clk         (clk),
+    .enable      (in_flight),
+    .test_enable (scan_en),
+    .gclk        (clk_flags)
+  );
+
   // Crossing register
   logic                        x_txfirst;
   logic                        x_bank;
@@ -46,18 +83,26 @@ module frc_linebuf
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       x_valid <= 1'b0;
-      x_index <= '0;
       x_last <= 1'b0;
       x_txfirst <= 1'b0;
     end else begin
       x_valid <= in_valid;
-      x_index <= in_index;
       x_last <= in_last;
       x_txfirst <= in_txfirst;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Index and samples load only with a data beat, and every user of them
+  // also requires x_valid.
+  always_ff @(posedge clk_crossing or negedge rst_n) begin
+    if (!rst_n) begin
+      x_index <= '0;
+    end else begin
+      x_index <= in_index;
+    end
+  end
+
+  always_ff @(posedge clk_crossing) begin
     for (int k = 0; k < LANES; k++) begin
       x_lane[k+1] <= in_data[SAMPLE_W*k +: SAMPLE_W];
     end
@@ -135,18 +180,24 @@ module frc_linebuf
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       back_valid <= 1'b0;
-      back_index <= '0;
       forward_1 <= 1'b0;
       forward_2 <= 1'b0;
     end else begin
       back_valid <= x_valid;
-      back_index <= x_index;
       forward_1 <= in_valid && x_valid && (in_index == x_index);
       forward_2 <= in_valid && back_valid && (in_index == back_index);
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_back or negedge rst_n) begin
+    if (!rst_n) begin
+      back_index <= '0;
+    end else begin
+      back_index <= x_index;
+    end
+  end
+
+  always_ff @(posedge clk_back) begin
     lane_back[1] <= x_lane[LANES];
     lane_back[2] <= lane_back[1];
   end
@@ -168,10 +219,14 @@ module frc_linebuf
   end
 
   // Delay line pointers
+  // Both pointers stop together once the last beat has left, so the read
+  // still trails the write by 56 addresses. While they stand, the memories
+  // rewrite one address with idle data, which the next group reads only as
+  // a position before its line start.
   logic [7:0] write_address;
   logic [7:0] read_address;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_pointers or negedge rst_n) begin
     if (!rst_n) begin
       write_address <= '0;
       read_address <= 8'(-DELAY_DISTANCE);
@@ -185,6 +240,14 @@ module frc_linebuf
   for (genvar l = 0; l <= LANES; l++) begin : g_line
     logic [SAMPLE_W-1:0] delayed;
     logic [WINDOW-2:0][SAMPLE_W-1:0] history;
+    logic clk_window;
+
+    frc_clock_gate u_cg_window (
+      .clk         (clk),
+      .enable      (in_flight),
+      .test_enable (scan_en),
+      .gclk        (clk_window)
+    );
 
     frc_sram_delay u_delay (
       .clk     (clk),
@@ -196,7 +259,7 @@ module frc_linebuf
       .rd_data (delayed)
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_window) begin
       history[WINDOW-2] <= delayed;
       for (int i = 0; i < WINDOW - 2; i++) begin
         history[i] <= history[i+1];
@@ -212,7 +275,7 @@ module frc_linebuf
   logic [FLAG_STAGES:1] flag_txfirst;
   logic [FLAG_STAGES:1] flag_first;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_flags or negedge rst_n) begin
     if (!rst_n) begin
       flag_valid <= '0;
     end else begin
@@ -220,7 +283,7 @@ module frc_linebuf
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_flags) begin
     flag_last <= {flag_last[FLAG_STAGES-1:1], x_last};
     flag_txfirst <= {flag_txfirst[FLAG_STAGES-1:1], x_txfirst};
     flag_first <= {flag_first[FLAG_STAGES-1:1], x_index == '0};
@@ -251,16 +314,27 @@ module frc_linebuf
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       win_valid <= 1'b0;
-      win_index <= '0;
     end else begin
       win_valid <= flag_valid[FLAG_STAGES];
-      if (flag_valid[FLAG_STAGES]) begin
-        win_index <= index_next;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  frc_clock_gate u_cg_index (
+    .clk         (clk),
+    .enable      (flag_valid[FLAG_STAGES]),
+    .test_enable (scan_en),
+    .gclk        (clk_index)
+  );
+
+  always_ff @(posedge clk_index or negedge rst_n) begin
+    if (!rst_n) begin
+      win_index <= '0;
+    end else begin
+      win_index <= index_next;
+    end
+  end
+
+  always_ff @(posedge clk_flags) begin
     win_last <= flag_last[FLAG_STAGES];
     win_txfirst <= flag_txfirst[FLAG_STAGES];
     win_lead <= lead_next;

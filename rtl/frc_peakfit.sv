@@ -8,6 +8,7 @@ module frc_peakfit
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // Lag sums, sums[0] is lag -8, read only in the cycle of sums_valid
   input  logic                          sums_valid,
@@ -19,8 +20,9 @@ module frc_peakfit
 );
 
   // Sums arrive at least 32 cycles apart (one full segment each) and are held
-  // until the next, so the stages behind the hold settle once a segment and
-  // need no enable. Only the division steps and the output are enabled.
+  // until the next. The stages from the hold to the division load are clocked
+  // together while a segment passes them, so each reloads the same value
+  // until it stands, and keeps it until the output.
   localparam int LATENCY = 21;
   localparam int LAG_INDEX_W = 4;
   localparam int NUMERATOR_W = SUM_W + 1;
@@ -69,28 +71,74 @@ module frc_peakfit
   logic signed [HALF_W-1:0] fraction;
   logic signed [HALF_W-1:0] peak_code;
 
+  // Clock gates
+  logic clk_stages;
+  logic clk_hold;
+  logic clk_fit;
+  logic clk_divide;
+  logic clk_code;
+
+  frc_clock_gate u_cg_stages (
+    .clk         (clk),
+    .enable      (sums_valid || (|stage_valid)),
+    .test_enable (scan_en),
+    .gclk        (clk_stages)
+  );
+
+  frc_clock_gate u_cg_hold (
+    .clk         (clk),
+    .enable      (sums_valid),
+    .test_enable (scan_en),
+    .gclk        (clk_hold)
+  );
+
+  frc_clock_gate u_cg_fit (
+    .clk         (clk),
+    .enable      (|stage_valid[STAGE_DIVIDE_LOAD:0]),
+    .test_enable (scan_en),
+    .gclk        (clk_fit)
+  );
+
+  frc_clock_gate u_cg_divide (
+    .clk         (clk),
+    .enable      (|stage_valid[STAGE_DIVIDE_LAST:STAGE_DIVIDE_LOAD]),
+    .test_enable (scan_en),
+    .gclk        (clk_divide)
+  );
+
+  frc_clock_gate u_cg_code (
+    .clk         (clk),
+    .enable      (stage_valid[STAGE_OUTPUT]),
+    .test_enable (scan_en),
+    .gclk        (clk_code)
+  );
+
   // Stage valid chain
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_stages or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
-      half_valid <= 1'b0;
     end else begin
       stage_valid <= {stage_valid[STAGE_OUTPUT-1:0], sums_valid};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_valid <= 1'b0;
+    end else begin
       half_valid <= stage_valid[STAGE_OUTPUT];
     end
   end
 
   // Sum hold, t0 + 43
-  always_ff @(posedge clk) begin
-    if (sums_valid) begin
-      for (int lag = 0; lag < LAGS; lag++) begin
-        held_sums[lag] <= sums[lag];
-      end
+  always_ff @(posedge clk_hold) begin
+    for (int lag = 0; lag < LAGS; lag++) begin
+      held_sums[lag] <= sums[lag];
     end
   end
 
   // Compare tree, one level a stage, the upper entry wins only when strictly larger
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_fit) begin
     for (int node = 0; node < 8; node++) begin
       if (held_sums[2 * node + 1] > held_sums[2 * node]) begin
         level_1_value[node] <= held_sums[2 * node + 1];
@@ -102,7 +150,7 @@ module frc_peakfit
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_fit) begin
     for (int node = 0; node < 4; node++) begin
       if (level_1_value[2 * node + 1] > level_1_value[2 * node]) begin
         level_2_value[node] <= level_1_value[2 * node + 1];
@@ -114,7 +162,7 @@ module frc_peakfit
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_fit) begin
     for (int node = 0; node < 2; node++) begin
       if (level_2_value[2 * node + 1] > level_2_value[2 * node]) begin
         level_3_value[node] <= level_2_value[2 * node + 1];
@@ -126,7 +174,7 @@ module frc_peakfit
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_fit) begin
     if (level_3_value[1] > level_3_value[0]) begin
       peak_value <= level_3_value[1];
       peak_index <= level_3_index[1];
@@ -137,7 +185,7 @@ module frc_peakfit
   end
 
   // Neighbor select
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_fit) begin
     minus_value <= held_sums[peak_index - 1'b1];
     zero_value <= peak_value;
     plus_value <= held_sums[peak_index + 1'b1];
@@ -145,7 +193,7 @@ module frc_peakfit
   end
 
   // Numerator and half denominator
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_fit) begin
     numerator <= NUMERATOR_W'(minus_value) - NUMERATOR_W'(plus_value);
     partial <= (OPERAND_W'(zero_value) <<< 1) - OPERAND_W'(minus_value);
   end
@@ -158,12 +206,12 @@ module frc_peakfit
   assign remainder_doubled = remainder << 1;
   assign trial = {1'b0, remainder_doubled} - {1'b0, divisor};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_fit) begin
     half_denominator <= partial - OPERAND_W'(plus_value);
     negative <= numerator < 0;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_divide) begin
     if (stage_valid[STAGE_DIVIDE_LOAD]) begin
       if (numerator < 0) begin
         remainder <= REMAINDER_W'(-numerator);
@@ -171,7 +219,7 @@ module frc_peakfit
         remainder <= REMAINDER_W'(numerator);
       end
       quotient <= '0;
-    end else if (|stage_valid[STAGE_DIVIDE_LAST:STAGE_DIVIDE_FIRST]) begin
+    end else begin
       if (trial[REMAINDER_W]) begin
         remainder <= remainder_doubled;
         quotient <= {quotient[QUOTIENT_W-2:0], 1'b0};
@@ -195,10 +243,8 @@ module frc_peakfit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[STAGE_OUTPUT]) begin
-      half_code <= peak_code + fraction;
-    end
+  always_ff @(posedge clk_code) begin
+    half_code <= peak_code + fraction;
   end
 
   // Latency and spacing

@@ -10,6 +10,8 @@ module frc_warp
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
+  input  logic                              in_flight,
 
   // Half offset from peak fit
   input  logic                              half_valid,
@@ -19,6 +21,7 @@ module frc_warp
   input  logic                              plain_valid,
 
   // Windows of lines a and b
+  input  logic                              window_valid,
   input  logic [WINDOW-1:0][SAMPLE_W-1:0]   window_a,
   input  logic [WINDOW-1:0][SAMPLE_W-1:0]   window_b,
   input  logic [2:0]                        window_lead,
@@ -40,6 +43,13 @@ module frc_warp
   localparam int TOTAL_W = FILTER_W + 2;
   localparam int LATENCY = 5;
   localparam logic [ENTRY_W-1:0] UNIT_ENTRY = ENTRY_W'(16384) << TAP_W;
+
+  // Clock gates
+  logic clk_code;
+  logic clk_base;
+  logic clk_read;
+  logic clk_entry;
+  logic clk_pipeline;
 
   // Fetch of entry a, then entry b
   logic                    fetch_b;
@@ -69,15 +79,26 @@ module frc_warp
       fetch_done <= 1'b0;
       plain_b <= 1'b0;
       plain_done <= 1'b0;
-      code_q <= '0;
     end else begin
       fetch_b <= half_valid;
       fetch_done <= fetch_b;
       plain_b <= plain_valid;
       plain_done <= plain_b;
-      if (half_valid) begin
-        code_q <= half_code;
-      end
+    end
+  end
+
+  frc_clock_gate u_cg_code (
+    .clk         (clk),
+    .enable      (half_valid),
+    .test_enable (scan_en),
+    .gclk        (clk_code)
+  );
+
+  always_ff @(posedge clk_code or negedge rst_n) begin
+    if (!rst_n) begin
+      code_q <= '0;
+    end else begin
+      code_q <= half_code;
     end
   end
 
@@ -95,15 +116,32 @@ module frc_warp
   logic [ENTRY_W-1:0] entry_a;
   logic [ENTRY_W-1:0] entry_b;
 
-  // Entry a's read register loads every cycle, so no enable sits between it
-  // and the table's output. Entry b's register keeps its entry for a segment,
-  // and through a short segment after it.
-  always_ff @(posedge clk) begin
+  // Entry a's read register is clocked only in the cycle of its read data,
+  // and no mux sits between it and the table's output. Entry b's register
+  // keeps its entry for a segment, and through a short segment after it.
+  frc_clock_gate u_cg_read (
+    .clk         (clk),
+    .enable      (fetch_b),
+    .test_enable (scan_en),
+    .gclk        (clk_read)
+  );
+
+  frc_clock_gate u_cg_entry (
+    .clk         (clk),
+    .enable      (fetch_done || plain_done),
+    .test_enable (scan_en),
+    .gclk        (clk_entry)
+  );
+
+  always_ff @(posedge clk_read) begin
     entry_a_read <= table_data;
+  end
+
+  always_ff @(posedge clk_entry) begin
     if (fetch_done) begin
       entry_b <= table_data;
       entry_a <= entry_a_read;
-    end else if (plain_done) begin
+    end else begin
       entry_b <= UNIT_ENTRY;
       entry_a <= UNIT_ENTRY;
     end
@@ -116,14 +154,21 @@ module frc_warp
 
   assign code_negated = -(HALF_W+1)'(signed'(code_q));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  frc_clock_gate u_cg_base (
+    .clk         (clk),
+    .enable      (fetch_b || plain_b),
+    .test_enable (scan_en),
+    .gclk        (clk_base)
+  );
+
+  always_ff @(posedge clk_base or negedge rst_n) begin
     if (!rst_n) begin
       base_a <= 4'd4;
       base_b <= 4'd4;
     end else if (fetch_b) begin
       base_a <= 4'(4 + 32'(code_negated >>> PHASE_W));
       base_b <= 4'(4 + 32'(signed'(code_q) >>> PHASE_W));
-    end else if (plain_b) begin
+    end else begin
       base_a <= 4'd4;
       base_b <= 4'd4;
     end
@@ -132,6 +177,8 @@ module frc_warp
   // Tap select with edge repeat
   logic [3:0] first_position;
   logic [3:0] last_position;
+  logic [TAPS-1:0][3:0] index_a;
+  logic [TAPS-1:0][3:0] index_b;
   logic [TAPS-1:0][SAMPLE_W-1:0] samples_a;
   logic [TAPS-1:0][SAMPLE_W-1:0] samples_b;
 
@@ -154,10 +201,25 @@ module frc_warp
     return result;
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int j = 0; j < TAPS; j++) begin
-      samples_a[j] <= window_a[limit_position(base_a + 4'(j), first_position, last_position)];
-      samples_b[j] <= window_b[limit_position(base_b + 4'(j), first_position, last_position)];
+      index_a[j] = limit_position(base_a + 4'(j), first_position, last_position);
+      index_b[j] = limit_position(base_b + 4'(j), first_position, last_position);
+    end
+  end
+
+  // Pipeline, clocked while a group is in flight
+  frc_clock_gate u_cg_pipeline (
+    .clk         (clk),
+    .enable      (in_flight),
+    .test_enable (scan_en),
+    .gclk        (clk_pipeline)
+  );
+
+  always_ff @(posedge clk_pipeline) begin
+    for (int j = 0; j < TAPS; j++) begin
+      samples_a[j] <= window_a[index_a[j]];
+      samples_b[j] <= window_b[index_b[j]];
     end
   end
 
@@ -178,7 +240,7 @@ module frc_warp
     return wide_tap * wide_byte;
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_pipeline) begin
     for (int j = 0; j < TAPS; j++) begin
       low_a[j] <= partial(entry_a[TAP_W*j +: TAP_W], samples_a[j][7:0]);
       high_a[j] <= partial(entry_a[TAP_W*j +: TAP_W], samples_a[j][15:8]);
@@ -190,7 +252,7 @@ module frc_warp
   logic signed [TAPS-1:0][PRODUCT_W-1:0] product_a;
   logic signed [TAPS-1:0][PRODUCT_W-1:0] product_b;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_pipeline) begin
     for (int j = 0; j < TAPS; j++) begin
       product_a[j] <= (PRODUCT_W'(signed'(high_a[j])) <<< 8) + PRODUCT_W'(signed'(low_a[j]));
       product_b[j] <= (PRODUCT_W'(signed'(high_b[j])) <<< 8) + PRODUCT_W'(signed'(low_b[j]));
@@ -201,7 +263,7 @@ module frc_warp
   logic signed [FILTER_W-1:0] sum_a;
   logic signed [FILTER_W-1:0] sum_b;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_pipeline) begin
     sum_a <= FILTER_W'(signed'(product_a[0])) + FILTER_W'(signed'(product_a[1]))
            + FILTER_W'(signed'(product_a[2])) + FILTER_W'(signed'(product_a[3]));
     sum_b <= FILTER_W'(signed'(product_b[0])) + FILTER_W'(signed'(product_b[1]))
@@ -215,7 +277,7 @@ module frc_warp
   assign total = TOTAL_W'(sum_a) + TOTAL_W'(sum_b) + TOTAL_W'(16384);
   assign average = total >>> 15;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_pipeline) begin
     if (average[TOTAL_W-1]) begin
       synthesized <= '0;
     end else if (|average[TOTAL_W-2:SAMPLE_W]) begin
@@ -228,7 +290,7 @@ module frc_warp
   // Acquired sample b[m] alongside
   logic [LATENCY-1:1][SAMPLE_W-1:0] acquired_delay;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_pipeline) begin
     acquired_delay[1] <= window_b[WINDOW_BEHIND];
     for (int i = 2; i < LATENCY; i++) begin
       acquired_delay[i] <= acquired_delay[i-1];
