@@ -305,4 +305,12 @@ module frc_warp
   base_held: assert property (@(posedge clk) disable iff (!rst_n)
     $past(!fetch_b && !plain_b) |-> $stable(base_a) && $stable(base_b));
 
+  // The window has 12 positions, so the equivalence check may treat an index
+  // of 12 to 15 as free. Every valid sample holds all eight to 0 to 11.
+  warp_index_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+    window_valid |-> (index_a[0] < 4'(WINDOW)) && (index_a[1] < 4'(WINDOW))
+                  && (index_a[2] < 4'(WINDOW)) && (index_a[3] < 4'(WINDOW))
+                  && (index_b[0] < 4'(WINDOW)) && (index_b[1] < 4'(WINDOW))
+                  && (index_b[2] < 4'(WINDOW)) && (index_b[3] < 4'(WINDOW)));
+
 endmodule
