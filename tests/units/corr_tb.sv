@@ -63,9 +63,26 @@ module corr_tb;
     edge_count <= edge_count + 1;
   end
 
+  // Pipeline clock enable as the switched region makes it, in reset and from
+  // the crossing of each sample until it has left the region
+  int flight_count = 0;
+  logic in_flight;
+
+  assign in_flight = !rst_n || x_valid || (flight_count != 0);
+
+  always @(posedge clk) begin
+    if (x_valid) begin
+      flight_count <= 69;
+    end else if (flight_count != 0) begin
+      flight_count <= flight_count - 1;
+    end
+  end
+
   frc_corr u_corr (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
+    .in_flight(in_flight),
     .x_valid(x_valid),
     .x_index(x_index),
     .x_last(x_last),
@@ -78,6 +95,7 @@ module corr_tb;
   frc_peakfit u_peakfit (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .sums_valid(sums_valid),
     .sums(sums),
     .half_valid(half_valid),
@@ -87,6 +105,7 @@ module corr_tb;
   frc_peakfit u_peakfit_direct (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .sums_valid(direct_valid),
     .sums(direct_sums),
     .half_valid(direct_half_valid),

@@ -8,7 +8,7 @@ mkdir -p "$build"
 cd "$root"
 verilator --binary --timing --assert --timescale 1ns/1ps -j 2 -Wno-TICKCOUNT -Wno-SYNCASYNCNET \
   --Mdir "$build" --top-module corr_tb -o corr_tb \
-  rtl/frc_pkg.sv rtl/frc_corr.sv rtl/frc_peakfit.sv tests/units/corr_tb.sv > "$build/build.log" 2>&1 || {
+  rtl/frc_pkg.sv tests/scan/cells/sg13g2_slgcp_1.v rtl/frc_clock_gate.sv rtl/frc_corr.sv rtl/frc_peakfit.sv tests/units/corr_tb.sv > "$build/build.log" 2>&1 || {
   cat "$build/build.log"
   echo "corr_tb FAIL: build"
   exit 1

@@ -13,6 +13,8 @@ verilator --binary --timing --assert --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-EO
   -DFUNCTIONAL --top-module dp_tb -Mdir "$build/obj" -o dp_tb \
   rtl/frc_pkg.sv \
   tb/frc_model.sv \
+  tests/scan/cells/sg13g2_slgcp_1.v \
+  rtl/frc_clock_gate.sv \
   rtl/frc_sram_delay.sv \
   rtl/frc_sram_prev.sv \
   rtl/frc_sram_coef.sv \
