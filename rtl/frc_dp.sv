@@ -51,16 +51,27 @@ module frc_dp
   // Groups in flight
   // The count restarts at every data beat and runs one cycle past the beat's
   // exit, so that every valid flag behind the gates is back at 0 before the
-  // pipeline clocks stop. The gates also stay open in reset, because a
-  // simulation that starts in reset sees no reset edge and applies the reset
-  // only at a clock edge, which the delay line pointers need.
+  // pipeline clocks stop. The gates also open from the first edge in reset
+  // to the first edge after it, because a simulation that starts in reset
+  // sees no reset edge and applies the reset only at a clock edge, which the
+  // delay line pointers need. A register marks that time, so that the reset,
+  // which test_mode takes from its pin, never drives a gate enable itself.
   localparam int FLIGHT_W = $clog2(LATENCY + 1);
 
   logic [FLIGHT_W-1:0] flight_count;
+  logic                running;
   logic                in_flight;
   logic                clk_flags;
 
-  assign in_flight = !rst_n || in_valid || (flight_count != '0);
+  assign in_flight = !running || in_valid || (flight_count != '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= 1'b1;
+    end
+  end
 
   frc_clock_gate u_cg_flags (
     .clk         (clk),
