@@ -68,7 +68,17 @@ module corr_tb;
   int flight_count = 0;
   logic in_flight;
 
-  assign in_flight = !rst_n || x_valid || (flight_count != 0);
+  logic running = 1'b0;
+
+  assign in_flight = !running || x_valid || (flight_count != 0);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= 1'b1;
+    end
+  end
 
   always @(posedge clk) begin
     if (x_valid) begin
