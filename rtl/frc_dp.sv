@@ -10,6 +10,7 @@ module frc_dp
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   input  logic                      in_valid,
   input  logic [SAMPLE_W*LANES-1:0] in_data,
@@ -47,11 +48,55 @@ module frc_dp
   logic [2:0]                                win_trail;
   logic [LANES:0][WINDOW-1:0][SAMPLE_W-1:0]  win_line;
 
+  // Groups in flight
+  // The count restarts at every data beat and runs one cycle past the beat's
+  // exit, so that every valid flag behind the gates is back at 0 before the
+  // pipeline clocks stop. The gates also open from the first edge in reset
+  // to the first edge after it, because a simulation that starts in reset
+  // sees no reset edge and applies the reset only at a clock edge, which the
+  // delay line pointers need. A register marks that time, so that the reset,
+  // which test_mode takes from its pin, never drives a gate enable itself.
+  localparam int FLIGHT_W = $clog2(LATENCY + 1);
+
+  logic [FLIGHT_W-1:0] flight_count;
+  logic                running;
+  logic                in_flight;
+  logic                clk_flags;
+
+  assign in_flight = !running || in_valid || (flight_count != '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= 1'b1;
+    end
+  end
+
+  frc_clock_gate u_cg_flags (
+    .clk         (clk),
+    .enable      (in_flight),
+    .test_enable (scan_en),
+    .gclk        (clk_flags)
+  );
+
+  always_ff @(posedge clk_flags or negedge rst_n) begin
+    if (!rst_n) begin
+      flight_count <= '0;
+    end else if (in_valid) begin
+      flight_count <= FLIGHT_W'(LATENCY);
+    end else begin
+      flight_count <= flight_count - 1'b1;
+    end
+  end
+
   frc_linebuf #(
     .LANES(LANES)
   ) u_linebuf (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .in_flight     (in_flight),
     .in_valid      (in_valid),
     .in_data       (in_data),
     .in_index      (in_index),
@@ -80,6 +125,7 @@ module frc_dp
   frc_coef_commit u_commit (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .coef_valid  (coef_valid),
     .coef_phase  (coef_phase),
     .coef_data   (coef_data),
@@ -99,7 +145,7 @@ module frc_dp
   assign short_end = x_valid && x_last && (x_index < INDEX_W'(SEGMENT - 1));
   assign plain_valid = short_start[PLAIN_DELAY];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_flags or negedge rst_n) begin
     if (!rst_n) begin
       short_start <= '0;
     end else begin
@@ -122,6 +168,8 @@ module frc_dp
     frc_corr u_corr (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .in_flight  (in_flight),
       .x_valid    (x_valid),
       .x_index    (x_index),
       .x_last     (x_last),
@@ -134,6 +182,7 @@ module frc_dp
     frc_peakfit u_peakfit (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .sums_valid (sums_valid),
       .sums       (sums),
       .half_valid (half_valid[k]),
@@ -143,9 +192,12 @@ module frc_dp
     frc_warp u_warp (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .in_flight    (in_flight),
       .half_valid   (half_valid[k]),
       .half_code    (half_code),
       .plain_valid  (plain_valid),
+      .window_valid (win_valid),
       .window_a     (win_line[k]),
       .window_b     (win_line[k+1]),
       .window_lead  (win_lead),
@@ -164,7 +216,7 @@ module frc_dp
   logic [OUTPUT_STAGES-1:1] stage_last;
   logic [OUTPUT_STAGES-1:1] stage_txfirst;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_flags or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
       stage_last <= '0;
