@@ -79,6 +79,7 @@ module frc
     .clk(clk_core),
     .rst_n(core_rst_n),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tlast(s_axis_tlast),

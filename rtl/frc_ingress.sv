@@ -11,6 +11,7 @@ module frc_ingress
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      test_mode,
+  input  logic                      scan_en,
 
   input  logic [SAMPLE_W*LANES-1:0] s_axis_tdata,
   input  logic                      s_axis_tvalid,
@@ -160,44 +161,79 @@ module frc_ingress
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       functional_q <= 1'b0;
-      groups_q <= GROUPS_RESET;
-    end else begin
+    end else if (fault) begin
       // A rail fault wins over a CONTROL write in the same cycle
-      if (fault) begin
-        functional_q <= 1'b0;
-      end else if (write_control) begin
-        functional_q <= config_value[0];
-      end
-      if (write_groups) begin
-        groups_q <= config_value[7:0];
-      end
+      functional_q <= 1'b0;
+    end else if (write_control) begin
+      functional_q <= config_value[0];
     end
   end
 
-  // Coefficient staging and commit pulse
-  logic [3*TAP_W-1:0] staging_q;
+  // GROUPS register
+  logic clk_groups;
 
-  always_ff @(posedge clk) begin
-    if (write_tap && (tap_index == 2'd0)) begin
-      staging_q[TAP_W-1:0] <= config_value;
+  frc_clock_gate u_cg_groups (
+    .clk(clk),
+    .enable(write_groups),
+    .test_enable(scan_en),
+    .gclk(clk_groups)
+  );
+
+  always_ff @(posedge clk_groups or negedge rst_n) begin
+    if (!rst_n) begin
+      groups_q <= GROUPS_RESET;
+    end else begin
+      groups_q <= config_value[7:0];
     end
-    if (write_tap && (tap_index == 2'd1)) begin
-      staging_q[2*TAP_W-1:TAP_W] <= config_value;
+  end
+
+  // Coefficient staging, one bank per tap
+  logic [3*TAP_W-1:0] staging_q;
+  logic [2:0]         staging_enable;
+  logic [2:0]         clk_staging;
+
+  for (genvar J = 0; J < 3; J++) begin : g_staging
+    logic [TAP_W-1:0] tap_q;
+
+    assign staging_enable[J] = write_tap && (tap_index == 2'(J));
+
+    frc_clock_gate u_cg_staging (
+      .clk(clk),
+      .enable(staging_enable[J]),
+      .test_enable(scan_en),
+      .gclk(clk_staging[J])
+    );
+
+    always_ff @(posedge clk_staging[J]) begin
+      tap_q <= config_value;
     end
-    if (write_tap && (tap_index == 2'd2)) begin
-      staging_q[3*TAP_W-1:2*TAP_W] <= config_value;
-    end
-    if (write_tap && (tap_index == 2'd3)) begin
-      coef_phase <= config_address[7:2];
-      coef_data <= {config_value, staging_q};
-    end
+
+    assign staging_q[TAP_W*J+TAP_W-1:TAP_W*J] = tap_q;
+  end
+
+  // Commit source, loaded by the tap 3 beat
+  logic commit_enable;
+  logic clk_commit;
+
+  assign commit_enable = write_tap && (tap_index == 2'd3);
+
+  frc_clock_gate u_cg_commit (
+    .clk(clk),
+    .enable(commit_enable),
+    .test_enable(scan_en),
+    .gclk(clk_commit)
+  );
+
+  always_ff @(posedge clk_commit) begin
+    coef_phase <= config_address[7:2];
+    coef_data <= {config_value, staging_q};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_valid <= 1'b0;
     end else begin
-      coef_valid <= write_tap && (tap_index == 2'd3) && writable;
+      coef_valid <= commit_enable && writable;
     end
   end
 
@@ -209,30 +245,50 @@ module frc_ingress
   logic       end_event;
   logic [6:0] quiet_q;
   logic       boundary;
+  logic       group_end;
+  logic       last_group;
+  logic       count_enable;
+  logic       clk_group_count;
 
   assign starts_transmit = in_valid && in_txfirst && (in_index == '0);
   assign group_base = starts_transmit ? 8'd0 : group_count_q;
+  assign group_end = in_valid && in_last && (transmit_q || starts_transmit);
+
+  // GROUPS of 0 stands for 256 and matches when the count wraps
+  assign last_group = (group_base + 8'd1 == groups_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       transmit_q <= 1'b0;
-      group_count_q <= '0;
       end_event <= 1'b0;
     end else begin
-      end_event <= 1'b0;
-      if (starts_transmit) begin
+      end_event <= group_end && last_group;
+      if (group_end && last_group) begin
+        transmit_q <= 1'b0;
+      end else if (starts_transmit) begin
         transmit_q <= 1'b1;
-        group_count_q <= '0;
       end
-      if (in_valid && in_last && (transmit_q || starts_transmit)) begin
-        // GROUPS of 0 stands for 256 and matches when the count wraps
-        if (group_base + 8'd1 == groups_q) begin
-          transmit_q <= 1'b0;
-          end_event <= 1'b1;
-        end else begin
-          group_count_q <= group_base + 8'd1;
-        end
-      end
+    end
+  end
+
+  // Group count, cleared by a transmit's first beat and counted at each
+  // group's end short of the last
+  assign count_enable = starts_transmit || (group_end && !last_group);
+
+  frc_clock_gate u_cg_group_count (
+    .clk(clk),
+    .enable(count_enable),
+    .test_enable(scan_en),
+    .gclk(clk_group_count)
+  );
+
+  always_ff @(posedge clk_group_count or negedge rst_n) begin
+    if (!rst_n) begin
+      group_count_q <= '0;
+    end else if (group_end && !last_group) begin
+      group_count_q <= group_base + 8'd1;
+    end else begin
+      group_count_q <= '0;
     end
   end
 
@@ -252,8 +308,21 @@ module frc_ingress
   // End of transmit delayed to the buffer write of its last beat
   logic [END_DELAY_FUNCTIONAL-1:0] end_delay_q;
   logic                            end_written;
+  logic                            delay_enable;
+  logic                            clk_end_delay;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The line only shifts zeros between transmit ends, so it is clocked
+  // only while it holds an end or takes one
+  assign delay_enable = end_event || (|end_delay_q);
+
+  frc_clock_gate u_cg_end_delay (
+    .clk(clk),
+    .enable(delay_enable),
+    .test_enable(scan_en),
+    .gclk(clk_end_delay)
+  );
+
+  always_ff @(posedge clk_end_delay or negedge rst_n) begin
     if (!rst_n) begin
       end_delay_q <= '0;
     end else begin
@@ -279,6 +348,7 @@ module frc_ingress
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .power_good(power_good_sync),
     .request(functional_q),
     .boundary(boundary),
@@ -305,21 +375,46 @@ module frc_ingress
   assign reason_events[REASON_POWERED_UP] = powered_up;
   assign reason_events[REASON_POWERED_DOWN] = powered_down;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic status_enable;
+  logic clk_status;
+  logic clk_transmits;
+
+  assign status_enable = status_written || (|reason_events) || fault || frame_event || length_event;
+
+  frc_clock_gate u_cg_status (
+    .clk(clk),
+    .enable(status_enable),
+    .test_enable(scan_en),
+    .gclk(clk_status)
+  );
+
+  always_ff @(posedge clk_status or negedge rst_n) begin
     if (!rst_n) begin
       reasons <= '0;
       rail_fault <= 1'b0;
       frame_error <= 1'b0;
       length_error <= 1'b0;
-      transmits <= '0;
     end else begin
       reasons <= (status_written ? 4'd0 : reasons) | reason_events;
       rail_fault <= (rail_fault && !status_written) || fault;
       frame_error <= (frame_error && !status_written) || frame_event;
       length_error <= (length_error && !status_written) || length_event;
-      if (end_written) begin
-        transmits <= transmits + 8'd1;
-      end
+    end
+  end
+
+  // Transmit count
+  frc_clock_gate u_cg_transmits (
+    .clk(clk),
+    .enable(end_written),
+    .test_enable(scan_en),
+    .gclk(clk_transmits)
+  );
+
+  always_ff @(posedge clk_transmits or negedge rst_n) begin
+    if (!rst_n) begin
+      transmits <= '0;
+    end else begin
+      transmits <= transmits + 8'd1;
     end
   end
 

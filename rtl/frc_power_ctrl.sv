@@ -8,6 +8,7 @@ module frc_power_ctrl
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 test_mode,
+  input  logic                 scan_en,
   input  logic                 power_good,
   input  logic                 request,
   input  logic                 boundary,
@@ -48,11 +49,13 @@ module frc_power_ctrl
   logic       open_q;
   logic       select_q;
   logic [PHASES-1:0] loaded_q;
+  logic       settled;
+  logic       settle_enable;
+  logic       clk_settle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= S_OFF;
-      settle_q <= '0;
       clock_wait_q <= 1'b0;
       power_en_q <= 1'b0;
       clock_enable_q <= 1'b0;
@@ -77,20 +80,15 @@ module frc_power_ctrl
         S_UP_WAIT_LOW: begin
           if (!power_good) begin
             power_en_q <= 1'b1;
-            settle_q <= '0;
             state_q <= S_UP_SETTLE;
           end
         end
 
         S_UP_SETTLE: begin
-          if (!power_good) begin
-            settle_q <= '0;
-          end else if (settle_q == 4'(RAIL_SETTLE - 1)) begin
+          if (power_good && settled) begin
             clock_enable_q <= 1'b1;
             clock_wait_q <= 1'b0;
             state_q <= S_UP_CLOCK;
-          end else begin
-            settle_q <= settle_q + 4'd1;
           end
         end
 
@@ -162,11 +160,48 @@ module frc_power_ctrl
     end
   end
 
-  // Loaded phases, cleared when the datapath leaves reset
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Settle count, cleared while the rail reads low and counted while it
+  // reads high, clocked only in the two power-up states that use it
+  assign settled = (settle_q == 4'(RAIL_SETTLE - 1));
+  assign settle_enable = ((state_q == S_UP_WAIT_LOW) && !power_good) || ((state_q == S_UP_SETTLE) && !(power_good && settled));
+
+  frc_clock_gate u_cg_settle (
+    .clk(clk),
+    .enable(settle_enable),
+    .test_enable(scan_en),
+    .gclk(clk_settle)
+  );
+
+  always_ff @(posedge clk_settle or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_q <= '0;
+    end else if ((state_q == S_UP_SETTLE) && power_good) begin
+      settle_q <= settle_q + 4'd1;
+    end else begin
+      settle_q <= '0;
+    end
+  end
+
+  // Loaded phases, cleared when the datapath leaves reset. Each phase bit
+  // keeps its own set term under the one gate.
+  logic loaded_clear;
+  logic loaded_enable;
+  logic clk_loaded;
+
+  assign loaded_clear = (state_q == S_UP_CLOCK);
+  assign loaded_enable = loaded_clear || coef_valid;
+
+  frc_clock_gate u_cg_loaded (
+    .clk(clk),
+    .enable(loaded_enable),
+    .test_enable(scan_en),
+    .gclk(clk_loaded)
+  );
+
+  always_ff @(posedge clk_loaded or negedge rst_n) begin
     if (!rst_n) begin
       loaded_q <= '0;
-    end else if (state_q == S_UP_CLOCK) begin
+    end else if (loaded_clear) begin
       loaded_q <= '0;
     end else if (coef_valid) begin
       loaded_q[coef_phase] <= 1'b1;

@@ -13,6 +13,7 @@ verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-EOFNEWLINE -Wno-WIDTHT
   -DFUNCTIONAL --top-module aon_tb -Mdir "$build/obj" -o aon_tb \
   "$root/rtl/frc_pkg.sv" \
   "$root/rtl/frc_sync.sv" \
+  "$root/rtl/frc_clock_gate.sv" \
   "$root/rtl/frc_reset_sync.sv" \
   "$root/rtl/frc_sram_outbuf.sv" \
   "$root/rtl/frc_marker_array.sv" \
