@@ -199,6 +199,7 @@ module frc
     .rst_sc_n(sc_rst_n),
     .rst_sc_pin_n(rst_sc_n),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .func_select(func_select),
     .by_valid(by_valid),
     .by_data(by_data),

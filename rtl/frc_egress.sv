@@ -17,6 +17,7 @@ module frc_egress
   input  logic                      rst_sc_n,
   input  logic                      rst_sc_pin_n,
   input  logic                      test_mode,
+  input  logic                      scan_en,
 
   input  logic                      func_select,
   input  logic                      by_valid,
@@ -261,25 +262,60 @@ module frc_egress
     end
   end
 
-  // Pending end queue
-  always_ff @(posedge clk_core) begin
-    if (push_taken) begin
-      pending_mark_q[pending_tail_q] <= push_mark;
+  // Pending end queue, with one gate for the push side, one for the head
+  // and one for the count
+  logic clk_pending_push;
+  logic clk_pending_head;
+  logic clk_pending_count;
+  logic count_enable;
+
+  assign count_enable = push_taken || end_write;
+
+  frc_clock_gate u_cg_pending_push (
+    .clk(clk_core),
+    .enable(push_taken),
+    .test_enable(scan_en),
+    .gclk(clk_pending_push)
+  );
+
+  frc_clock_gate u_cg_pending_head (
+    .clk(clk_core),
+    .enable(end_write),
+    .test_enable(scan_en),
+    .gclk(clk_pending_head)
+  );
+
+  frc_clock_gate u_cg_pending_count (
+    .clk(clk_core),
+    .enable(count_enable),
+    .test_enable(scan_en),
+    .gclk(clk_pending_count)
+  );
+
+  always_ff @(posedge clk_pending_push) begin
+    pending_mark_q[pending_tail_q] <= push_mark;
+  end
+
+  always_ff @(posedge clk_pending_push or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      pending_tail_q <= '0;
+    end else begin
+      pending_tail_q <= pending_tail_q + PENDING_W'(1);
     end
   end
 
-  always_ff @(posedge clk_core or negedge write_rst_n) begin
+  always_ff @(posedge clk_pending_head or negedge write_rst_n) begin
     if (!write_rst_n) begin
       pending_head_q <= '0;
-      pending_tail_q <= '0;
+    end else begin
+      pending_head_q <= pending_head_q + PENDING_W'(1);
+    end
+  end
+
+  always_ff @(posedge clk_pending_count or negedge write_rst_n) begin
+    if (!write_rst_n) begin
       pending_count_q <= '0;
     end else begin
-      if (push_taken) begin
-        pending_tail_q <= pending_tail_q + PENDING_W'(1);
-      end
-      if (end_write) begin
-        pending_head_q <= pending_head_q + PENDING_W'(1);
-      end
       pending_count_q <= pending_count_q + (PENDING_W + 1)'(push_taken) - (PENDING_W + 1)'(end_write);
     end
   end
@@ -287,8 +323,19 @@ module frc_egress
   // OVERFLOW and DROPPED, kept over a clk_sc reset
   logic       overflow_q;
   logic [7:0] dropped_q;
+  logic       dropped_enable;
+  logic       clk_dropped;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  assign dropped_enable = status_write || overflow_event;
+
+  frc_clock_gate u_cg_dropped (
+    .clk(clk_core),
+    .enable(dropped_enable),
+    .test_enable(scan_en),
+    .gclk(clk_dropped)
+  );
+
+  always_ff @(posedge clk_dropped or negedge rst_core_n) begin
     if (!rst_core_n) begin
       overflow_q <= 1'b0;
       dropped_q <= '0;
@@ -296,7 +343,7 @@ module frc_egress
       overflow_q <= (overflow_q && !status_write) || overflow_event;
       if (status_write) begin
         dropped_q <= 8'(overflow_event);
-      end else if (overflow_event && (dropped_q != 8'hFF)) begin
+      end else if (dropped_q != 8'hFF) begin
         dropped_q <= dropped_q + 8'd1;
       end
     end
@@ -349,6 +396,7 @@ module frc_egress
   ) u_read (
     .clk(clk_sc),
     .rst_n(read_rst_n),
+    .scan_en(scan_en),
     .output_rst_n(rst_sc_n),
     .wr_gray(wr_gray_q),
     .rd_gray(rd_gray),
@@ -380,6 +428,7 @@ module frc_egress
   end
 
   frc_marker_array u_markers (
+    .scan_en(scan_en),
     .wr_clk(clk_core),
     .wr_en(wr_en),
     .wr_addr(wr_ptr_q[BUFFER_ADDR_W-1:0]),

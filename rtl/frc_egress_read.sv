@@ -12,6 +12,7 @@ module frc_egress_read
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     output_rst_n,
+  input  logic                     scan_en,
 
   input  logic [BUFFER_ADDR_W:0]   wr_gray,
   output logic [BUFFER_ADDR_W:0]   rd_gray,
@@ -77,15 +78,31 @@ module frc_egress_read
   assign rd_addr = rd_ptr_q[BUFFER_ADDR_W-1:0];
   assign rd_ptr_next = rd_ptr_q + PTR_W'(rd_en);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Read pointer, its Gray copy and the marker address move only on a read
+  logic clk_pointer;
+
+  frc_clock_gate u_cg_pointer (
+    .clk(clk),
+    .enable(rd_en),
+    .test_enable(scan_en),
+    .gclk(clk_pointer)
+  );
+
+  always_ff @(posedge clk_pointer or negedge rst_n) begin
     if (!rst_n) begin
       rd_ptr_q <= '0;
       rd_gray <= '0;
-      issue_q <= 1'b0;
-      arrive_q <= 1'b0;
     end else begin
       rd_ptr_q <= rd_ptr_next;
       rd_gray <= rd_ptr_next ^ (rd_ptr_next >> 1);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_q <= 1'b0;
+      arrive_q <= 1'b0;
+    end else begin
       issue_q <= rd_en;
       arrive_q <= issue_q;
     end
@@ -94,17 +111,15 @@ module frc_egress_read
   // Markers are read one edge after the buffers, from an address register of
   // their own, so that they land with the buffer data and the marker select
   // starts at a flop that drives nothing else.
-  always_ff @(posedge clk) begin
-    if (rd_en) begin
-      marker_rd_addr <= rd_addr;
-    end
+  always_ff @(posedge clk_pointer) begin
+    marker_rd_addr <= rd_addr;
   end
 
   assign marker_rd_en = issue_q;
 
   // Queue and output register
   logic [BEAT_W-1:0] arriving;
-  logic [BEAT_W-1:0] queue_q [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][BEAT_W-1:0] queue_q;
   logic [1:0]        head_q;
   logic [1:0]        tail_q;
   logic [BEAT_W-1:0] head_beat;
@@ -129,12 +144,26 @@ module frc_egress_read
 
   // An arriving beat is copied to the tail entry even when it goes straight
   // out, so tready reaches only the count and the output register.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (arrive_q && (tail_q == 2'(i))) begin
-        queue_q[i] <= arriving;
-      end
+  logic [QUEUE_DEPTH-1:0] clk_entry;
+
+  for (genvar E = 0; E < QUEUE_DEPTH; E++) begin : g_entry
+    logic [BEAT_W-1:0] beat_q;
+    logic              entry_enable;
+
+    assign entry_enable = arrive_q && (tail_q == 2'(E));
+
+    frc_clock_gate u_cg_entry (
+      .clk(clk),
+      .enable(entry_enable),
+      .test_enable(scan_en),
+      .gclk(clk_entry[E])
+    );
+
+    always_ff @(posedge clk_entry[E]) begin
+      beat_q <= arriving;
     end
+
+    assign queue_q[E] = beat_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -154,24 +183,43 @@ module frc_egress_read
   end
 
   logic [BEAT_W-1:0] next_beat;
+  logic              beat_ready;
+  logic              clk_output;
 
   assign next_beat = (queue_count_q != 2'd0) ? head_beat : arriving;
 
-  always_ff @(posedge clk) begin
-    if (take_queue || take_arrival) begin
+  // The gate opens on a beat to present and the register keeps the tready
+  // term, so that no gate enable comes from the m_axis_tready port.
+  assign beat_ready = (queue_count_q != 2'd0) || arrive_q;
+
+  frc_clock_gate u_cg_output (
+    .clk(clk),
+    .enable(beat_ready),
+    .test_enable(scan_en),
+    .gclk(clk_output)
+  );
+
+  always_ff @(posedge clk_output) begin
+    if (output_free) begin
       m_axis_tdata <= next_beat[32*LANES-1:0];
+    end
+  end
+
+  always_ff @(posedge clk_output or negedge output_rst_n) begin
+    if (!output_rst_n) begin
+      m_axis_tlast <= 1'b0;
+      m_axis_tuser <= '0;
+    end else if (output_free) begin
+      m_axis_tlast <= next_beat[32*LANES];
+      m_axis_tuser <= next_beat[32*LANES+2:32*LANES+1];
     end
   end
 
   always_ff @(posedge clk or negedge output_rst_n) begin
     if (!output_rst_n) begin
       m_axis_tvalid <= 1'b0;
-      m_axis_tlast <= 1'b0;
-      m_axis_tuser <= '0;
     end else if (take_queue || take_arrival) begin
       m_axis_tvalid <= 1'b1;
-      m_axis_tlast <= next_beat[32*LANES];
-      m_axis_tuser <= next_beat[32*LANES+2:32*LANES+1];
     end else if (m_axis_tready) begin
       m_axis_tvalid <= 1'b0;
     end

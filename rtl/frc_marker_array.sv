@@ -3,6 +3,7 @@ module frc_marker_array
 #(
   parameter int WIDTH = 3
 ) (
+  input  logic                     scan_en,
   input  logic                     wr_clk,
   input  logic                     wr_en,
   input  logic [BUFFER_ADDR_W-1:0] wr_addr,
@@ -13,19 +14,39 @@ module frc_marker_array
   output logic [WIDTH-1:0]         rd_data
 );
 
-  logic [WIDTH-1:0] entry_q [BUFFER_DEPTH];
+  logic [BUFFER_DEPTH-1:0][WIDTH-1:0] entry_q;
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_en) begin
-      entry_q[wr_addr] <= wr_data;
+  // One gate per word
+  for (genvar W = 0; W < BUFFER_DEPTH; W++) begin : g_word
+    logic word_enable;
+    logic clk_word;
+
+    assign word_enable = wr_en && (wr_addr == BUFFER_ADDR_W'(W));
+
+    frc_clock_gate u_cg_word (
+      .clk(wr_clk),
+      .enable(word_enable),
+      .test_enable(scan_en),
+      .gclk(clk_word)
+    );
+
+    always_ff @(posedge clk_word) begin
+      entry_q[W] <= wr_data;
     end
   end
 
   // Read only behind the synchronized write pointer, like the buffers
-  always_ff @(posedge rd_clk) begin
-    if (rd_en) begin
-      rd_data <= entry_q[rd_addr];
-    end
+  logic clk_read;
+
+  frc_clock_gate u_cg_read (
+    .clk(rd_clk),
+    .enable(rd_en),
+    .test_enable(scan_en),
+    .gclk(clk_read)
+  );
+
+  always_ff @(posedge clk_read) begin
+    rd_data <= entry_q[rd_addr];
   end
 
 endmodule
