@@ -253,6 +253,61 @@ The output buffer pointers cross in Gray code through two-flop synchronizers, an
 dp_power_good enters through a two-flop synchronizer.
 The resets are the only other signals that cross.
 
+Clock gating
+~~~~~~~~~~~~
+
+Every register bank that loads under one condition is clocked through a gate of its own, the wrapper ``frc_clock_gate`` (instance ``u_cg_<bank>``, gated clock ``clk_<bank>``), with that condition as the enable and scan_en as the test enable, so that shift clocks every flop.
+A gated bank holds its value while its gate is closed, so it needs no hold multiplexer, and it loads in exactly the cycles it did without the gate.
+We gate banks of three bits or more, because a gate has the area of 1.7 two-input multiplexers (30.8 against 18.1 um2) and below three bits it would save neither area nor much clock load.
+Every enable comes from registers through a few gates and never from a port, because the gate sees the clock edge earlier than the flops behind it.
+
+Gated banks of the always-on strip:
+
+========================  ==============  ==================================================================  ===========
+Bank                      Unit            Enable                                                              Bits
+========================  ==============  ==================================================================  ===========
+groups                    ingress         configuration write to GROUPS                                       8
+staging (one per tap)     ingress         configuration write to tap 0, 1 or 2 of any phase                   3 x 16
+commit                    ingress         configuration write to tap 3 (coef_phase and coef_data)             70
+group_count               ingress         first beat of a transmit, or a group's last beat before the last    8
+end_delay                 ingress         a transmit end entering or still inside the delay line              71
+status                    ingress         status beat written, or a reason, RAIL_FAULT, FRAME_ERROR or        7
+                                          LENGTH_ERROR event
+transmits                 ingress         transmit end reaching the buffer write (TRANSMITS)                  8
+settle                    power control   the two power-up states that clear or count the settle cycles       4
+loaded                    power control   coefficient commit, or the clear at power-up (TABLE_FULL)            64
+pending_push              egress          line end queued (its mark and the tail)                             20
+pending_head              egress          pending line end written                                            4
+pending_count             egress          line end queued or written                                          5
+dropped                   egress          status beat written, or a group's first lost beat (OVERFLOW,        9
+                                          DROPPED)
+word (one per entry)      egress markers  buffer write to that entry                                          256 x 3
+read                      egress markers  marker read (clk_sc)                                                3
+pointer                   egress read     buffer read: read pointer, its Gray copy, marker address (clk_sc)   26
+entry (one per entry)     egress read     beat arriving for that queue entry (clk_sc)                         3 x 131
+output                    egress read     beat waiting in the queue or arriving (clk_sc)                      131
+========================  ==============  ==================================================================  ===========
+
+The output register (m_axis_tdata, m_axis_tlast and m_axis_tuser) still loads only when the port is free (m_axis_tvalid low or m_axis_tready high), because that term comes from a port and must not reach the gate.
+
+Ungated registers of the always-on strip:
+
+==============================================  ==============  ===========================================================
+Registers                                       Unit            Reason
+==============================================  ==============  ===========================================================
+in_data                                         ingress         loads on every beat of a transmit, and its condition is the s_axis_tvalid port
+in_index, in_next_index, in_last, in_txfirst    ingress         load on every data beat, a condition taken from the ports
+quiet_q                                         ingress         cleared on every beat of a transmit
+by_data                                         bypass          loads on every beat of a transmit
+egress_data                                     egress          takes a beat in every cycle of a transmit
+wr_ptr_q, wr_gray_q, rd_bin_q, room flags       egress          move with every beat written during a transmit
+wr_bin_q                                        egress read     takes the synchronized write pointer in every clk_sc cycle
+state_q                                         power control   each state sets it under its own condition
+CONTROL and every one- or two-bit register      all             below the three-bit minimum
+synchronizers and reset synchronizers           all             stay on the free-running clock
+read registers of the output buffers            SRAM wrapper    SRAM wrappers are not gated
+==============================================  ==============  ===========================================================
+
 Power
 -----
 
