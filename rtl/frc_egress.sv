@@ -343,8 +343,8 @@ module frc_egress
       overflow_q <= (overflow_q && !status_write) || overflow_event;
       if (status_write) begin
         dropped_q <= 8'(overflow_event);
-      end else if (dropped_q != 8'hFF) begin
-        dropped_q <= dropped_q + 8'd1;
+      end else begin
+        dropped_q <= dropped_q + 8'(dropped_q != 8'hFF);
       end
     end
   end

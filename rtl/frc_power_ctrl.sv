@@ -182,8 +182,7 @@ module frc_power_ctrl
     end
   end
 
-  // Loaded phases, cleared when the datapath leaves reset. Each phase bit
-  // keeps its own set term under the one gate.
+  // Loaded phases, cleared when the datapath leaves reset
   logic loaded_clear;
   logic loaded_enable;
   logic clk_loaded;
@@ -203,7 +202,7 @@ module frc_power_ctrl
       loaded_q <= '0;
     end else if (loaded_clear) begin
       loaded_q <= '0;
-    end else if (coef_valid) begin
+    end else begin
       loaded_q[coef_phase] <= 1'b1;
     end
   end
