@@ -188,8 +188,9 @@ module frc_egress_read
 
   assign next_beat = (queue_count_q != 2'd0) ? head_beat : arriving;
 
-  // The gate opens on a beat to present and the register keeps the tready
-  // term, so that no gate enable comes from the m_axis_tready port.
+  // The gate opens on a beat to present, and the register keeps its whole
+  // load condition because the tready term must not reach the gate and needs
+  // the hold multiplexer anyway.
   assign beat_ready = (queue_count_q != 2'd0) || arrive_q;
 
   frc_clock_gate u_cg_output (
@@ -200,7 +201,7 @@ module frc_egress_read
   );
 
   always_ff @(posedge clk_output) begin
-    if (output_free) begin
+    if (take_queue || take_arrival) begin
       m_axis_tdata <= next_beat[32*LANES-1:0];
     end
   end
@@ -209,7 +210,7 @@ module frc_egress_read
     if (!output_rst_n) begin
       m_axis_tlast <= 1'b0;
       m_axis_tuser <= '0;
-    end else if (output_free) begin
+    end else if (take_queue || take_arrival) begin
       m_axis_tlast <= next_beat[32*LANES];
       m_axis_tuser <= next_beat[32*LANES+2:32*LANES+1];
     end
