@@ -259,7 +259,8 @@ Clock gating
 Every register bank that loads under one condition is clocked through a gate of its own, the wrapper ``frc_clock_gate`` (instance ``u_cg_<bank>``, gated clock ``clk_<bank>``), with that condition as the enable and scan_en as the test enable, so that shift clocks every flop.
 A gated bank holds its value while its gate is closed, so it needs no hold multiplexer, and it loads in exactly the cycles it did without the gate.
 We gate banks of three bits or more, because a gate has the area of 1.7 two-input multiplexers (30.8 against 18.1 um2) and below three bits it would save neither area nor much clock load.
-Every enable comes from registers through a few gates and never from a port, because the gate sees the clock edge earlier than the flops behind it.
+Every enable comes from registers and never from a port, because the gate sees the clock edge earlier than the flops behind it.
+The deepest enables, those of the marker words, arrive 3.1 ns after the edge at the slow corner and leave 4.6 ns of slack (synthesized netlist, ideal clocks).
 
 Gated banks of the always-on strip:
 
