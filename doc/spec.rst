@@ -309,6 +309,193 @@ synchronizers and reset synchronizers           all             stay on the free
 read registers of the output buffers            SRAM wrapper    SRAM wrappers are not gated
 ==============================================  ==============  ===========================================================
 
+Behind ``u_cg_dp`` every register bank of ``u_dp`` that loads under a shared enable has a clock gate of its own, so the bank is clocked only in the cycles in which it loads and synthesis builds no hold multiplexer for it.
+Every gate is the clock gate wrapper with its test enable on scan_en, so scan shift clocks every flop.
+The gates stay inside their own unit, and each pair has its own set, so every gated clock tree stays within its pair's band.
+
+Most of the region is a pipeline that a data beat passes in exactly 70 cycles.
+Its banks are gated with ``in_flight``, which is high in every cycle with a data beat (``in_valid``), in the 70 cycles after it and in reset.
+A 7-bit count in ``u_dp`` restarts at 70 on every data beat and counts down to 0.
+The extra cycle after the beat's exit returns every valid flag behind the gates to 0 before the clocks stop, so the pipeline stops empty.
+The delay line pointers stop together, so the read still trails the write by 56 addresses when the next group starts.
+In reset the gates are held open, from the first edge in reset to the first edge after it, because a simulation that starts in reset sees no reset edge and applies the asynchronous reset only at a clock edge, and the pointers' reset values matter.
+A one-bit register (``running``) marks that time, so the reset itself, which test_mode takes from its pin, never drives a gate enable.
+A transmit whose groups follow each other without a gap, as in the sustained workload, keeps ``in_flight`` high throughout, so this gating saves power between transmits.
+
+The other banks are gated with their own load enables.
+The lag sums are clocked in every cycle with a product, and the sum hold, peak fit, half offset codes, window starts and table entries only a few cycles in every 32-cycle segment.
+
+Gated banks of the switched region:
+
+Bits are for one instance.
+There is one ``u_linebuf`` and one ``u_commit``, one window gate for each of the ``LANES + 1`` lines, and one ``u_corr``, ``u_peakfit`` and ``u_warp`` for each pair (``g_pair[k]``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 22 32 6
+
+   * - Gate
+     - Unit
+     - Enable
+     - Registers
+     - Bits
+   * - ``u_cg_flags``
+     - frc_dp
+     - ``in_flight``
+     - ``flight_count``, ``short_start``, output flags and ``out_valid``
+     - 84
+   * - ``u_linebuf.u_cg_crossing``
+     - linebuf
+     - ``in_valid``
+     - ``x_index``, ``x_lane``
+     - 74
+   * - ``u_linebuf.u_cg_pointers``
+     - linebuf
+     - ``in_flight``
+     - ``write_address``, ``read_address``
+     - 16
+   * - ``u_linebuf.u_cg_back``
+     - linebuf
+     - ``in_flight``
+     - ``back_index``, ``lane_back``
+     - 42
+   * - ``u_linebuf.u_cg_flags``
+     - linebuf
+     - ``in_flight``
+     - flags beside the delay lines, ``win_last``, ``win_txfirst``, ``win_lead``, ``win_trail``
+     - 260
+   * - ``u_linebuf.u_cg_index``
+     - linebuf
+     - ``flag_valid[63]``
+     - ``win_index``
+     - 10
+   * - ``u_linebuf.g_line[l].u_cg_window``
+     - linebuf
+     - ``in_flight``
+     - window ``history`` of line ``l``
+     - 176
+   * - ``u_corr.u_cg_pipeline``
+     - corr
+     - ``in_flight``
+     - code histories, sample flags, edge masks and codes, ``terms``
+     - 542
+   * - ``u_corr.u_cg_sums``
+     - corr
+     - ``product_valid``
+     - lag sums ``sums``
+     - 352
+   * - ``u_peakfit.u_cg_stages``
+     - peakfit
+     - ``sums_valid`` or any ``stage_valid``
+     - ``stage_valid``
+     - 20
+   * - ``u_peakfit.u_cg_hold``
+     - peakfit
+     - ``sums_valid``
+     - ``held_sums``
+     - 352
+   * - ``u_peakfit.u_cg_fit``
+     - peakfit
+     - any of ``stage_valid[6:0]``
+     - compare tree, neighbors, numerator and denominator
+     - 529
+   * - ``u_peakfit.u_cg_divide``
+     - peakfit
+     - any of ``stage_valid[11:6]``
+     - ``remainder``, ``quotient``
+     - 30
+   * - ``u_peakfit.u_cg_code``
+     - peakfit
+     - ``stage_valid[19]``
+     - ``half_code``
+     - 9
+   * - ``u_warp.u_cg_code``
+     - warp
+     - ``half_valid``
+     - ``code_q``
+     - 9
+   * - ``u_warp.u_cg_base``
+     - warp
+     - ``fetch_b`` or ``plain_b``
+     - ``base_a``, ``base_b``
+     - 8
+   * - ``u_warp.u_cg_read``
+     - warp
+     - ``fetch_b``
+     - ``entry_a_read``
+     - 64
+   * - ``u_warp.u_cg_entry``
+     - warp
+     - ``fetch_done`` or ``plain_done``
+     - ``entry_a``, ``entry_b``
+     - 128
+   * - ``u_warp.u_cg_pipeline``
+     - warp
+     - ``in_flight``
+     - tap select, multiply stages, tap sums, output and acquired delay
+     - 932
+   * - ``u_commit.u_cg_staging``
+     - commit
+     - ``coef_valid``
+     - ``table_phase``, ``table_entry``
+     - 70
+
+At four lanes that is 60 gates and 13,336 gated register bits in ``u_dp``.
+Synthesis removes 3 bits a pair that nothing reads (the oldest bits of ``first_flags`` and ``last_flags`` and the top bit of ``remainder``), so the netlist has 13,324 registers behind the 60 gates and 195 on the region clock itself, out of 13,519 in ``u_dp``.
+Against the netlist without these gates, synthesis gives 7,262 fewer logic cells (113,078 against 120,340) and 8 more registers, ``flight_count`` and ``running``.
+Every enable is a register output or a small OR of register outputs, and ``in_valid`` and ``coef_valid`` come from the input register in ingress, never from a port.
+
+The peak fit stages from the compare tree to the denominator share one gate.
+Their inputs stand still behind the sum hold, so each stage reloads the same value until the chain has settled, and then keeps it until the half offset code is registered.
+The division gate covers the load cycle and the five quotient cycles, so the division no longer tests for its own enable.
+
+Ungated registers of the switched region:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 8 46
+
+   * - Registers
+     - Unit
+     - Bits
+     - Reason
+   * - ``running``
+     - frc_dp
+     - 1
+     - one-bit register that opens the pipeline gates in reset
+   * - ``x_valid``, ``x_last``, ``x_txfirst``, ``back_valid``, ``forward_1``, ``forward_2``, ``win_valid``, ``bank``, ``x_bank``
+     - linebuf
+     - 9
+     - one-bit control flags that follow the input in every cycle
+   * - ``select_address``, ``select_data``
+     - linebuf
+     - 4
+     - two-bit read selects of the ping-pong store
+   * - ``product_valid``, ``product_start``, ``product_end``, ``sums_valid``
+     - corr
+     - 4
+     - one-bit control flags, and ``product_valid`` is the enable of the lag sums
+   * - ``half_valid``
+     - peakfit
+     - 1
+     - one-bit flag that must fall after each half offset code
+   * - ``fetch_b``, ``fetch_done``, ``plain_b``, ``plain_done``
+     - warp
+     - 4
+     - one-bit fetch sequence, which drives the enables of the entry gates
+   * - ``pending``
+     - commit
+     - 1
+     - one-bit commit request
+   * - read registers of the delay line and ping-pong wrappers
+     - SRAM wrappers
+     - 16 each
+     - each loads in every cycle of a transmit right behind its memory, and the SRAM wrappers keep their own chip enables and are not gated
+
+Every beat with out_valid at 1 leaves ``u_dp`` as before, in the same cycle and with the same data.
+While out_valid is 0, out_data now holds the value of the cycle after the last beat instead of following the idle pipeline, and in a four-state simulation it stays unknown after power-up until the first group has passed.
+Egress writes the output buffer only with valid beats, status words and line ends, so nothing of this reaches m_axis_tdata or any other port of ``frc``.
+
 Power
 -----
 
