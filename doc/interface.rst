@@ -168,10 +168,13 @@ Bypass is selected, the clamps are enabled, the datapath's reset is asserted and
 When the synchronized dp_power_good reads 0 a POWERED_DOWN status beat is requested and the state is OFF.
 
 A fall of the synchronized dp_power_good in LOADING or FUNCTIONAL starts the same power-down at once, sets RAIL_FAULT and clears CONTROL bit 0.
-The clamps are then enabled at the fourth clk_core edge after the pin falls, or at the fifth when the first synchronizer stage goes metastable and resolves to the old value, without waiting for the datapath to drain, and egress takes nothing more from the datapath.
+The clamps close as soon as the pin falls, with no clock edge, because the switched region's outputs may be unknown from that moment.
+Egress therefore takes no beat from the datapath at any clk_core edge after the fall, except that the beat at the first edge may still be taken, or taken with its TLAST or first-beat flag lost, when the fall comes too close to that edge.
+The power controller's clamp enable follows at the fourth clk_core edge after the fall, or at the fifth when the first synchronizer stage goes metastable and resolves to the old value, and keeps the clamps closed once the pin rises again, without waiting for the datapath to drain.
 A fault during a transmit can cut the groups in flight, so egress then writes nothing more until the next beat with s_axis_tuser bit 1, as after a reset.
 If the cut leaves an output line without its last beat, egress adds a line end for it, written as a pending line end (see Overflow), so that line still ends with m_axis_tlast.
 A pulse on dp_power_good shorter than two clk_core cycles may be missed, and one of two cycles or more is seen.
+A missed pulse still closes the clamps for its length, so datapath beats in that time are lost without RAIL_FAULT.
 
 In test_mode the clamps are open, dp_power_en is 1, and each reset is taken straight from its pin.
 
