@@ -152,6 +152,14 @@ include tools/equivalence.mk
 scan-walk: $(BUILD)/final.def
 	scripts/scan_walk.sh
 
+# Power-down and power-up of the final netlist in four states, with the switched region unknown while
+# its rail is off; POWER_NETLIST takes another netlist, such as a copy with a clamp broken
+POWER_NETLIST ?= $(BUILD)/final.v
+POWER_DEF ?= $(BUILD)/final.def
+.PHONY: power-sim
+power-sim: $(POWER_NETLIST) $(POWER_DEF)
+	NETLIST=$(POWER_NETLIST) DEF=$(POWER_DEF) scripts/power_sim.sh
+
 # Static IR drop of each rail from its own feed points at 1.25 times the workload's power, from the
 # instance powers of the last sign-off run
 SIGNOFF_OUT := build/signoff/frc
