@@ -213,7 +213,7 @@ module power_tb;
             clamp_bits[index] = clamp_outputs[index];
           stretch_start[0] = cycle;
           fail($sformatf("clamp outputs unknown (dp_power_en %b) %s", dp_power_en,
-                         unknown_names(clamp_names, CLAMPS, clamp_bits, 12)));
+                         unknown_names(clamp_names, CLAMPS, clamp_bits, 160)));
         end
       end else if (clamp_unknown) begin
         $display("UNKNOWN clamp outputs known again at cycle %0d, after %0d cycles", cycle, cycle - stretch_start[0]);
@@ -242,7 +242,7 @@ module power_tb;
           for (int index = 0; index < AON_REGISTERS; index++)
             aon_bits[index] = aon_counted[index] ? 1'bx : 1'b0;
           stretch_start[1] = cycle;
-          fail($sformatf("always-on registers unknown %s", unknown_names(aon_names, AON_REGISTERS, aon_bits, 12)));
+          fail($sformatf("always-on registers unknown %s", unknown_names(aon_names, AON_REGISTERS, aon_bits, 160)));
         end
       end else if (aon_unknown) begin
         $display("UNKNOWN always-on registers known again at cycle %0d, after %0d cycles", cycle,
