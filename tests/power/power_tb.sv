@@ -798,6 +798,7 @@ module power_tb;
     names_dir = "build/power/gen";
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("names=%s", names_dir));
+    void'($value$plusargs("seed=%d", random_state));
     read_names({names_dir, "/aon_registers.txt"}, AON_REGISTERS, aon_names);
     read_names({names_dir, "/clamps.txt"}, CLAMPS, clamp_names);
     catmull_rom_table(catmull);
