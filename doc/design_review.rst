@@ -98,7 +98,7 @@ Findings F11 to F13 came up while the specification was written from the plan, F
      - A fall of dp_power_good at cycle 2,000 of a transmit, if handled as a power-down at the next transmit boundary, would leave the clamps open for up to 10,288 cycles on an unpowered region.
      - high
      - The design already started the power-down at once and enabled the clamps at the fourth clk_core edge after the fall. The specification now says so, and a line that the fall cuts gets its line end.
-     - assertion fault_clamp in ingress, always-on unit test (seen to fail with the clamp step a cycle later) and bench runs test=power and test=cases: pass
+     - assertion fault_clamp in ingress, always-on unit test (seen to fail with the clamp step a cycle later) and bench runs test=power and test=cases: pass. The four-state power simulation of the final netlist fails with the switched region unknown from the fall, since the clamps close four cycles later, and passes with it unknown from four cycles after the fall (run power_sim)
    * - F18
      - With 993-sample groups back to back, the one-sample last segment would need its own peak fit one cycle after the full segment's and a table fetch that meets the next group's fetch on the single-port table.
      - medium

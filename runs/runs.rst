@@ -312,3 +312,12 @@ that of the placed instances, macros included, and its share of the core.
      - 497 tracks at global route
      - router 0, deck 8 (M2.b)
      - 2.17 mm2 of cells, 64.7%
+   * - :doc:`power_sim`
+     - final netlist, four-state power-down and power-up: planned sequence passes; rail loss in
+       mid-transmit and stale data at the opening clamps fail
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
