@@ -111,7 +111,8 @@ partial_table               fail    first power-up with the only loading traffic
                                     40 of 64 phases are loaded
 ==========================  ======  ========================================================  ====
 
-The whole target took 279 s, 10 s of it for the models and the forces. That is under ten minutes, so it
+The whole target took 279 s, 10 s of it for the models and the forces, and a repeat with the last
+version of the bench gave the same figures in 264 s. That is under ten minutes, so it
 can run in CI. With other data (plusarg ``seed``), ``planned`` passed again with seeds 2 and 3 (65 s and
 56 s) and ``rail_loss`` with ``hold_cycles`` = 4 with seed 5 (40 s).
 
