@@ -322,6 +322,9 @@ that of the placed instances, macros included, and its share of the core.
      - as run A
    * - :doc:`scan_walk`, run scan_walk_order
      - routed layout, walking-one shift with the order check, all 12 chains in order
+   * - :doc:`power_sim`
+     - final netlist, four-state power-down and power-up: planned sequence passes; rail loss in
+       mid-transmit and stale data at the opening clamps fail
      - none
      - none
      - none
