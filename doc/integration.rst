@@ -144,12 +144,12 @@ OFF            off     0              bypass: acquired samples in     0 (clamped
                                       both halves, status beats
 CHANGING       ramps   as sequenced   bypass                          0 (clamped)
 LOADING        on      1              bypass                          0 (clamped)
-FUNCTIONAL     on      1              interpolated lines              last register of each chain
-test_mode 1    on      1 (forced)     not specified in test           the chains (clamps held open)
+FUNCTIONAL     on      1              interpolated lines              0 (scan_en 0)
+test_mode 1    on      1 (forced)     not specified in test           the chains while scan_en is 1
 =============  ======  =============  ==============================  ===============================
 
-``scan_out[0]`` and ``scan_out[11]`` come from the always-on chains, never pass a clamp and show the
-last register of their chain in every state.
+``scan_out[0]`` and ``scan_out[11]`` come from the always-on chains and never pass a clamp. Every
+scan output reads 0 while scan_en is 0 and shows the last register of its chain while scan_en is 1.
 
 Clocks
 ------

@@ -36,6 +36,7 @@ scan_out           out   12            shift       scan chain outputs
 
 In functional use test_mode and scan_en are 0.
 The scan ports are stitched to the chains after placement, and in the RTL scan_out is held at 0.
+On the netlist each scan_out is the chain's last register while scan_en is 1 and 0 while it is 0.
 
 Input stream
 ------------

@@ -176,6 +176,7 @@ set chains [lsort -index 1 $chains]
 set buffer_master [$db findMaster sg13g2_buf_2]
 set clamp_master [$db findMaster sg13g2_and2_1]
 set open_net [[[$block findInst {u_clamp.g_bit[0].u_gate.u_cell}] findITerm B] getNet]
+set shift_net [[$block findBTerm scan_en] getNet]
 
 proc frc_add_cell {master name x y} {
   set block [ord::get_db_block]
@@ -231,6 +232,13 @@ foreach chain $chains {
     set previous [odb::dbNet_create $block scan_out_clamped_$index]
     [$clamp findITerm X] connect $previous
   }
+  # Outside shift the output reads 0, because the last register of a chain may have no reset and
+  # would otherwise show an unknown value at the port after power-up
+  set gate [frc_add_cell $clamp_master "scan_stitch.shift_gate_$index" [$core xMin] [$output_box yMin]]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $shift_net
+  set previous [odb::dbNet_create $block scan_out_shifted_$index]
+  [$gate findITerm X] connect $previous
   set buffer [frc_add_cell $buffer_master scan_out_buffer_$index [$core xMin] [$output_box yMin]]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm X] connect $output_net
