@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the customer's requirements before design work started, by reviewers who had no part in writing it.
 Each finding below comes with the case that fails, and each fix names the test or run that covers it.
-Findings F11 to F13 came up while the specification was written from the plan, F14 at the first global route, and F15 to F19 in a second review of the plan against the requirements.
+Findings F11 to F13 came up while the specification was written from the plan, F14 at the first global route, F15 to F19 in a second review of the plan against the requirements, F20 in a review of the frozen netlist against the requirements and F21 in the power-down and power-up simulation of the final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +109,13 @@ Findings F11 to F13 came up while the specification was written from the plan, F
      - medium
      - Bit 1 is set only on the first beat of a transmit, and after a reset egress writes nothing until the next beat with bit 1.
      - bench run test=cases (core reset and scan converter reset ending at sample 500, seen to fail with bit 1 on every beat of the group): pass
+   * - F20
+     - The frozen netlist has one clock gate, the switched region's, for 15,699 registers, so every configuration, status, coefficient, marker and pipeline register is clocked in every cycle and loads through a hold multiplexer. That is not clock gating throughout, and the clock and register power of the workload (100.8 mW of the 219.6 mW of run A of the first whole sign-off run) is higher than the design needs.
+     - medium
+     - Every bank of three bits or more that loads under a shared enable has its own gate behind the wrapper, with its test enable on scan_en, and each pair's pipeline is gated while no group is in flight (specification, section Clock gating).
+     - bench, coverage and mutants on the gated RTL, the clock gate report on the final netlist, the walking-one shift and the power of the sign-off run on the gated layout
+   * - F21
+     - An unplanned fall of dp_power_good closed the clamps only at the fourth clk_core edge, so in a four-state simulation of the final netlist the unknown outputs of the unpowered region passed the clamps for four cycles and reached the ports.
+     - high
+     - The clamp enable is ANDed with the dp_power_good pin itself, so the clamps close as the pin falls, and the power controller's enable holds them closed from the fourth edge on.
+     - power-down and power-up simulation of the final netlist, run rail_loss, and the always-on unit test
