@@ -350,6 +350,7 @@ module frc_ingress
     .test_mode(test_mode),
     .scan_en(scan_en),
     .power_good(power_good_sync),
+    .power_good_pin(dp_power_good),
     .request(functional_q),
     .boundary(boundary),
     .coef_valid(coef_valid),
@@ -423,9 +424,10 @@ module frc_ingress
   // Egress must stop in the same cycle that bypass is selected after a fault
   assign resync = fault;
 
-  // Clamps enabled by the fourth edge after a rail fault: two synchronizer
-  // edges, the bypass select and the clamp step. A pulse of one cycle may be
-  // missed, so the pin must read low at the first two edges after its fall.
+  // The pin closes the clamps at once, and the open flop follows by the fourth
+  // edge after a rail fault (two synchronizer edges, the bypass select and the
+  // clamp step), so they stay closed when the pin rises again. A pulse of one
+  // cycle may be missed, so the pin must read low at the first two edges.
   logic rail_expected;
 
   assign rail_expected = (state == STATE_LOADING) || (state == STATE_FUNCTIONAL);

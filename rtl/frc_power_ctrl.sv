@@ -1,7 +1,8 @@
 // Power controller of the switched region. It follows the FUNCTIONAL request
 // at transmit boundaries, steps the rail, clock, reset and clamps one cycle at
 // a time, and keeps the mask of loaded coefficient phases. A fall of the
-// synchronized dp_power_good while the rail should be on powers down at once.
+// synchronized dp_power_good while the rail should be on powers down at once,
+// and the raw pin has already closed the clamps by then.
 module frc_power_ctrl
   import frc_pkg::*;
 (
@@ -10,6 +11,7 @@ module frc_power_ctrl
   input  logic                 test_mode,
   input  logic                 scan_en,
   input  logic                 power_good,
+  input  logic                 power_good_pin,
   input  logic                 request,
   input  logic                 boundary,
   input  logic                 coef_valid,
@@ -219,9 +221,10 @@ module frc_power_ctrl
     endcase
   end
 
-  // Outputs, with the test overrides
+  // Outputs, with the test overrides. The clamps also take the raw pin, so
+  // a rail loss closes them at once, ahead of the synchronized fault.
   assign dp_power_en = power_en_q | test_mode;
-  assign dp_open = open_q | test_mode;
+  assign dp_open = (open_q & power_good_pin) | test_mode;
   assign dp_rst_n = test_mode ? rst_n : reset_release_q;
   assign dp_clock_enable = clock_enable_q;
   assign func_select = select_q;

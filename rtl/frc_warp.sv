@@ -277,8 +277,12 @@ module frc_warp
   assign total = TOTAL_W'(sum_a) + TOTAL_W'(sum_b) + TOTAL_W'(16384);
   assign average = total >>> 15;
 
-  always_ff @(posedge clk_pipeline) begin
-    if (average[TOTAL_W-1]) begin
+  // Output registers are reset, so nothing unknown waits at the clamps when
+  // they open after a power-up
+  always_ff @(posedge clk_pipeline or negedge rst_n) begin
+    if (!rst_n) begin
+      synthesized <= '0;
+    end else if (average[TOTAL_W-1]) begin
       synthesized <= '0;
     end else if (|average[TOTAL_W-2:SAMPLE_W]) begin
       synthesized <= '1;
@@ -295,7 +299,14 @@ module frc_warp
     for (int i = 2; i < LATENCY; i++) begin
       acquired_delay[i] <= acquired_delay[i-1];
     end
-    acquired <= acquired_delay[LATENCY-1];
+  end
+
+  always_ff @(posedge clk_pipeline or negedge rst_n) begin
+    if (!rst_n) begin
+      acquired <= '0;
+    end else begin
+      acquired <= acquired_delay[LATENCY-1];
+    end
   end
 
   // Entries and window start change only at a fetch or the start of a line
