@@ -46,7 +46,7 @@ if {$::frc_mode in {func bypass}} {
 if {$::frc_mode eq "bypass"} {
   # Bypass selected: the power controller's select flop holds the egress on the bypass stream
   set_case_analysis 0 [get_pins {u_ingress.u_power_ctrl.select_q*/Q}]
-  # Clamps enabled: its open flop holds every output of the switched region at 0
+  # Clamps enabled: its open flop holds every output of the switched region at 0, whatever the pin
   set_case_analysis 0 [get_pins {u_ingress.u_power_ctrl.open_q*/Q}]
 }
 if {$::frc_mode eq "shift"} {
@@ -102,8 +102,9 @@ set_output_delay {*}$sc_reference -min 0.0 [get_ports "scan_out\[$sc_chain\]"]
 
 # Rail status, asynchronous
 # dp_power_good comes from the external load switch with no clock and enters a two-flop synchronizer.
-# It gets the input budget of a clocked port as its start, and the bound leaves the synchronizer one
-# clk_core period from the board's launch. Hold is meaningless for it.
+# The raw pin also closes the clamps, so it reaches the egress input registers through them as well.
+# It gets the input budget of a clocked port as its start, and the bound leaves both the synchronizer
+# and those registers one clk_core period from the board's launch. Hold is meaningless for it.
 set rail_status [get_ports dp_power_good]
 set_input_delay {*}$core_reference -max 3.2 $rail_status
 set_input_delay {*}$core_reference -min 0.0 $rail_status

@@ -47,6 +47,12 @@ to = ["u_ingress.u_power_good_sync.meta_q"]
 reason = "rail status from the external load switch, asynchronous, two-flop synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["dp_power_good"]
+to = ["u_egress.egress_valid", "u_egress.egress_last", "u_egress.egress_txfirst", "u_egress.egress_data"]
+reason = "the raw rail status closes the clamps with no clock edge, so the egress input registers may sample its fall; they are read only by clk_core logic at the next edge, so they resolve within one cycle before any pointer or buffer write uses them"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_egress.u_read.rd_gray", "u_egress.wr_gray_q"]
 reason = "output buffer pointers in Gray code, each bit into a two-flop synchronizer of the other clock"
