@@ -56,7 +56,7 @@ module coef_commit_pair #(
 
   // Environment
   always @(posedge clk) begin
-    // The datapath starts in reset (frc_power_ctrl.sv line 59)
+    // The datapath starts in reset (frc_power_ctrl.sv line 61)
     if (ENVIRONMENT && cycles == 2'd0) begin
       assume (!rst_n);
     end
@@ -66,7 +66,7 @@ module coef_commit_pair #(
     // beat and coef_valid only on one that is writable (frc_ingress.sv
     // lines 190 to 193 and 200). Out of reset and not writable means
     // S_DOWN_CLAMP or S_DOWN_RESET, and reset_release_q falls at the end of
-    // S_DOWN_RESET (frc_power_ctrl.sv lines 135 to 144, 177 and 191).
+    // S_DOWN_RESET (frc_power_ctrl.sv lines 137 to 146, 179 and 193).
     if (ENVIRONMENT && CHANGE_ASSUMPTION && cycles == 2'd2 && $past(rst_n, 2) && !$past(coef_valid)
         && ($past(coef_phase) != $past(coef_phase, 2) || $past(coef_data) != $past(coef_data, 2))) begin
       assume (!rst_n);

@@ -248,6 +248,7 @@ module aon_tb;
     .test_mode(1'b0),
     .scan_en(1'b0),
     .power_good(power_good),
+    .power_good_pin(power_good),
     .request(request),
     .boundary(boundary),
     .coef_valid(coef_valid),
@@ -348,7 +349,8 @@ module aon_tb;
       power_good = 1'b0;
     end
     @(negedge clk_core);
-    expect_power("bypass selected", STATE_CHANGING, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0);
+    // After a fault the pin has already closed the clamps
+    expect_power("bypass selected", STATE_CHANGING, 1'b1, 1'b1, 1'b1, !from_fault, 1'b0);
     @(negedge clk_core);
     expect_power("clamps enabled", STATE_CHANGING, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0);
     @(negedge clk_core);
@@ -708,6 +710,18 @@ module aon_tb;
 
   int clamp_edges = 0;
 
+  // Times of the last rail and clamp falls
+  realtime rail_fall_time = -1.0;
+  realtime clamp_fall_time = -2.0;
+
+  always @(negedge strip_power_good) begin
+    rail_fall_time = $realtime;
+  end
+
+  always @(negedge strip_open) begin
+    clamp_fall_time = $realtime;
+  end
+
   task automatic strip_tests();
     int         at;
     int         cut;
@@ -740,8 +754,9 @@ module aon_tb;
       fail($sformatf("strip: state %0d open %b select %b after loading", strip_state, strip_open, strip_func_select));
     end
 
-    // Rail fault inside the second group: clamps within four edges, the open
-    // line gets its end, and nothing more until the next transmit
+    // Rail fault inside the second group: clamps closed by the pin, the open
+    // flop cleared within four edges, the open line gets its end, and nothing
+    // more until the next transmit
     strip_log.delete();
     strip_group(1, 128, 1'b1);
     fork
@@ -750,14 +765,24 @@ module aon_tb;
         repeat (100) @(posedge clk_core);
         #1.7;
         strip_power_good = 1'b0;
+
+        // The pin closes the clamps in the same time step, with no clock edge
+        #0.1;
+        if (clamp_fall_time != rail_fall_time || strip_open !== 1'b0) begin
+          fail($sformatf("clamps closed at %0t, the rail fell at %0t", clamp_fall_time, rail_fall_time));
+        end
+        if ({strip_dp_txfirst, strip_dp_last, strip_dp_valid, strip_dp_data} !== '0) begin
+          fail("datapath outputs pass the clamps after the rail fell");
+        end
+
         clamp_edges = 0;
         do begin
           @(posedge clk_core);
           #0.1;
           clamp_edges++;
-        end while (strip_open && clamp_edges < 10);
+        end while (u_strip_ingress.u_power_ctrl.open_q && clamp_edges < 10);
         if (clamp_edges > 4) begin
-          fail($sformatf("clamps enabled %0d edges after the rail fell", clamp_edges));
+          fail($sformatf("open flop cleared %0d edges after the rail fell", clamp_edges));
         end
       end
     join
@@ -992,7 +1017,7 @@ module aon_tb;
     strip_tests();
 
     if (errors == 0) begin
-      $display("PASS aon_tb: %0d beats checked, clamps enabled %0d edges after the rail fell", received, clamp_edges);
+      $display("PASS aon_tb: %0d beats checked, open flop cleared %0d edges after the rail fell", received, clamp_edges);
       $finish;
     end else begin
       $fatal(1, "FAIL aon_tb: %0d misses", errors);
