@@ -97,8 +97,8 @@ Findings F11 to F13 came up while the specification was written from the plan, F
    * - F17
      - A fall of dp_power_good at cycle 2,000 of a transmit, if handled as a power-down at the next transmit boundary, would leave the clamps open for up to 10,288 cycles on an unpowered region.
      - high
-     - The design already started the power-down at once and enabled the clamps at the fourth clk_core edge after the fall. The specification now says so, and a line that the fall cuts gets its line end.
-     - assertion fault_clamp in ingress, always-on unit test (seen to fail with the clamp step a cycle later) and bench runs test=power and test=cases: pass
+     - The power-down starts at once, and a line that the fall cuts gets its line end. The clamps first closed at the fourth clk_core edge after the fall, and the four-state power-down and power-up simulation of the final netlist showed the region's unknown outputs passing them into egress for those cycles. The clamp enable now takes the raw pin as well, so the fall closes every clamp in the same time step, and the open flop follows at the fourth edge and keeps them closed.
+     - always-on unit test, which checks that the clamps close in the time step of the fall (seen to fail with the pin's AND removed) and that the open flop follows within four edges, and assertion fault_clamp in ingress: pass. The four-state power-down and power-up simulation is still to be repeated on a netlist with the fix.
    * - F18
      - With 993-sample groups back to back, the one-sample last segment would need its own peak fit one cycle after the full segment's and a table fetch that meets the next group's fetch on the single-port table.
      - medium

@@ -124,18 +124,20 @@ reads 0. There is no time-out, so the switch must bring ``dp_power_good`` low af
 
 The switch must report good only while VDD_SW is within its regulation, because the block counts the
 16 cycles from the synchronized signal and no further margin. A fall of ``dp_power_good`` while the rail
-should be on powers down at once and sets RAIL_FAULT: the clamps close at the fourth clk_core edge after
-the pin falls, or the fifth when the synchronizer's first stage resolves late. Until then the outputs of
-``u_dp`` reach egress as they are, so the switch should report a collapse at least 40 ns (five cycles)
-before the rail leaves regulation.
+should be on powers down at once and sets RAIL_FAULT. The pin closes the clamps itself, with no clock
+edge, so the switch should report a collapse before the rail leaves regulation by at least the pin's
+delay through the clamps, which the rail status constraint holds under one clk_core period (8 ns). The
+power controller's open flop follows at the fourth clk_core edge after the fall, or the fifth when the
+synchronizer's first stage resolves late, and keeps the clamps closed when the pin rises again.
 
 Clamps and the ports in each power state
 ----------------------------------------
 
-Every net from ``u_dp`` passes an AND gate in the always-on strip whose enable (``dp_open``) comes from an
-always-on flop. The UPF describes these gates as the isolation strategy ISO_DP (clamp value 0, in the
-parent), and no isolation cell is to be inserted. Inputs of ``u_dp`` come from the strip at the same
-voltage, so there is no level shifter. No port is driven from ``u_dp`` without a clamp.
+Every net from ``u_dp`` passes an AND gate in the always-on strip whose enable (``dp_open``) is an
+always-on flop ANDed with ``dp_power_good``. The UPF describes these gates as the isolation strategy
+ISO_DP (clamp value 0, in the parent), and no isolation cell is to be inserted. Inputs of ``u_dp`` come
+from the strip at the same voltage, so there is no level shifter. No port is driven from ``u_dp``
+without a clamp.
 
 =============  ======  =============  ==============================  ===============================
 State          VDD_SW  dp_power_en    m_axis                          scan_out of u_dp (1 to 10)

@@ -250,7 +250,8 @@ shift         40.0            both clock ports, scan_en and test_mode at 1
 
 Crossings.
 The output buffer pointers cross in Gray code through two-flop synchronizers, and the buffer data and marker bits are read only behind the synchronized pointer.
-dp_power_good enters through a two-flop synchronizer.
+dp_power_good enters through a two-flop synchronizer, and the raw pin also reaches the input registers of egress through the clamp enable.
+Those registers are read only by clk_core logic at the next edge, so a register that samples the fall has one cycle to resolve before any pointer or buffer write uses it.
 The resets are the only other signals that cross.
 
 Clock gating
@@ -493,7 +494,10 @@ Ungated registers of the switched region:
      - each loads in every cycle of a transmit right behind its memory, and the SRAM wrappers keep their own chip enables and are not gated
 
 Every beat with out_valid at 1 leaves ``u_dp`` as before, in the same cycle and with the same data.
-While out_valid is 0, out_data now holds the value of the cycle after the last beat instead of following the idle pipeline, and in a four-state simulation it stays unknown after power-up until the first group has passed.
+While out_valid is 0, out_data now holds the value of the cycle after the last beat instead of following the idle pipeline.
+The registers that drive out_data (the synthesized and acquired halves in each warp) are reset with ``u_dp``, as out_valid, out_last and out_txfirst already were, so they read 0 after the power-up reset until the first group has passed.
+The reset pin costs no area, because every flop of the kit has one.
+Note that a group passing in LOADING before the table is full can leave a value computed from an entry not yet loaded, which a four-state simulation shows as unknown until the next group has passed.
 Egress writes the output buffer only with valid beats, status words and line ends, so nothing of this reaches m_axis_tdata or any other port of ``frc``.
 
 Power
@@ -525,8 +529,12 @@ The power controller in ingress changes mode only at a transmit boundary, when t
      - done when synchronized dp_power_good reads 0, status beat
      - clamps released and functional mode entered at the first transmit boundary with a full table
 
+The clamps pass the region's outputs only while both the power controller's open flop and the raw dp_power_good pin are 1, or while test_mode is 1.
+A fall of the pin therefore closes every clamp at once, with no clock edge, because the switched region's outputs may be unknown from that moment.
 A fall of dp_power_good while the rail should be on is handled as an immediate power-down, sets a sticky status bit and clears the functional request.
-Clamp enables and the reset of ``u_dp`` come from always-on flops.
+The open flop is cleared at the fourth clk_core edge after the fall (the fifth if the first synchronizer stage resolves to the old value), so the clamps stay closed when the pin rises again.
+When the fall comes too close to a clk_core edge, the beat at that edge may still be taken, whole or with some of its data bits, TLAST or the first-beat flag cleared.
+The open flop, the AND gate and the reset of ``u_dp`` are all in the always-on strip.
 In test_mode the clamps are held open, every reset is taken from its pin and dp_power_en is forced to 1, so shift reaches every chain.
 The tester waits for dp_power_good before the first shift.
 
