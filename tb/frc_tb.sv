@@ -688,6 +688,10 @@ module frc_tb;
   int cut_ends = 0;
   // A status beat must follow every line end that was due before this time
   real status_floor = 0.0;
+  // Rail falls and the last clk_core edge at which egress may take a datapath beat
+  localparam real CLEAN_FALL_NS = 0.01;
+  real rail_fall_times[$];
+  longint rail_limit_edges[$];
 
   function automatic void check_deferred(real w_hi);
     while (deferred.size() > 0) begin
@@ -776,6 +780,16 @@ module frc_tb;
     end
     if (groups[item.group].functional && item.capture_time > last_functional_capture) begin
       last_functional_capture = item.capture_time;
+    end
+    if (groups[item.group].functional) begin
+      foreach (rail_fall_times[index]) begin
+        if (item.capture_time < rail_fall_times[index]
+            && edge_of(item.capture_time) + DATA_LATENCY - 1 > rail_limit_edges[index]) begin
+          fail($sformatf("group %0d beat %0d taken from the datapath at edge %0d, after the rail fell at %0.1f ns (last edge %0d)",
+                         item.group, item.index, edge_of(item.capture_time) + DATA_LATENCY - 1,
+                         rail_fall_times[index], rail_limit_edges[index]));
+        end
+      end
     end
   endfunction
 
@@ -1207,8 +1221,24 @@ module frc_tb;
     levels(4'b1000, 2'b11);
   endtask
 
+  // Last edge at which egress may take a datapath beat. A fall strictly
+  // between two edges is clean in a simulation without delays, so that is the
+  // edge before it. A fall on an edge leaves the beat at that edge free.
+  function automatic longint rail_limit_edge(real fall);
+    longint first_after;
+    real first_time;
+    first_after = longint'($ceil((fall - core_period / 2.0) / core_period - 1.0e-9));
+    first_time = core_period / 2.0 + real'(first_after) * core_period;
+    if (first_time - fall >= CLEAN_FALL_NS) begin
+      return edge_of(first_time) - 1;
+    end
+    return edge_of(first_time);
+  endfunction
+
   // Bench view of a dp_power_good fall while the rail should be on
   function automatic void rail_cut();
+    rail_fall_times.push_back($realtime);
+    rail_limit_edges.push_back(rail_limit_edge($realtime));
     status_check.add(RAIL_FAULT, $realtime - core_period, $realtime + 6.0 * core_period);
     mark_cuttable();
     cut_ends_allowed = 1;
@@ -1622,6 +1652,7 @@ module frc_tb;
       speckle_transmit(2, 256, 1.0, 0);
       begin
         repeat (300) @(posedge clk_core);
+        #(DRIVE_DELAY);
         rail_cut();
         u_rail.glitch(4.0 * core_period);
         levels(4'b1101, 2'b11);
@@ -2165,7 +2196,7 @@ module frc_tb;
 
   // dp_power_good falls a given number of cycles after the next transmit's
   // first beat and stays low until the rail is off
-  task automatic rail_fault_at(int cycles, bit [3:0] states, output longint fourth_edge);
+  task automatic rail_fault_at(int cycles, bit [3:0] states, output longint limit_edge);
     real fall_time;
     int waited;
     @(posedge s_axis_tvalid);
@@ -2175,8 +2206,8 @@ module frc_tb;
     rail_cut();
     levels(states, 2'b11);
     u_rail.dropout = 1'b1;
+    limit_edge = rail_limit_edges[$];
     repeat (4) @(posedge clk_core);
-    fourth_edge = edge_of($realtime);
     waited = 0;
     while (dp_power_en !== 1'b0 && waited < 20) begin
       @(posedge clk_core);
@@ -2197,12 +2228,12 @@ module frc_tb;
   endtask
 
   // dp_power_good falls at cycle 2,000 of a functional transmit of 12,288
-  // cycles. No datapath beat may be written after the fourth clk_core edge
-  // that follows, the cut line gets its line end, and the output resumes at
+  // cycles, 0.1 ns after an edge. Egress may take no datapath beat at any
+  // later edge, the cut line gets its line end, and the output resumes at
   // the next transmit in bypass. Then a fall in LOADING between two groups of
   // a transmit, with no output line open, must add no line end.
   task automatic test_rail_fault();
-    longint fourth_edge;
+    longint limit_edge;
     make_speckle(1024 + 160);
     for (int phase = 0; phase < 2; phase++) begin
       int length;
@@ -2215,16 +2246,16 @@ module frc_tb;
       last_functional_capture = 0.0;
       fork
         speckle_transmit(phase == 0 ? 12 : 3, length, 1.5, phase == 0 ? 0 : 200);
-        rail_fault_at(phase == 0 ? 2000 : length + 100, phase == 0 ? 4'b1101 : 4'b1011, fourth_edge);
+        rail_fault_at(phase == 0 ? 2000 : length + 100, phase == 0 ? 4'b1101 : 4'b1011, limit_edge);
       join
       idle(200);
       config_write(16'h0001, 16'd2);
       speckle_transmit(2, length, 1.0, 0);
       status_now();
       drain(3000);
-      if (phase == 0 && edge_of(last_functional_capture) + DATA_LATENCY - 1 > fourth_edge) begin
-        fail($sformatf("datapath beat captured at edge %0d reached egress after the clamp limit at edge %0d",
-                       edge_of(last_functional_capture), fourth_edge));
+      if (phase == 0 && edge_of(last_functional_capture) + DATA_LATENCY - 1 > limit_edge) begin
+        fail($sformatf("datapath beat taken at edge %0d, after the rail fell behind edge %0d",
+                       edge_of(last_functional_capture) + DATA_LATENCY - 1, limit_edge));
       end
       if (phase == 0 && cut_ends != 1) begin
         fail($sformatf("%0d line ends added after the rail fault in a line, expected 1", cut_ends));
@@ -2237,8 +2268,8 @@ module frc_tb;
         fail("dp_power_en set again after a rail fault cleared CONTROL");
       end
       if (phase == 0) begin
-        $display("rail fault: last datapath beat captured at edge %0d, clamp limit at edge %0d, %0d beats cut",
-                 edge_of(last_functional_capture), fourth_edge, beats_lost);
+        $display("rail fault: last datapath beat taken at edge %0d, rail fell after edge %0d, %0d beats cut",
+                 edge_of(last_functional_capture) + DATA_LATENCY - 1, limit_edge, beats_lost);
       end
     end
   endtask
