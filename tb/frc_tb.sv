@@ -533,11 +533,18 @@ module frc_tb;
     load_table_order(entries, order);
   endtask
 
+  // Taps 0 to 2 of a phase go to the staging register in any order, so a
+  // reordered load takes them in one of six orders by phase, tap 3 last.
+  bit taps_reordered = 1'b0;
+  int tap_orders[6][3] = '{'{0, 1, 2}, '{2, 0, 1}, '{1, 2, 0}, '{2, 1, 0}, '{0, 2, 1}, '{1, 0, 2}};
+
   task automatic load_table_order(table_t entries, int order[64]);
     for (int position = 0; position < 64; position++) begin
       int phase;
       phase = order[position];
-      for (int index = 0; index < 4; index++) begin
+      for (int step = 0; step < 4; step++) begin
+        int index;
+        index = taps_reordered && step < 3 ? tap_orders[phase % 6][step] : step;
         config_write({8'h01, 6'(phase), 2'(index)}, entries[phase][16*index +: 16]);
       end
     end
@@ -1534,7 +1541,9 @@ module frc_tb;
       order[6] = target;
       delayed = commits_delayed;
       idle(start_gap[round] - 1);
+      taps_reordered = round == 1;
       load_table_order(next_table, order);
+      taps_reordered = 1'b0;
       if (commits_delayed == delayed) begin
         fail($sformatf("reload round %0d: no commit met a fetch", round));
       end
