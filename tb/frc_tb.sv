@@ -2201,6 +2201,30 @@ module frc_tb;
       fail($sformatf("%0d pending line ends from 18 groups of one beat, expected 16", pending_ends));
     end
     $display("overflow groups: %0d pending line ends from 18 groups of one beat", pending_ends);
+
+    // The line ends above leave the queue head away from its first entry. A
+    // clk_sc reset alone empties the queue, and the first pending end after
+    // it carries the transmit mark.
+    begin
+      int marked;
+      marked = pending_marked;
+      reset_pulse(1'b0, 1'b1, 4, 4);
+      idle(4);
+      ready_mode = 0;
+      sector_group(0, 1024, 1.0, lines);
+      send_group(lines, 1024, 1'b1);
+      sector_group(1, 1, 1.0, lines);
+      send_group(lines, 1, 1'b1);
+      idle(50);
+      ready_mode = 1;
+      idle(20);
+      drain(3000);
+      status_now();
+      drain(500);
+      if (pending_marked != marked + 1) begin
+        fail($sformatf("%0d marked line ends after the clk_sc reset, expected 1", pending_marked - marked));
+      end
+    end
   endtask
 
   // dp_power_good falls a given number of cycles after the next transmit's
