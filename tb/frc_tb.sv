@@ -2082,17 +2082,21 @@ module frc_tb;
 
   // Lines of any length up to 1,024, back to back, and one above it
   task automatic test_short_lines();
-    int lengths[4];
+    int lengths[6];
+    int gaps[6];
     int earlier;
     line_t lines[];
-    lengths = '{993, 33, 17, 1};
+    // Lines of 4, and of 3 with an idle cycle, put the read of the previous
+    // group's line next to the write of the same index
+    lengths = '{993, 33, 17, 4, 3, 1};
+    gaps = '{0, 0, 0, 0, 1, 0};
     config_write(16'h0001, 16'd3);
     make_speckle(1024 + 160);
     speckle_transmit(3, 32, 1.0, 0);
     quiet_status();
     earlier = short_segments;
     foreach (lengths[index]) begin
-      speckle_transmit(3, lengths[index], 1.5, 0);
+      speckle_transmit(3, lengths[index], 1.5, gaps[index]);
       idle(20);
       status_now();
       drain(3000);
