@@ -8,7 +8,7 @@ work=${WORK:-build/coef_commit_proof}
 start=$SECONDS
 rm -rf "$work"
 mkdir -p "$work"
-python3 scripts/coef_commit_mutants.py rtl/frc_coef_commit.sv "$work"
+python3 scripts/coef_commit_mutants.py rtl "$work"
 
 # The open and test_mode tasks must find a counterexample, which sby's expect turns into its pass
 failed=0

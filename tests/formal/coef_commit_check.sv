@@ -25,6 +25,7 @@ module coef_commit_pair #(
   frc_coef_commit u_original (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .coef_valid(coef_valid),
     .coef_phase(coef_phase),
     .coef_data(coef_data),
@@ -37,6 +38,7 @@ module coef_commit_pair #(
   frc_coef_commit_mutant u_mutant (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .coef_valid(coef_valid),
     .coef_phase(coef_phase),
     .coef_data(coef_data),
@@ -120,6 +122,7 @@ module coef_commit_source #(
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(FREE_TEST_MODE ? test_mode : 1'b0),
+    .scan_en(1'b0),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tlast(s_axis_tlast),
