@@ -19,7 +19,7 @@ where none can reach it, the reason below.
      - survived, not visible at the ports
    * - u_egress.u_read.rd_gray never reset (frc_egress_read)
      - survived
-     - survived, not visible at the ports
+     - caught by hand by test=resets,seed=7 once its clock is gated (see "Clock gates")
    * - commit phase register loads every cycle (frc_coef_commit)
      - survived
      - survived, proved equivalent under the inputs that ingress gives it (see below)
@@ -45,7 +45,8 @@ Why the other four cannot change the ports:
 * ``rd_gray``: the write side's pointer synchronizer is reset by the same pins at the same time, and the
   mutated register is still clocked in reset, so it is 0 at the first clk_sc edge, before the write side
   leaves reset. The minimum resets runs now also write in the first clk_core cycle after a rst_sc_n alone,
-  and a copy in which ``rd_gray`` keeps its old value through the reset fails them.
+  and a copy in which ``rd_gray`` keeps its old value through the reset fails them. That reason held for
+  the ungated pointer only (see "Clock gates").
 * commit phase: the phase and the commit pulse change on the same edge after every commit that counts.
   They differ only after a tap 3 beat outside LOADING and FUNCTIONAL, and the waiting commit is then
   cleared by u_dp's reset before it can be written. This one is now proved, in the next section.
@@ -188,8 +189,163 @@ What the proof leaves out
   to 91, frc_sram_coef.sv lines 13 to 17), not proved.
 - Test mode is outside it. With ``test_mode`` at 1 and a datapath clock that keeps running (in the block
   that takes ``scan_en`` at 1) the mutant does change a table write, as the bad input shows.
-- The mutant generator matches the load of lines 35 to 38 as they are written now and stops with an error
-  for any other text. A change of that register, such as a clock gate for the bank enabled by
-  ``coef_valid``, moves the mutant onto the gate's enable, and the proof then needs the gate in its model
-  and has to be run again.
+- The generator matches the commit register's gate and its load as they are written now, and every other
+  clock gate of the files it reads in one form, and stops with an error for any other text (seen with a copy
+  of the power controller whose settle gate was written another way).
+- The clock gates are modelled, not proved. Each register behind ``frc_clock_gate`` is read as a register
+  on the gate's clock input that loads when ``enable`` or ``test_enable`` is 1. The kit's gate cell latches
+  GATE or SCE while CLK is low and ANDs the latch with CLK, so its output rises exactly at the CLK edges
+  that end a cycle in which the enable was 1. That holds while the enable settles before the low phase ends,
+  which the gate's own timing check covers, and not for glitches on the enable.
 
+Clock gates
+-----------
+
+The clock gates of the datapath and the always-on strip moved four places where the bench could not tell a
+mutant apart, and the interface now closes the clamps at the fall of dp_power_good itself. The bench and
+the proof follow both.
+
+Rail loss
+~~~~~~~~~
+
+The interface now says that egress takes no beat from the datapath at any clk_core edge after the fall,
+except the beat at the first edge when the fall comes too close to it. The bench drives every fall 0.1 ns
+after an edge, which is clean in a simulation without delays, so it allows no beat after the last edge
+before the fall. It checks this on every functional beat captured before a fall, in the rail fault case and
+in the power run's dropout, which now falls 0.1 ns after an edge as well. A fall on an edge would leave the
+beat at that edge free, but the bench makes none, and a lost TLAST or first-beat flag on that beat is not
+modelled.
+
+The bench was built with Verilator 5.046 from a copy of the repository outside it, once with this branch's
+RTL (clamps closed by the power controller's flop alone) and once with the RTL of the branch that closes the clamps at the pin, and run with the 12 plusargs
+entries:
+
+=============================  ====================  ==========================================
+RTL                            power and cases       other 10 runs
+=============================  ====================  ==========================================
+this branch                    fail                  pass
+clamps at the pin              pass                  pass
+=============================  ====================  ==========================================
+
+On this branch's RTL two beats are taken after the fall, at the edges before the clamp flop's output
+reaches egress (``test=cases,seed=12`` and ``test=power,seed=6``)::
+
+   BENCH FAIL 178369.000 ns group 69 beat 907 taken from the datapath at edge 22290, after the rail fell at 178300.1 ns (last edge 22288)
+   BENCH FAIL 26732.012 ns group 7 beat 230 taken from the datapath at edge 3331, after the rail fell at 26628.1 ns (last edge 3329)
+
+So ``test=power,seed=6`` and ``test=cases,seed=12`` fail on this branch until the clamps take the pin.
+
+Mutants at the ports
+~~~~~~~~~~~~~~~~~~~~
+
+Each mutant was applied by hand to a copy of ``rtl/`` outside the repository, and the bench was built from
+the copy and run with the named entries. With no mutant, every run other than the two rail runs above
+passes with the new tests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - New test
+     - By hand
+   * - tap 2 staging gate enabled by every tap write (frc_ingress.sv line 198)
+     - the reload run's second round sends taps 0 to 2 of each phase in one of six orders
+     - caught by test=reload,seed=5 (3,040 failures)
+   * - pending line-end queue head keeps its position through a reset (frc_egress.sv line 307)
+     - the overflow groups case ends with a rst_sc_n pulse alone while the head is at entry 4, and a
+       marked pending end after it
+     - caught by test=overflow_groups,seed=12 and test=cases,seed=12 ("line end of group 35 has user 0,
+       expected 2")
+   * - pending line-end queue head never moves (its gate's enable at 0)
+     - none needed
+     - caught by the same case before the new part ("line end of group 6 has user 0, expected 2")
+   * - ``u_dp.u_linebuf.back_index[1]`` stuck at 0 (frc_linebuf.sv line 192)
+     - the short lines case adds transmits of 4-sample groups back to back and of 3-sample groups with an
+       idle cycle
+     - caught by test=short_lines,seed=12 (6 failures, all on pair 0)
+   * - ``u_egress.u_read.rd_gray`` never reset (frc_egress_read.sv line 94)
+     - none needed
+     - caught by test=resets,seed=7 and all four minimum_resets runs
+
+The last one changed with the gates. The read pointer's gate is enabled only by a read, and no read is
+issued while the read side is in reset, so the mutated ``rd_gray`` now keeps its old value through a
+rst_sc_n pulse. The write side then takes the old read pointer against its own pointer at 0, finds the
+buffer full and writes nothing more, so the resets run fails ("group 21 beat 0 never left the block") and the
+minimum resets runs stop on egress's occupancy assertion. The reason given above for its survival held only
+for the ungated pointer.
+
+The commit proof on the gated register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The commit register's bank is now clocked by a gate enabled by ``coef_valid`` (frc_coef_commit.sv lines 37
+to 47), and ``make coef-commit-proof`` stopped at once with "rtl/frc_coef_commit.sv has 0 loads of the
+commit register, not one". The mutant that sign-off described sits on the gate's enable now. The generator
+writes it as that enable stuck at 1 (``both``), keeps the ``phase`` form on the free clock, and reads every
+gate of the commit register, ingress and the power controller as a clock enable, as stated under "What the
+proof leaves out". The harnesses tie ``scan_en`` to 0, as the fourth assumption already said.
+
+``scripts/coef_commit_proof.sh`` on this branch, 23 s:
+
+==================  ===========================================
+Task                Result
+==================  ===========================================
+pair_both           proved (abc pdr)
+pair_phase          proved (abc pdr)
+source_both         proved (abc pdr)
+source_phase        proved (abc pdr)
+pair_cover          both reached in 3 steps
+source_cover        reached in 24 and 26 steps
+pair_open           fails in step 4, as it must
+source_test_mode    fails in step 27, as it must
+==================  ===========================================
+
+::
+
+   coef_commit_proof: pair_open DONE (FAIL, rc=0)
+     engine_0: ##   0:00:00  Assert failed in coef_commit_pair: coef_commit_check.sv:84.7-84.46 (_witness_.check_assert_coef_commit_check_sv_84_755)
+   coef_commit_proof: source_test_mode DONE (FAIL, rc=0)
+     engine_0: ##   0:00:02  Assert failed in coef_commit_source.u_pair: coef_commit_check.sv:83.7-83.46 (_witness_.check_assert_coef_commit_check_sv_83_800)
+   coef_commit_proof: PASS
+
+Run bench_gates_mutants
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/frc.toml --only bench,coverage,mutants -j 3`` on this branch, with its own RTL (clamps
+at the fourth edge), into ``build/so_mut``:
+
+::
+
+   FAIL  bench        14 of 16 items passed, 241 s
+           fail run/test=power,seed=6: BENCH FAIL 26725.344 ns group 7 beat 229 taken from the datapath at edge 3330, after the rail fell at 26628.1 ns (last edge 3329)
+           fail run/test=cases,seed=12: BENCH FAIL 178362.332 ns group 69 beat 906 taken from the datapath at edge 22289, after the rail fell at 178300.1 ns (last edge 22288)
+   ERROR coverage     1 of 2 items passed, 244 s
+   ERROR mutants      0 of 1 items passed, 247 s
+           error run: with no mutant on, run test=power,seed=6 of frc_tb does not pass on the RTL as Yosys reads it
+
+The other 10 bench runs pass, and bench_transmit_cycles is 12,365. Coverage and the mutant draw need every
+run to pass with no mutant on, so on this RTL they stop before they start, and they give no figure here.
+They are the two rail runs above, and they are expected to pass once the clamps take the pin.
+
+The same command on a copy of this branch outside the repository, with ``rtl/`` replaced by the RTL of
+the branch that closes the clamps at the pin (its commit 6061a38), into a folder of that copy:
+
+==========================  =====================================================
+Check                       Result
+==========================  =====================================================
+bench                       16 of 16 items, all 12 runs pass, 7.9 s of simulation
+coverage                    99.76% of lines (826 of 828), 99.65% of branches
+                            (286 of 287), only frc_power_ctrl.sv lines 158 and 159
+mutants, all modules        30 of 30 caught (2 proved equivalent, 1 set aside)
+mutants, control logic      20 of 20 caught (1 proved equivalent)
+==========================  =====================================================
+
+Two of the mutants above are in that draw and are now caught: the tap 2 staging enable by
+test=reload,seed=5, and ``back_index[1]`` by test=cases,seed=12. The commit register's gate enable was not
+drawn, so the proof above stands for it alone. The other two (the queue head and ``rd_gray``) were not
+drawn either, and rest on the hand checks.
+
+Not done: the hand-built bench used Verilator 5.046 with the C++ at -O0 and a two-line model of each kit
+cell in the RTL (the gate cell's latch on the low clock and the AND), not sign-off's models. The lost
+TLAST or first-beat flag that the interface allows on the beat at the first edge after a close fall is not
+modelled, since the bench makes no such fall. Which mutant of the queue head the clock gates exposed was not
+recorded, so two forms were checked.
