@@ -126,6 +126,46 @@ foreach inst $buffers y $buffer_y {
   frc_place $inst $buffer_x $y R90
 }
 
+# Turned buffers' pin column on a vertical Metal2 track
+# The kit's abstract shows each pin as a 0.26 um square at the edge and leaves the next 0.26 um
+# behind it empty, but the layout carries every pin on into the macro at the same width. The router
+# ends a wire at a pin on the vertical track through the pin column, plus half the wire width. On
+# the site grid that track lies 0.09 um inside the pins, so wire ends stood 0.01 um past their inner
+# edge, a notch against the next pin's lead that only the layout shows. The buffers therefore leave
+# the site grid by the small step that puts the track through the middle of the pins.
+set pin_layer [[ord::get_db_tech] findLayer Metal2]
+set track_grid [$block findTrackGrid $pin_layer]
+lassign [$track_grid getGridPatternX 0] track_origin track_count track_step
+set wire_half [expr {[$pin_layer getWidth] / 2}]
+foreach inst $buffers {
+  set pins_lx {}
+  set pins_ux {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    lappend pins_lx [[$iterm getBBox] xMin]
+    lappend pins_ux [[$iterm getBBox] xMax]
+  }
+  set column_lx [tcl::mathfunc::max {*}$pins_lx]
+  set column_ux [tcl::mathfunc::min {*}$pins_ux]
+  set center [expr {($column_lx + $column_ux) / 2}]
+  set track [expr {$track_origin + round(double($center - $track_origin) / $track_step) * $track_step}]
+  set shift [expr {$track - $center}]
+  if {$column_ux - $column_lx < 2 * $wire_half} {
+    error "frc macros: no Metal2 track fits the pin column of [frc_plain_name [$inst getName]]"
+  }
+  set location [$inst getLocation]
+  $inst setPlacementStatus PLACED
+  place_macro -macro_name [$inst getName] -orientation R90 \
+    -location [list [expr {double([lindex $location 0] + $shift) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]]
+  $inst setPlacementStatus FIRM
+  puts [format "frc macros: %s moved %+.3f um, pins %.3f to %.3f um, track %.3f um" \
+    [frc_plain_name [$inst getName]] [expr {double($shift) / $dbu}] \
+    [expr {double($column_lx + $shift) / $dbu}] [expr {double($column_ux + $shift) / $dbu}] \
+    [expr {double($track) / $dbu}]]
+}
+
 # Side of a placed macro that holds its signal pins
 proc frc_pin_side {inst} {
   set box [$inst getBBox]
