@@ -312,3 +312,11 @@ that of the placed instances, macros included, and its share of the core.
      - 497 tracks at global route
      - router 0, deck 8 (M2.b)
      - 2.17 mm2 of cells, 64.7%
+   * - :doc:`drc_m2b`
+     - GDS, sign-off drc, layout and timing checks
+     - +0.342 (every mode and corner)
+     - 0
+     - +0.055
+     - 495 tracks at global route
+     - router 0, deck 0
+     - 2.16 mm2 of cells, 64.5%
