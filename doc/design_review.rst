@@ -58,7 +58,7 @@ Findings F11 to F13 came up while the specification was written from the plan, F
      - With the output buffers unrotated in a 760 um wide north-west corner, the switched region shrinks to about 3.2 mm2 and its cells would sit at 77%.
      - medium
      - The fallback needs a die of about 1,720 by 3,440 um, and misses the 62% target, which is then listed with its cause.
-     - run record of the turned buffer trial (grid and routing clean, DRC deck not run): buffers stay turned in the strip
+     - run record of the turned buffer trial (grid and routing clean, DRC deck not run): buffers stay turned in the strip. At full size the kit's DRC deck found Metal2 notches at their pin edges until each buffer was moved to put a Metal2 track through its pins (run drc_m2b): clean
    * - F10
      - The slow Liberty asks 1.03 to 1.11 ns of hold on the data and mask pins of the 256x32 and 64x64, not 0.85 ns, so each such pin needs about 0.7 ns of added delay.
      - medium
