@@ -322,6 +322,12 @@ that of the placed instances, macros included, and its share of the core.
      - as run A
    * - :doc:`scan_walk`, run scan_walk_order
      - routed layout, walking-one shift with the order check, all 12 chains in order
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
    * - :doc:`power_sim`
      - final netlist, four-state power-down and power-up: planned sequence passes; rail loss in
        mid-transmit and stale data at the opening clamps fail
@@ -331,3 +337,11 @@ that of the placed instances, macros included, and its share of the core.
      - none
      - none
      - none
+   * - :doc:`drc_m2b`
+     - GDS, sign-off drc, layout and timing checks
+     - +0.342 (every mode and corner)
+     - 0
+     - +0.055
+     - 495 tracks at global route
+     - router 0, deck 0
+     - 2.16 mm2 of cells, 64.5%
