@@ -43,6 +43,14 @@ set margin 10.0
 set core_target [expr {($cell_area + $macro_area) / ($utilization / 100.0)}]
 set die_width [expr {(6.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_target)) / 4.0}]
 set die_width [expr {ceil($die_width / 4.8) * 4.8}]
+
+# The outline was frozen with the RTL at 1,636.8 by 3,273.6 um, and the specification's die area goal is
+# its ceiling. A smaller netlist keeps that die and starts below the target utilization.
+set frozen_width 1636.8
+if {$die_width > $frozen_width + 1e-6} {
+  error [format "frc floorplan: the netlist needs a die %.1f um wide, above the frozen %.1f um" $die_width $frozen_width]
+}
+set die_width $frozen_width
 set die_height [expr {2.0 * $die_width}]
 
 set site [[lindex [$block getRows] 0] getSite]
@@ -55,8 +63,9 @@ set core_uy [expr {$core_ly + floor(($die_height - 2.0 * $core_ly) / $row_height
 
 puts [format "frc floorplan: cells %.0f um2, macros %.0f um2, core target %.0f um2 at %.1f%%" \
   $cell_area $macro_area $core_target $utilization]
-puts [format "frc floorplan: die %.2f x %.2f um, core %.2f %.2f %.2f %.2f" \
-  $die_width $die_height $core_lx $core_ly $core_ux $core_uy]
+puts [format "frc floorplan: die %.2f x %.2f um, core %.2f %.2f %.2f %.2f, %.1f%% of the core at the start" \
+  $die_width $die_height $core_lx $core_ly $core_ux $core_uy \
+  [expr {100.0 * ($cell_area + $macro_area) / (($core_ux - $core_lx) * ($core_uy - $core_ly))}]]
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
