@@ -41,9 +41,12 @@ Not checked
 - The scan path, because ``scan_en`` is held at 0. The chains are checked by the scan shift simulation.
 - Glitches on clocks and resets and the crossings between the two clocks, which the checker leaves out
   when several clocks are listed.
-- Values that the RTL leaves unknown. The warp filter's window read past its end
-  (``rtl/frc_warp.sv``, lines 139 and 140) gives an unknown in the reference, so any value of the
-  netlist there passes.
+- Values that the RTL leaves unknown. The warp filter's window read past its end (an index of 12 to
+  15 into its 12 positions) gives an unknown in the reference, so any value of the netlist there
+  passes. The RTL assertion ``warp_index_in_range`` in ``frc_warp`` backs this don't-care: at every
+  valid window sample all eight indices lie in 0 to 11, and it runs in every bench run and in the
+  switched region's unit test, where a copy of the RTL with one index one too high fails it. In a cycle
+  without a valid sample the read's value reaches no port, because egress writes only valid beats.
 - The SRAMs' contents and timing. Only their pins are compared.
 - Four reference registers that nothing reads have no partner in the netlist, which changes no output.
 
