@@ -269,17 +269,30 @@ foreach {chain ordered} $chain_lines {
 }
 close $report
 
+# Clock of the first path that has one at the given end. Paths from dp_power_good through the clamp
+# enable to a scan output are bounded by a maximum delay and carry no clock at their end.
+proc frc_path_clock {paths key} {
+  foreach path $paths {
+    set clock [get_property $path $key]
+    if {$clock ne "" && $clock ne "NULL"} {
+      return [get_property $clock full_name]
+    }
+  }
+  return ""
+}
+
 # Each chain's ports must be timed on its own clock
 set index 0
 foreach chain $chains {
   set clock [lindex $chain 1]
   set into [find_timing_paths -from [get_ports "scan_in\[$index\]"] -path_delay max]
-  set out_of [find_timing_paths -to [get_ports "scan_out\[$index\]"] -path_delay max]
+  set out_of [find_timing_paths -to [get_ports "scan_out\[$index\]"] -path_delay max \
+    -group_path_count 20 -endpoint_path_count 20]
   if {[llength $into] == 0 || [llength $out_of] == 0} {
     utl::error FLW 911 "Scan stitch: chain $index has an untimed scan port"
   }
-  set input_clock [get_property [get_property [lindex $into 0] startpoint_clock] full_name]
-  set output_clock [get_property [get_property [lindex $out_of 0] endpoint_clock] full_name]
+  set input_clock [frc_path_clock $into startpoint_clock]
+  set output_clock [frc_path_clock $out_of endpoint_clock]
   if {$input_clock ne $clock || $output_clock ne $clock} {
     utl::error FLW 912 "Scan stitch: chain $index is on $clock, its ports are timed on $input_clock and $output_clock"
   }
