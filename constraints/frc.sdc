@@ -173,4 +173,10 @@ if {$::frc_mode eq "flow"} {
   set_multicycle_path 2 -setup -from [get_ports test_mode]
   # The hold check stays on the launch edge
   set_multicycle_path 1 -hold -from [get_ports test_mode]
+  # Hold into the SRAMs' input pins lost 0.07 ns between repair and the extracted final wires, and a
+  # wider repair margin everywhere cost setup on the correlator's multipliers, so repair counts 0.05 ns
+  # more hold uncertainty at the SRAMs' clock pins alone
+  set macro_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
+    -filter "is_register_clock == 1"]
+  set_clock_uncertainty -hold 0.10 $macro_clock_pins
 }

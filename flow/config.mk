@@ -64,9 +64,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FRC_ROOT)/flow/global_route_layers.tcl
 
 # Timing repair at both corners
 export SETUP_SLACK_MARGIN = 0.0
-# Hold into the SRAMs' data pins lost 0.07 ns between repair and the extracted final wires on the gated
-# netlist, so repair leaves 0.15 ns to keep about 0.05 ns at sign-off
-export HOLD_SLACK_MARGIN = 0.15
+export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 
 # Clock tree
