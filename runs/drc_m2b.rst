@@ -70,7 +70,8 @@ the back-end, front-end or well reports, and the GDS held to the database::
    pass deck: ran 590 KLayout rules
    fail pending/rule/M2.b: nothing fails under the pending row frc:drc:rule/M2.b: remove the row
 
-The check's one failure was the row for M2.b in ``signoff/pending``, which has been removed.
+The check's one failure was the row for M2.b in ``signoff/pending``. With that row removed, the
+same check on the same GDS passed (``PASS  drc  3 of 3 items passed``, 38 minutes).
 
 Because the buffers moved, the layout and timing checks were run again on the same layout,
 ``signoff run signoff/frc.toml --only placement,macros,grid,routing,antenna,lvs,corners,parasitics,
