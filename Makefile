@@ -205,12 +205,13 @@ pictures: $(BUILD)/final.def $(BUILD)/final.gds $(IR_MAPS)
 
 # Everything from a clean checkout to GDS, the whole sign-off run, and the project's own checks:
 # the scan shift on the final netlist and the IR drop at 1.25 times the workload. Outside CI.
+# SIGNOFF_ARGS passes more options to the sign-off run, such as --record.
 .PHONY: signoff
 signoff: final
 	rm -rf $(SIGNOFF_OUT)
 	mkdir -p $(dir $(SIGNOFF_OUT))
 	set -o pipefail; status=0; \
-	signoff run signoff/frc.toml --out $(SIGNOFF_OUT) -j 8 | tee $(SIGNOFF_OUT).log || status=1; \
+	signoff run signoff/frc.toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) | tee $(SIGNOFF_OUT).log || status=1; \
 	$(MAKE) --no-print-directory scan-walk || status=1; \
 	$(MAKE) --no-print-directory ir || status=1; \
 	tail -1 $(SIGNOFF_OUT).log; \
