@@ -345,3 +345,19 @@ that of the placed instances, macros included, and its share of the core.
      - 495 tracks at global route
      - router 0, deck 0
      - 2.16 mm2 of cells, 64.5%
+   * - :doc:`clock_gating`, hold margin 0.15 ns (a27d167)
+     - final report, extracted wires
+     - -0.102 / +0.068
+     - -0.106 / 0
+     - +0.081
+     - 503 tracks at global route
+     - router 0
+     - 3.34 mm2, 64%
+   * - :doc:`clock_gating`, run gated_route (be90fb8)
+     - final report, extracted wires
+     - +0.310 / +0.439
+     - 0
+     - +0.043
+     - 484 tracks at global route
+     - router 0
+     - 3.34 mm2, 64%
