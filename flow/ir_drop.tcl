@@ -68,25 +68,40 @@ foreach net_name {VDD VDD_SW VSS} {
   set voltages [file join $::env(FRC_IR_MAPS) $net_name.csv]
   analyze_power_grid -net $net_name -corner slow -vsrc $sources -voltage_file $voltages
 
-  # Worst pin voltage against the supply
+  # Worst pin voltage against the supply, where it is, and the power of the instances on the rail
   set worst 0.0
+  set worst_at {}
+  set on_rail [dict create]
   set file [open $voltages r]
+  gets $file header
   while {[gets $file line] >= 0} {
     set fields [split $line ,]
     set value [lindex $fields end]
-    if {![string is double -strict $value]} {
-      continue
+    if {[llength $fields] != 6 || ![string is double -strict $value]} {
+      error "frc ir: unparsed line in $voltages: $line"
     }
-    set worst [expr {max($worst, abs($value - $volts))}]
+    dict set on_rail [string map {\\ {}} [lindex $fields 0]] 1
+    set drop [expr {abs($value - $volts)}]
+    if {$drop > $worst} {
+      set worst $drop
+      set worst_at [list [lindex $fields 0] [string trim [lindex $fields 3]] [string trim [lindex $fields 4]]]
+    }
   }
   close $file
+  set rail_power 0.0
+  foreach name [dict keys $on_rail] {
+    if {[dict exists $power $name]} {
+      set rail_power [expr {$rail_power + $scale * max(0.0, [dict get $power $name])}]
+    }
+  }
   set percent [expr {100.0 * $worst / $supply}]
   set verdict [expr {$percent <= $limit_pct ? "meets" : "misses"}]
   if {$percent > $limit_pct} {
     set failed 1
   }
-  lappend lines [format "%-7s %d feed points, worst drop %.2f mV, %.2f%% of the supply, %s the target" \
-    $net_name $count [expr {1000.0 * $worst}] $percent $verdict]
+  lassign $worst_at worst_inst worst_x worst_y
+  lappend lines [format "%-7s %d feed points, %.1f mW on the rail, worst drop %.2f mV, %.2f%% of the supply, at (%.0f, %.0f) um on %s, %s the target" \
+    $net_name $count [expr {1000.0 * $rail_power}] [expr {1000.0 * $worst}] $percent $worst_x $worst_y $worst_inst $verdict]
 }
 
 set report [open $::env(FRC_IR_REPORT) w]
