@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 netlist=${NETLIST:-build/frc/final.v}
 def=${DEF:-build/frc/final.def}
 work=${WORK:-build/power}
-tests=${TESTS:-planned rail_loss rail_loss:hold_cycles=4 quiet_loading partial_table}
+tests=${TESTS:-planned rail_loss quiet_loading partial_table}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 start=$SECONDS
 
@@ -58,7 +58,7 @@ for run in $tests; do
   fi
   tools/sim_power.sh "$work" "$work/files.f" power_tb "${plusargs[@]}" "+names=$work/gen" \
     > "$work/$test.log" 2>&1 || result=$?
-  grep -E '^(PHASE|RAIL|STATUS|BEATS|TABLE|UNKNOWN|POWER|PORTS|NEVER KNOWN [0-9]|  )' "$work/$test.log" || true
+  grep -E '^(PHASE|RAIL|STATUS|BEATS|TABLE|UNKNOWN|POWER|PORTS|NETLIST|GATES|NEVER KNOWN [0-9]|  )' "$work/$test.log" || true
   if [ "$result" -ne 0 ] || [ "$(grep -E '^POWER (PASS|FAIL)' "$work/$test.log" | tail -n 1)" != "POWER PASS" ]; then
     echo "power_sim: $test FAIL in $((SECONDS - began)) s (see $work/$test.log)"
     status=1

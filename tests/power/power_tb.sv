@@ -97,10 +97,13 @@ module power_tb;
   endfunction
 
   // Rail of the switched region
-  // The region is lost from the first of dp_power_en falling or dp_power_good falling, and comes
-  // back when both are high. Flops, SRAM words and read registers come back unknown.
+  // The region is lost from the first fall of dp_power_en or dp_power_good and stays unknown until
+  // the power-up reset ends. It is released at the falling clk_core edge before the edge that ends
+  // that reset, so that the reset, still held, clears its registers. Registers without a reset, SRAM
+  // words, read registers and clock gate latches come back unknown.
   int hold_cycles = 0;
   int rail_losses = 0;
+  bit rail_on = 1'b0;
   longint rail_lost_cycle;
   longint rail_back_cycle;
 
@@ -118,18 +121,22 @@ module power_tb;
     rail_force();
     rail_state_lost();
     forever begin
-      wait (dp_power_en === 1'b1 && dp_power_good === 1'b1);
+      do
+        @(negedge clk_core);
+      while (!(dp_power_en === 1'b1 && dp_power_good === 1'b1 && datapath_reset_release === 1'b0
+               && datapath_reset_next === 1'b1));
       rail_state_lost();
       rail_release();
+      #(0.1);
+      rail_reset_held();
+      rail_on = 1'b1;
       rail_back_cycle = cycle;
-      // Registers with a reset are cleared at once by the datapath reset, which is held through the off state
-      #(0.5);
-      $display("RAIL back at cycle %0d: %0d switched cells released, %0d of %0d switched registers unknown", cycle,
+      $display("RAIL back at cycle %0d, half a cycle before the datapath reset ends: %0d switched cells released, %0d of %0d switched registers unknown", cycle,
                SWITCHED_CELLS, unknown_switched(), SWITCHED_REGISTERS);
       fork
         begin
           idle(40);
-          $display("RAIL back plus 40 cycles (after the datapath reset): %0d of %0d switched registers unknown",
+          $display("RAIL back plus 40 cycles: %0d of %0d switched registers unknown",
                    unknown_switched(), SWITCHED_REGISTERS);
         end
       join_none
@@ -138,12 +145,43 @@ module power_tb;
         #(hold_cycles * CORE_PERIOD);
       rail_force();
       rail_state_lost();
+      rail_on = 1'b0;
       rail_losses++;
       rail_lost_cycle = cycle;
       $display("RAIL lost at cycle %0d (dp_power_en %b, dp_power_good %b): %0d switched cells forced unknown",
                cycle, dp_power_en, dp_power_good, SWITCHED_CELLS);
     end
   end
+
+  // Gated clocks, sampled in the high phase of each clock: a gate whose latched enable is unknown
+  // gives an unknown clock, which the flop models would take as an edge. A stretch ends after
+  // eight clean samples, because a gate of the other clock may be in its low phase at a sample.
+  bit watch_gates = 1'b0;
+  int gate_x_samples = 0;
+  int gate_clean_samples = 8;
+
+  task automatic sample_gates();
+    bit unknown;
+    #(1.0);
+    unknown = $isunknown(aon_gate_clocks) || (rail_on && $isunknown(switched_gate_clocks));
+    if (unknown) begin
+      gate_x_samples++;
+      if (gate_clean_samples >= 8)
+        fail($sformatf("gated clocks unknown: %0d always-on, %0d switched", $countbits(aon_gate_clocks, 1'bx, 1'bz),
+                       rail_on ? $countbits(switched_gate_clocks, 1'bx, 1'bz) : 0));
+      gate_clean_samples = 0;
+    end else begin
+      gate_clean_samples++;
+    end
+  endtask
+
+  always @(posedge clk_core)
+    if (watch_gates)
+      sample_gates();
+
+  always @(posedge clk_sc)
+    if (watch_gates)
+      sample_gates();
 
   // Unknown values past the clamps, in always-on registers and at the ports
   string aon_names[];
@@ -591,6 +629,7 @@ module power_tb;
     watch_clamps = 1'b1;
     watch_aon = 1'b1;
     watch_ports = 1'b1;
+    watch_gates = 1'b1;
     config_write(16'h0001, 16'(GROUPS));
   endtask
 
@@ -807,6 +846,10 @@ module power_tb;
     aon_counted = new[AON_REGISTERS];
     aon_known_once = new[AON_REGISTERS];
     $display("POWER test %s, %0d switched cells, %0d always-on registers, %0d clamps, unknown from %0d cycles after the rail falls", test_name, SWITCHED_CELLS, AON_REGISTERS, CLAMPS, hold_cycles);
+    $display("NETLIST %0d switched and %0d always-on clock gates; %0d switched nets reach an always-on cell other than a clamp's data pin, %0d cells have no supply in the DEF, %0d stand on the wrong supply, %0d on VDD_SW are not in the netlist",
+             SWITCHED_GATES, AON_GATES, UNCLAMPED_NETS, UNSUPPLIED_CELLS, MISPLACED_CELLS, UNCOVERED_CELLS);
+    if (UNCLAMPED_NETS != 0 || UNSUPPLIED_CELLS != 0 || MISPLACED_CELLS != 0 || UNCOVERED_CELLS != 0)
+      fail("netlist or DEF check failed, see the lists beside the forces");
     fork
       begin
         if (test_name == "planned")
@@ -838,6 +881,7 @@ module power_tb;
     $display("BEATS %0d bypass and %0d interpolated data beats matched, %0d status beats, %0d cut beats missing, %0d cut line ends", bypass_beats, functional_beats, statuses.size(), dropped_cut, cut_ends);
     $display("UNKNOWN clamp outputs in %0d cycles, always-on registers in %0d of %0d clk_core cycles, ports in %0d of %0d clk_sc cycles", clamp_x_cycles, aon_x_cycles, checked_core_cycles, port_x_cycles,
              checked_sc_cycles);
+    $display("GATES gated clocks unknown in %0d samples", gate_x_samples);
     $display("TABLE interpolated beats read %0d of 64 phases before the first rail loss and %0d after the last power-up", $countones(phases_read[0]), $countones(phases_read[1]));
     if (bypass_beats == 0 || functional_beats == 0)
       fail("no bypass or no interpolated beats were checked");
