@@ -323,8 +323,9 @@ that of the placed instances, macros included, and its share of the core.
    * - :doc:`scan_walk`, run scan_walk_order
      - routed layout, walking-one shift with the order check, all 12 chains in order
    * - :doc:`power_sim`
-     - final netlist, four-state power-down and power-up: planned sequence passes; rail loss in
-       mid-transmit and stale data at the opening clamps fail
+     - clock-gated netlists, four-state power-down and power-up: on the integrated layout (be90fb8) the
+       planned sequence and the rail loss in mid-transmit pass and stale data at the opening clamps
+       fails; on the trial layout without the clamp change the rail loss fails too
      - none
      - none
      - none

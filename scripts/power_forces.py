@@ -14,6 +14,7 @@ MODULE = re.compile(r'^\s*module\s+(\w+)', re.M)
 
 FLOPS = ('sg13g2_sdfrbpq_1', 'sg13g2_sdfrbpq_2')
 CLOCK_GATES = {'sg13g2_slgcp_1': 'enable'}
+CLAMP_MASTERS = ('sg13g2_and2_1', 'sg13g2_and2_2')
 RESET_RELEASE = 'u_ingress.u_power_ctrl.reset_release_q'
 SRAM_CORES = {
     'RM_IHPSG13_1P_': ('i_SRAM_1P_behavioral_bm_bist', 'memory', ('dr_r',)),
@@ -166,12 +167,13 @@ def main():
         elif 'VDD_SW' in rails:
             switched.add(name)
             by_supply += 1
-        if is_clamp(key) and master == 'sg13g2_and2_1' and rails != {'VDD'}:
+        if is_clamp(key) and master in CLAMP_MASTERS and rails != {'VDD'}:
             misplaced.append('clamp %s on %s' % (key, ' '.join(sorted(rails)) or 'no supply'))
     cell_names = set(plain(name) for master, name, pins in cells)
+    clamp_cells = dict((name, pins) for master, name, pins in cells if is_clamp(plain(name)))
     uncovered = sorted('%s %s' % (key, placed.get(key, '?')) for key, rails in supply.items()
                        if 'VDD_SW' in rails and key not in cell_names
-                       and not placed.get(key, '').startswith(('sg13g2_fill', 'sg13g2_decap')))
+                       and not placed.get(key, '').startswith(('sg13g2_fill', 'sg13g2_decap', 'sg13g2_antenna')))
 
     forces = []
     deposits = []
@@ -194,7 +196,7 @@ def main():
                 aon_flops.append((key, scoped_instance(name) + '.Q'))
                 if pins.get('Q') and plain(pins['Q'][0]) == RESET_RELEASE:
                     reset_release = scoped_instance(name)
-            elif master == 'sg13g2_and2_1' and is_clamp(key):
+            elif master in CLAMP_MASTERS and is_clamp(key):
                 clamps.append((key, scoped_instance(name) + '.X'))
             continue
         if master in FLOPS:
@@ -220,7 +222,14 @@ def main():
     if reset_release is None:
         raise SystemExit('power_forces: no register drives %s in %s' % (RESET_RELEASE, netlist))
 
-    # Nets from the switched cells into always-on cells other than a clamp's data pin, or to a port
+    # Nets from the switched cells into always-on cells other than a clamp, or to a port. Synthesis may
+    # swap a clamp's inputs, so a clamp passes when exactly one of them comes from the region and the
+    # other, its enable, from the strip.
+    switched_nets = set()
+    for master, name, pins in cells:
+        if name in switched:
+            for pin in outputs[master]:
+                switched_nets.update(pins.get(pin, []))
     unclamped = []
     for master, name, pins in cells:
         if name not in switched:
@@ -233,8 +242,11 @@ def main():
                     if sink in switched:
                         continue
                     sink_key = plain(sink)
-                    if is_clamp(sink_key) and sink_master == 'sg13g2_and2_1' and sink_pin == 'A':
-                        continue
+                    if is_clamp(sink_key) and sink_master in CLAMP_MASTERS:
+                        clamp_pins = clamp_cells[sink]
+                        inputs = [clamp_pins.get(input_pin, [''])[0] for input_pin in ('A', 'B')]
+                        if sum(1 for input_net in inputs if input_net in switched_nets) == 1:
+                            continue
                     unclamped.append('%s %s -> %s.%s' % (plain(name), plain(net), sink_key, sink_pin))
 
     os.makedirs(out_dir, exist_ok=True)
@@ -287,7 +299,15 @@ def main():
     with open(os.path.join(out_dir, 'clamps.txt'), 'w') as handle:
         for key, target in clamps:
             handle.write(key + '\n')
-    for file_name, lines in (('unclamped.txt', unclamped), ('unsupplied.txt', unsupplied),
+    # Enable pin of each clamp, the input that does not come from the region
+    clamp_enables = []
+    for key, target in clamps:
+        pins = clamp_cells['\\' + key if ('\\' + key) in clamp_cells else key]
+        for input_pin in ('A', 'B'):
+            input_net = pins.get(input_pin, [''])[0]
+            if input_net not in switched_nets:
+                clamp_enables.append('%s %s %s' % (key, input_pin, plain(input_net)))
+    for file_name, lines in (('clamp_enables.txt', clamp_enables), ('unclamped.txt', unclamped), ('unsupplied.txt', unsupplied),
                              ('misplaced.txt', misplaced), ('uncovered.txt', uncovered)):
         with open(os.path.join(out_dir, file_name), 'w') as handle:
             for line in lines:
@@ -297,7 +317,7 @@ def main():
           '%d SRAMs, %d forced nets' % (len(switched), len(switched) - by_supply, by_supply, len(switched_flops),
                                         len(switched_gates), sram_count, len(forces)))
     print('power_forces: %d always-on registers, %d always-on clock gates, %d clamp gates, %d switched nets into '
-          'always-on cells other than a clamp data pin or into ports' % (len(aon_flops), len(aon_gates), len(clamps),
+          'always-on cells other than a clamp or into ports' % (len(aon_flops), len(aon_gates), len(clamps),
                                                                         len(unclamped)))
     print('power_forces: %d cells without VDD or VDD_SW in the DEF, %d on the wrong supply, %d on VDD_SW in the DEF '
           'but not in the netlist' % (len(unsupplied), len(misplaced), len(uncovered)))

@@ -846,7 +846,7 @@ module power_tb;
     aon_counted = new[AON_REGISTERS];
     aon_known_once = new[AON_REGISTERS];
     $display("POWER test %s, %0d switched cells, %0d always-on registers, %0d clamps, unknown from %0d cycles after the rail falls", test_name, SWITCHED_CELLS, AON_REGISTERS, CLAMPS, hold_cycles);
-    $display("NETLIST %0d switched and %0d always-on clock gates; %0d switched nets reach an always-on cell other than a clamp's data pin, %0d cells have no supply in the DEF, %0d stand on the wrong supply, %0d on VDD_SW are not in the netlist",
+    $display("NETLIST %0d switched and %0d always-on clock gates; %0d switched nets reach an always-on cell other than a clamp enabled from the strip, %0d cells have no supply in the DEF, %0d stand on the wrong supply, %0d on VDD_SW are not in the netlist",
              SWITCHED_GATES, AON_GATES, UNCLAMPED_NETS, UNSUPPLIED_CELLS, MISPLACED_CELLS, UNCOVERED_CELLS);
     if (UNCLAMPED_NETS != 0 || UNSUPPLIED_CELLS != 0 || MISPLACED_CELLS != 0 || UNCOVERED_CELLS != 0)
       fail("netlist or DEF check failed, see the lists beside the forces");
