@@ -271,8 +271,9 @@ broken clamp once on each netlist, with run ``planned`` (``make power-sim POWER_
      - fail on the gated clock check alone (unknown in 7,265 samples from cycle 26), with every beat
        matched, because the flops take the unknown clock as an edge
    * - the enable of clamp ``u_clamp.g_bit[5]`` taken from its own data net
-     - fail on the netlist check (one switched net into a clamp's enable pin) and on the clamp check
-       from cycle 26
+     - fail on the netlist check and on the clamp check from cycle 26. The first generator listed the
+       net at the enable pin, the final one lists it at both pins, since that clamp then has no input
+       from the strip
    * - one ``u_dp`` cell taken off VDD_SW in the DEF
      - fail on the netlist check (one cell without a supply)
    * - the enable of ``scan_stitch.clamp_1`` tied to 1 (``scripts/power_break_clamp.py``)
