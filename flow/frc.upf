@@ -30,7 +30,8 @@ add_power_state SS_DP -state OFF {-supply_expr {power == `{OFF} && ground == `{F
 # Isolation is in the RTL: every output of u_dp passes an AND gate of
 # u_clamp (u_clamp.g_bit[I].u_gate.u_cell) in the always-on strip, and
 # dp_open, from an always-on flop ANDed with the dp_power_good pin, is low
-# while the rail is off. The strategy describes those gates, and no cell is
+# while the rail is off. The valid bit's gate takes dp_open and every other
+# bit's gate the clamped valid, which is low whenever dp_open is. The strategy describes those gates, and no cell is
 # to be inserted for it.
 set_isolation ISO_DP -domain PD_DP -applies_to outputs -clamp_value 0 \
   -isolation_supply_set SS_TOP -isolation_signal dp_open -isolation_sense low \

@@ -175,7 +175,19 @@ set chains [lsort -index 1 $chains]
 # Added cells stand in the strip on the always-on supply
 set buffer_master [$db findMaster sg13g2_buf_2]
 set clamp_master [$db findMaster sg13g2_and2_1]
-set open_net [[[$block findInst {u_clamp.g_bit[0].u_gate.u_cell}] findITerm B] getNet]
+# The clamp enable is the one of the valid bit, the third gate from the top, since the other bits take
+# the clamped valid
+set clamp_bits 0
+foreach inst [$block getInsts] {
+  if {[string match {u_clamp.g_bit\[*\].u_gate.u_cell} [frc_plain_name [$inst getName]]]} {
+    incr clamp_bits
+  }
+}
+set valid_gate [$block findInst "u_clamp.g_bit\[[expr {$clamp_bits - 3}]\].u_gate.u_cell"]
+if {$clamp_bits < 4 || $valid_gate eq "NULL"} {
+  utl::error FLW 913 "Scan stitch: no clamp of the valid bit among $clamp_bits clamps"
+}
+set open_net [[$valid_gate findITerm B] getNet]
 set shift_net [[$block findBTerm scan_en] getNet]
 
 proc frc_add_cell {master name x y} {

@@ -20,10 +20,12 @@ module frc_clamp #(
   // Data bits first, then valid, last and txfirst
   assign from_dp = {dp_txfirst, dp_last, dp_valid, dp_data};
 
+  // The valid bit takes the clamp enable and every other bit the clamped valid, so that a stale or
+  // unknown word of the idle region never passes, as after a power-up with no group through it yet
   for (genvar I = 0; I < WIDTH; I++) begin : g_bit
     frc_clamp_gate u_gate (
       .data(from_dp[I]),
-      .open(open),
+      .open((I == 32 * LANES) ? open : clamped_valid),
       .clamped(to_egress[I])
     );
   end
