@@ -117,5 +117,5 @@ Findings F11 to F13 came up while the specification was written from the plan, F
    * - F21
      - An unplanned fall of dp_power_good closed the clamps only at the fourth clk_core edge, so in a four-state simulation of the final netlist the unknown outputs of the unpowered region passed the clamps for four cycles and reached the ports.
      - high
-     - The clamp enable is ANDed with the dp_power_good pin itself, so the clamps close as the pin falls, and the power controller's enable holds them closed from the fourth edge on.
+     - The clamp enable is ANDed with the dp_power_good pin itself, so the clamps close as the pin falls, and the power controller's enable holds them closed from the fourth edge on. The same simulation showed stale unknown words of the idle region passing the clamps when they open after a power-up, so every bit but valid is now clamped with the clamped valid.
      - power-down and power-up simulation of the final netlist, run rail_loss, and the always-on unit test

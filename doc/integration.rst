@@ -133,8 +133,9 @@ synchronizer's first stage resolves late, and keeps the clamps closed when the p
 Clamps and the ports in each power state
 ----------------------------------------
 
-Every net from ``u_dp`` passes an AND gate in the always-on strip whose enable (``dp_open``) is an
-always-on flop ANDed with ``dp_power_good``. The UPF describes these gates as the isolation strategy
+Every net from ``u_dp`` passes an AND gate in the always-on strip. The valid bit's gate takes the
+enable ``dp_open``, an always-on flop ANDed with ``dp_power_good``, and every other gate takes the
+clamped valid, so the data bits pass only with a valid beat. The UPF describes these gates as the isolation strategy
 ISO_DP (clamp value 0, in the parent), and no isolation cell is to be inserted. Inputs of ``u_dp`` come
 from the strip at the same voltage, so there is no level shifter. No port is driven from ``u_dp``
 without a clamp.

@@ -530,6 +530,7 @@ The power controller in ingress changes mode only at a transmit boundary, when t
      - clamps released and functional mode entered at the first transmit boundary with a full table
 
 The clamps pass the region's outputs only while both the power controller's open flop and the raw dp_power_good pin are 1, or while test_mode is 1.
+That enable drives the clamp of the valid bit, and every other clamp takes the clamped valid, so data, TLAST and the first-beat flag pass only with a valid beat. The region's output words can be stale or, in a four-state simulation, unknown after a power-up before any group has passed, and they then never reach egress.
 A fall of the pin therefore closes every clamp at once, with no clock edge, because the switched region's outputs may be unknown from that moment.
 A fall of dp_power_good while the rail should be on is handled as an immediate power-down, sets a sticky status bit and clears the functional request.
 The open flop is cleared at the fourth clk_core edge after the fall (the fifth if the first synchronizer stage resolves to the old value), so the clamps stay closed when the pin rises again.
