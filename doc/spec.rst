@@ -546,7 +546,7 @@ Full scan uses sg13g2_sdfrbpq_1 flops, swapped in after the floorplan and stitch
 The flops are split into chains by their placed coordinates, as in section 4.1 of the Study on Design for Test in Open-Source VLSI Design Flows, and each chain is checked by the walking-one shift of its section 4.3 on the final netlist.
 Each of the 12 chains stays within one power domain and one clock domain, so no chain needs a lockup latch.
 The chains are shared out in proportion to each domain's flop count and balanced within a domain.
-Every scan output passes an AND gate with scan_en at the pin, after the clamp of a switched chain, so it reads 0 outside shift, because the last register of a chain may have no reset and would otherwise show an unknown value after power-up.
+Every scan output reads 0 outside shift, because the last register of a chain may have no reset and would otherwise show an unknown value after power-up. A switched chain's clamp at the pin takes the clamp enable ANDed with scan_en, and an always-on chain's output passes an AND gate with scan_en.
 The three timing modes are func, bypass (clamps enabled and bypass selected by case analysis) and shift (scan_en and test_mode at 1, both clocks at 40 ns).
 
 Floorplan

@@ -237,20 +237,29 @@ foreach chain $chains {
   }
   # The clamp stands by the pin, so that the path from test_mode through the clamp enable stays short
   set output_box [[lindex [$output_port getBPins] 0] getBBox]
+  # Outside shift the output reads 0, because the last register of a chain may have no reset and
+  # would otherwise show an unknown value after power-up. A switched chain's clamp takes the clamp
+  # enable ANDed with scan_en, so that its own output is never unknown either.
   if {$power eq "switched"} {
+    if {![info exists scan_open_net]} {
+      set scan_open [frc_add_cell $clamp_master scan_stitch.scan_open [$core xMin] [$output_box yMin]]
+      [$scan_open findITerm A] connect $open_net
+      [$scan_open findITerm B] connect $shift_net
+      set scan_open_net [odb::dbNet_create $block scan_stitch_open]
+      [$scan_open findITerm X] connect $scan_open_net
+    }
     set clamp [frc_add_cell $clamp_master "scan_stitch.clamp_$index" [$core xMin] [$output_box yMin]]
     [$clamp findITerm A] connect $previous
-    [$clamp findITerm B] connect $open_net
+    [$clamp findITerm B] connect $scan_open_net
     set previous [odb::dbNet_create $block scan_out_clamped_$index]
     [$clamp findITerm X] connect $previous
+  } else {
+    set gate [frc_add_cell $clamp_master "scan_stitch.shift_gate_$index" [$core xMin] [$output_box yMin]]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $shift_net
+    set previous [odb::dbNet_create $block scan_out_shifted_$index]
+    [$gate findITerm X] connect $previous
   }
-  # Outside shift the output reads 0, because the last register of a chain may have no reset and
-  # would otherwise show an unknown value at the port after power-up
-  set gate [frc_add_cell $clamp_master "scan_stitch.shift_gate_$index" [$core xMin] [$output_box yMin]]
-  [$gate findITerm A] connect $previous
-  [$gate findITerm B] connect $shift_net
-  set previous [odb::dbNet_create $block scan_out_shifted_$index]
-  [$gate findITerm X] connect $previous
   set buffer [frc_add_cell $buffer_master scan_out_buffer_$index [$core xMin] [$output_box yMin]]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm X] connect $output_net
