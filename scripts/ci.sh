@@ -73,8 +73,9 @@ routed_lane() {
 
   {
     step equivalence make --no-print-directory -o build/frc/synth/frc.v -o build/frc/final.v equivalence
-    # The four-state power-down and power-up simulation of the final netlist (make power-sim) is the
-    # next step of this lane once the Makefile has that target, with make's -o for the files it reads.
+    # Four-state power-down and power-up of the final netlist, then the clock gate report
+    step power_sim make --no-print-directory -o build/frc/final.v -o build/frc/final.def power-sim
+    step clock_gates make --no-print-directory -o build/frc/final.v gating
   } &
   local equivalence=$!
 
@@ -88,7 +89,7 @@ routed_lane() {
 flow_lane() {
   step flow_place make place THREADS="$flow_threads"
   if ! passed flow_place; then
-    for name in signoff_early floorplan_check flow_route signoff_routed equivalence scan_walk; do
+    for name in signoff_early floorplan_check flow_route signoff_routed equivalence power_sim clock_gates scan_walk; do
       not_run "$name" "flow_place failed"
     done
     return
@@ -107,7 +108,7 @@ flow_lane() {
   if passed flow_route; then
     routed_lane
   else
-    for name in signoff_routed equivalence scan_walk; do
+    for name in signoff_routed equivalence power_sim clock_gates scan_walk; do
       not_run "$name" "flow_route failed"
     done
   fi
@@ -125,7 +126,7 @@ wait "$units" "$function" "$flow"
 
 # Logs, then the table of steps
 steps="units_corr units_dp units_aon coef_commit_proof signoff_function flow_place signoff_early floorplan_check flow_route
-  signoff_routed equivalence scan_walk"
+  signoff_routed equivalence power_sim clock_gates scan_walk"
 for name in $steps; do
   echo
   echo "=== $name: last lines of $logs/$name.log"
