@@ -584,4 +584,33 @@ VSS is fed at all eight points.
 
 The specification allows 2% of static drop on each rail at 1.25 times the power of the sustained full-rate workload.
 Static drop is linear in current, so sign-off holds each rail to 1.6% at the workload's own power, 19.2 mV at 1.2 V.
-The widths and pitches of the straps and the sheet-model estimate behind them are in the floorplan and power notes, section Power grid.
+The straps are sized with a sheet model of each mesh.
+Straps of width w at a pitch p per net, on a layer of sheet resistance R (TopMetal1 0.021 and TopMetal2 0.0145 ohm per square), conduct along their direction like a sheet of R p / w per square.
+
+========  =========  ==================  ===========  ========  ==================
+Rail      Layer      Direction           Width (um)   Pitch     Sheet (ohm/sq)
+========  =========  ==================  ===========  ========  ==================
+VDD       TopMetal1  north to south      6            40        0.140
+VDD       TopMetal2  east to west        12           75        0.091
+VDD_SW    TopMetal1  north to south      8            60        0.158
+VDD_SW    TopMetal2  east to west        12           75        0.091
+========  =========  ==================  ===========  ========  ==================
+
+The always-on strip is a bar W = 235 um wide and L = 3,251 um long, fed at both ends and loaded evenly along its length, so its drop peaks at the middle at I R L / (8 W) on TopMetal1.
+The taps add about (I / 4) (R / pi) ln(W / 20 um) where the current of each 20 um feed point spreads into the strip.
+
+The switched region is 1,351 um wide, and each of its four east pads feeds a band of H = 813 um.
+The current I / 4 of a band first spreads from its pad over the band, which costs (I / 4) (sqrt(Rx Ry) / pi) ln(H / 20 um), and then runs west along the TopMetal2 straps, which costs (I / 4) Rx 1,351 um / (2 H) at the far end.
+The far end is the region's west edge beside the strip, where the pairs next to the interface sit, so those lanes see the most drop, as the requirements' risks say.
+
+With the workload's power at 1.25 times (run signoff_release, the power of each instance summed by rail) the model and the project's IR solve give:
+
+========  ===========  ===========  =====================  ===================  ==========
+Rail      Power (mW)   Current      Model (mV)             Solve (mV)           Limit (mV)
+========  ===========  ===========  =====================  ===================  ==========
+VDD       53.0         44 mA        10.7 + 1.2 = 11.9      15.0, mid-strip      24.0
+VDD_SW    180.5        150 mA       5.3 + 2.8 = 8.1        9.7, west edge       24.0
+========  ===========  ===========  =====================  ===================  ==========
+
+The model reads 15 to 20% below the solve, which also counts the vias, the Metal1 rails and the Metal5 straps over the SRAMs.
+Halving the VDD_SW TopMetal2 straps would still meet the limit, but their 12 um width and 75 um pitch are shared with the strip, whose bridges join the two VSS grids where straps of both lie at one height, and the strip's TopMetal1 pitch of 40 um is set by the turned buffers' shortest Metal4 bar (47 um), which each strap must cross.
