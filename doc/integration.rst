@@ -248,28 +248,28 @@ Scan test
 
 The block has 12 scan chains of sg13g2_sdfrbpq flops, stitched by placement, each within one power
 domain and one clock, so no chain needs a lockup latch. They were checked by a walking-one shift on the
-final netlist (``make scan-walk``, run signoff_first). The figures below are those of the routed layout
-in run handoff:
+final netlist, with each register's place checked against the order file (``make scan-walk``). The
+figures below are those of the routed layout of the clean-checkout sign-off run signoff_release:
 
 =====  =============  ========  ======  ===================
 Chain  Domain         Clock     Length  scan_in / scan_out
 =====  =============  ========  ======  ===================
 0      always on      clk_core  1,467   bit 0
 1      u_dp           clk_core  1,351   bit 1
-2      u_dp           clk_core  1,351   bit 2
-3      u_dp           clk_core  1,351   bit 3
-4      u_dp           clk_core  1,351   bit 4
-5      u_dp           clk_core  1,351   bit 5
-6      u_dp           clk_core  1,351   bit 6
-7      u_dp           clk_core  1,351   bit 7
-8      u_dp           clk_core  1,351   bit 8
-9      u_dp           clk_core  1,351   bit 9
+2      u_dp           clk_core  1,352   bit 2
+3      u_dp           clk_core  1,352   bit 3
+4      u_dp           clk_core  1,352   bit 4
+5      u_dp           clk_core  1,352   bit 5
+6      u_dp           clk_core  1,352   bit 6
+7      u_dp           clk_core  1,352   bit 7
+8      u_dp           clk_core  1,352   bit 8
+9      u_dp           clk_core  1,352   bit 9
 10     u_dp           clk_core  1,352   bit 10
 11     always on      clk_sc    721     bit 11
 =====  =============  ========  ======  ===================
 
-The chains will change when the netlist with clock gates lands. The layout flow writes them to
-``build/frc/scan_chains.txt``, and its header lines hold every row of this table::
+The layout flow writes the chains to ``build/frc/scan_chains.txt``, and its header lines hold every
+row of this table::
 
    grep '^# chain' build/frc/scan_chains.txt
 

@@ -254,7 +254,36 @@ it::
    DBG syn -> x at cycle 534 4268.00
 
 Resetting the whole path from the multiply stages, or clamps that also take the datapath's valid bit,
-would clear it. Both runs stay configured as misses.
+would clear it.
+
+Clamped valid and scan enable
+-----------------------------
+
+Two changes followed (commits c97b049 and c5b7723). Every clamp but the valid bit's now takes the
+clamped valid as its enable, so a word passes only with a valid beat, and each switched chain's scan
+clamp takes the clamp enable ANDed with scan_en, so that its own output reads 0 outside shift. The
+netlist of run chk_final (``make final`` of c5b7723 on 4 threads, in a clean clone) then passes all
+four runs, in 140 s for the whole target::
+
+   power_sim: planned PASS in 53 s
+   power_sim: rail_loss PASS in 37 s
+   power_sim: quiet_loading PASS in 34 s
+   power_sim: partial_table PASS in 12 s
+
+=================  ==============================  ================================================
+Run                Beats matched                   Unknown
+=================  ==============================  ================================================
+planned            1,536 bypass, 1,152 interp.     clamp outputs 0 cycles, always-on 0, ports 0
+rail_loss          1,536 bypass, 599 interp.       clamp outputs 0 cycles, always-on 0, ports 0
+                   (169 cut beats, 1 line end)
+quiet_loading      1,152 bypass, 1,152 interp.     clamp outputs 0 cycles, always-on 0, ports 0
+partial_table      576 bypass, 192 interp.         clamp outputs 0 cycles, always-on 0, ports 0
+=================  ==============================  ================================================
+
+On the same netlist, the valid bit's clamp ``u_clamp.g_bit[128]`` with its enable (pin A there) tied
+to 1 fails every run: in ``planned`` 131 clamp outputs are unknown from cycle 26 on, for 1,828 cycles
+in all, and in ``rail_loss`` the unknown reaches the always-on registers (29,270 of 30,936 cycles) and
+the ports (35,112 of 37,116 clk_sc cycles).
 
 Checks seen to fail
 -------------------
