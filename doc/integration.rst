@@ -7,11 +7,13 @@ its signals on Metal1 to Metal5. Its supplies enter on TopMetal2 at fixed feed p
 VDD at the north and south ends of the always-on strip along the west edge, the switched rail VDD_SW at
 the east edge, and the shared ground VSS beside both. These notes give what the chip team needs to place,
 supply, clock and test the block. The ports and their behaviour are specified in the interface document
-(Luapula-FRC interface). The block is not signed off yet (see Open items).
+(Luapula-FRC interface). Release 1.0 of the block passes sign-off in every mode (README, Status).
 
-Every figure names its run. Run handoff is the one that wrote the views (run record "Hand-off views"),
-from the routed layout that sign-off run A read. Run signoff_first is the whole sign-off run (run record
-"Whole sign-off runs").
+Every figure names its run. Runs C and D are the clean-checkout sign-off runs of the gated block (run
+record "Sign-off of the gated block"); run D is the release. Run handoff wrote the views from an earlier
+layout, that of sign-off run A before the clock gates (run record "Hand-off views"), and the port and
+clock figures marked with it have not been read again on the release layout, though ``make handoff``
+builds the views themselves from whatever layout ``build/frc`` holds.
 
 Views
 -----
@@ -75,17 +77,16 @@ from the final DEF. The chip grid must reach each rail at exactly these points: 
 TopMetal1 and TopMetal2 are blockages in the abstract, so the chip's own wires on those layers may only
 pass between them. The straps are listed in the floorplan and power notes, section Power grid.
 
-The workload draws 221.4 mW (run signoff_first). The specification allows 2% of static drop per rail at
-1.25 times that, and in a hierarchy the levels share that limit. The block's own drop from its feed
-points at 1.25 times the workload (``make ir``, run signoff_first) leaves the chip this much up to the
-feed points:
+The workload draws 186.8 mW (run C), 42.4 mW of it on VDD and 144.4 mW on VDD_SW. The specification allows 2% of static drop per rail at 1.25 times
+that, and in a hierarchy the levels share that limit. The block's own drop from its feed points at
+1.25 times the workload (``make ir``, run C) leaves the chip this much up to the feed points:
 
 =======  ====================  ===================
 Rail     Block's own drop      Left for the chip
 =======  ====================  ===================
-VDD      16.29 mV, 1.36%       7.7 mV, 0.64%
-VDD_SW   10.89 mV, 0.91%       13.1 mV, 1.09%
-VSS      10.05 mV, 0.84%       13.9 mV, 1.16%
+VDD      14.96 mV, 1.25%       9.0 mV, 0.75%
+VDD_SW   9.71 mV, 0.81%        14.3 mV, 1.19%
+VSS      9.98 mV, 0.83%        14.0 mV, 1.17%
 =======  ====================  ===================
 
 The load switch
@@ -169,8 +170,10 @@ shift     40 ns on both    0.25 / 0.05
 Uncertainty is setup / hold. The insertion is the range over the block's registers at a clock pin
 transition of 0 (the views' clock-tree arcs, run handoff). The chip's clock tree must allow for it, and
 the views carry it in their arcs. The two clocks are asynchronous, and no clock is divided or
-generated inside the block. The clock skew was 0.230 ns over all registers and 0.138 ns over the port
-registers (run signoff_first, run A).
+generated inside the block. With the clock gates the clock skew is 0.349 ns over all registers and
+0.189 ns over the port registers, and the mean arrival at the registers is 2.21 ns on clk_core and 1.36
+ns on clk_sc at the slow corner, 0.96 and 0.59 ns at the fast one (run C). The insertion ranges in the
+table are those of run handoff.
 
 Port budgets
 ------------
@@ -295,19 +298,13 @@ allowance cannot be written into a Liberty view and has to be given again at the
 Open items
 ----------
 
-* The block is not signed off. The whole sign-off run fails only on 8 Metal2 spacing markers of the
-  kit's DRC deck at the turned output buffers' pin edges, which the router's checker and sign-off's
-  routing check do not find (``signoff/pending``, run signoff_first run B).
-* The cell ceiling in the limits stands at twice the plan's cell count (``signoff/pending``): the frozen
-  netlist has 120,277 logic cells, 9% above the plan.
-* The four-state simulation of power-down and power-up on the final netlist, the requirements' second
-  result, has not been run.
-* One control mutant survives (``u_ingress.coef_valid`` stuck at 1 at the coefficient commit), and no
-  test yet tells it apart (run signoff_first).
-* The views of run handoff come from the layout of sign-off run A, in which the ports
-  ``s_axis_tdata[56]`` and ``[58]`` meet logic without a buffer. The layout of run B holds those buffers,
-  and the netlist with clock gates will change the layout, the chains and every figure here again.
+* The port budget and view figures of run handoff come from the layout before the clock gates, and the
+  wrapper read-back was not repeated on the release layout.
 * The Liberty views are not exact on ``dp_power_good`` and the resets, and the standalone constraints
   are exact only at the corner named for each side (Port budgets).
 * The abstract was not checked against the GDS by a DRC or LVS of a top, the netlist with supplies was
   not simulated, and the hand-off runs did not read the UPF with a tool.
+* A pulse on ``dp_power_good`` shorter than two clk_core cycles can close the clamps without a
+  RAIL_FAULT, so the datapath beats of that time are lost unreported (interface, section Power).
+* The four-state power simulation has no delays, so glitches at the clamps and the synchronizer's
+  metastability are not simulated.
