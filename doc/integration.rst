@@ -205,7 +205,7 @@ worse, while hold at the slow corner reads 0.56 ns better on clk_sc outputs. The
 lists the reference registers' arrivals at both corners, so the figures can be moved to another corner.
 
 Three inputs carry bounds of their own, from the pin to the register that they reach, without the
-clock tree. ``dp_power_good`` has 8.0 ns to its synchronizer and no hold check. ``rst_core_n`` has one
+clock tree. ``dp_power_good`` has 8.0 ns to its synchronizer and, through the clamp enable, to egress's input registers, with no hold check. ``rst_core_n`` has one
 clk_core period (8.0 ns) into the clk_sc side, and ``rst_sc_n`` one clk_sc period (6.667 ns) into the
 clk_core side, with no removal check there.
 
