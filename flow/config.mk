@@ -65,6 +65,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FRC_ROOT)/flow/global_route_layers.tcl
 # Timing repair at both corners
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.1
+# Repair leaves a fifth of each slew and capacitance limit free: on one clean-checkout layout the extracted
+# wires put an SRAM data input 7.7% over its slew limit and an SRAM output 3.6% over its load limit,
+# where repair at global route had passed both
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # Clock tree
