@@ -4,10 +4,11 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # Threads
-# The machine has 15 cores and 47 GB. The flow takes 8 and the checks beside it share the other 7:
+# The machine has 15 cores and 47 GB. The flow takes 6, as make signoff does, so that both lay out the
+# same database, and the checks beside it share the rest:
 # sign-off on the RTL 4 and the early run 3, then on the routed layout sign-off 8, the equivalence 3
 # and the scan shift 4 (its own setting). A routed sign-off run needs up to about 30 GB.
-flow_threads=${CI_FLOW_THREADS:-8}
+flow_threads=${CI_FLOW_THREADS:-6}
 function_jobs=${CI_FUNCTION_JOBS:-4}
 early_jobs=${CI_EARLY_JOBS:-3}
 routed_jobs=${CI_ROUTED_JOBS:-8}
