@@ -362,3 +362,27 @@ that of the placed instances, macros included, and its share of the core.
      - 484 tracks at global route
      - router 0
      - 3.34 mm2, 64%
+   * - :doc:`signoff_release`, run C (207ab45)
+     - whole sign-off, SIGNOFF PASS
+     - +0.137 (func slow, rail status); +0.379 registers
+     - 0
+     - +0.086
+     - at global route, not recorded here
+     - router 0, deck 0
+     - 2.11 mm2 of cells, 63.5%
+   * - :doc:`signoff_release`, run D (7066cf9)
+     - whole sign-off, stopped on electrical (two SRAM pins)
+     - not read
+     - not read
+     - not read
+     - not recorded
+     - router 0
+     - not read
+   * - :doc:`signoff_release`, run E (339bcfc)
+     - whole sign-off, FAIL on slack alone
+     - -0.005 (func slow, rail status); +0.252 registers
+     - -0.012
+     - +0.083
+     - not recorded
+     - router 0, deck 0
+     - 2.11 mm2 of cells

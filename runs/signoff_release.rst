@@ -79,10 +79,40 @@ VSS       233.5 mW    9.98 mV       (47, 2,582) um                      0.83%
 Sign-off's own solve gave 0.61% (7.3 mV) for the worst rail at the workload's power, against its limit
 of 1.6%.
 
-Run D (the final commit)
-------------------------
+Run D (commit 7066cf9, ``--record``)
+------------------------------------
 
-{RUND}
+The same flow after the scan output change (each switched chain's clamp takes the clamp enable ANDed
+with scan_en), which moved the placement. This layout failed the electrical check on two SRAM pins at
+the slow corner in every mode, and the run was stopped once that was clear::
+
+   fail slew/func/slow_1p08V_125C: 1 pins over; worst u_dp.g_pair[2].u_warp.u_table.u_mem/A_DIN[21] 0.6412 ns (at most 0.5952)
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_dp.u_linebuf.g_bank[1].g_half[0].u_prev.u_mem/B_DOUT[7] 66.28 fF (at most 64)
+
+Repair at global route had passed both with the flow's estimates, and the extracted wires put them 7.7%
+and 3.6% over. Repair now leaves a fifth of each slew and capacitance limit free (``SLEW_MARGIN`` and
+``CAP_MARGIN`` of 20, commit 339bcfc), and run E is that flow.
+
+Run E (commit 339bcfc)
+----------------------
+
+The repair margins cleared the electrical check (28 of 28 items), and every other check passed but
+slack, which misses by 5 ps on the rail status bound::
+
+   fail setup/func/slow_1p08V_125C: -0.004921 ns (at least 0), dp_power_good to u_egress.egress_data[100]$_DFF_P_/D; 3 of 32460 endpoints miss, by 0.0117 ns in all
+   SIGNOFF FAIL frc (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The path runs from the dp_power_good pin through the clamp enable, the valid bit's clamp and the
+clamped valid's buffer tree to 130 clamps and egress's data register, and the interface needs it
+settled before the second clk_core edge after the fall, which is the 8 ns bound. Register paths keep
++0.252 ns (bypass, slow) and hold +0.083 ns. Power is 187.7 mW (clock 25.2, sequential 78.1,
+combinational 36.1, SRAMs 48.3 mW), sign-off's IR 0.60%, and the project's solve at 1.25 times
+(234.6 mW) gives VDD 1.11%, VDD_SW 0.80% and VSS 0.98%. The scan walk passed on all 12 chains with the
+order check. The miss stands in ``signoff/pending`` with this figure. Its fix was not tried: the path
+could be shortened by a buffer tree for the clamped valid placed beside egress, or by driving the data
+clamps from the pin's AND directly, each of which needs another whole run.
+
+CI now lays out with 6 threads, as ``make signoff`` does, so that both build the same database.
 
 CI
 --
