@@ -108,7 +108,16 @@ set_output_delay {*}$sc_reference -min 0.0 [get_ports "scan_out\[$sc_chain\]"]
 set rail_status [get_ports dp_power_good]
 set_input_delay {*}$core_reference -max 3.2 $rail_status
 set_input_delay {*}$core_reference -min 0.0 $rail_status
-set_max_delay 8.0 -ignore_clock_latency -from $rail_status
+# The layout flow times the bound 0.3 ns tighter. Its own wires and the mean-arrival reference that it
+# chose at the clock tree read this path 0.32 ns more hopeful than sign-off's extraction, and hold repair
+# had spent the setup slack down to the flow's margin of zero, so sign-off missed by 0.005 ns (run record
+# "Sign-off of the gated block", run E).
+if {$::frc_mode eq "flow"} {
+  set rail_bound 7.7
+} else {
+  set rail_bound 8.0
+}
+set_max_delay $rail_bound -ignore_clock_latency -from $rail_status
 set_false_path -hold -from $rail_status
 
 # Output buffer crossings
