@@ -16,6 +16,9 @@ module scan_walk_tb;
   logic [CHAINS-1:0] scan_out;
   logic dp_power_en;
   logic dp_power_good = 1'b0;
+  // The bench pulls the pin low over part of each chain's walk and of the capture check below
+  logic rail_drop = 1'b0;
+  wire dp_power_good_pin = dp_power_good & ~rail_drop;
   logic s_axis_tvalid = 1'b0;
   logic s_axis_tlast = 1'b0;
   logic [63:0] s_axis_tdata = '0;
@@ -36,7 +39,7 @@ module scan_walk_tb;
     .scan_in(scan_in),
     .scan_out(scan_out),
     .dp_power_en(dp_power_en),
-    .dp_power_good(dp_power_good),
+    .dp_power_good(dp_power_good_pin),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tlast(s_axis_tlast),
     .s_axis_tdata(s_axis_tdata),
@@ -191,6 +194,9 @@ module scan_walk_tb;
   int order_checks [CHAINS];
   int left_ones = 0;
   int shift_cycles = 0;
+  int dropped_arrivals = 0;
+  int capture_cycles = 0;
+  int capture_misses = 0;
 
   task automatic shift(input logic [CHAINS-1:0] value);
     scan_in = value;
@@ -208,6 +214,8 @@ module scan_walk_tb;
         if (walking == output_index && arrivals[walking] == 0) begin
           arrivals[walking]++;
           arrival_edge[walking] = edges - inject_edge + 1;
+          if (rail_drop)
+            dropped_arrivals++;
         end else begin
           int blamed;
           blamed = walking >= 0 ? walking : output_index;
@@ -291,18 +299,48 @@ module scan_walk_tb;
     end
 
     // Walking one, one chain at a time, every scan output watched
+    // dp_power_good is low from the middle of each chain's walk to the end of its window, across the one's
+    // arrival at scan_out: in shift, test_mode holds the clamps open, so the pin must not reach a scan output.
     for (int chain = 0; chain < CHAINS; chain++) begin
       walking = chain;
       inject_edge = edges + 1;
       shift(CHAINS'(1) << chain);
-      repeat (length[chain] + WINDOW_EXTRA - 1)
+      for (int step = 2; step <= length[chain] + WINDOW_EXTRA - 1; step++) begin
+        rail_drop = step > length[chain] / 2;
         shift('0);
+      end
+      rail_drop = 1'b0;
     end
 
     // Drain, so that a one left behind in any chain shows
     walking = -1;
     repeat (max_length + WINDOW_EXTRA)
       shift('0);
+
+    // Scan outputs with scan_en low: each reads 0 whatever the registers hold and whatever dp_power_good
+    // does, which the layout flow's false path from dp_power_good to the scan outputs rests on. Every
+    // register is shifted to 1 first, so that an output that followed its chain's last register would show.
+    repeat (max_length) begin
+      scan_in = '1;
+      @(posedge clk_core);
+      @(negedge clk_core);
+    end
+    scan_en = 1'b0;
+    for (int cycle = 0; cycle < 16; cycle++) begin
+      rail_drop = cycle[1];
+      scan_in = cycle[0] ? {CHAINS{1'b1}} : '0;
+      #1;
+      capture_cycles++;
+      if (scan_out !== '0) begin
+        if (capture_misses < 5)
+          $display("scan_en low, dp_power_good %b: scan_out is %b", dp_power_good_pin, scan_out);
+        capture_misses++;
+      end
+      @(posedge clk_core);
+      @(negedge clk_core);
+    end
+    rail_drop = 1'b0;
+    scan_en = 1'b1;
 
     passed = 0;
     failed = 0;
@@ -322,12 +360,21 @@ module scan_walk_tb;
       $display("PASS order file names all %0d scan flops once, none kept a one after the flush or its walk", FLOPS);
     else
       $display("FAIL %0d order file misses, %0d cycles with a one left over", file_misses, left_ones);
+    if (dropped_arrivals == CHAINS)
+      $display("PASS all %0d arrivals seen with dp_power_good low", CHAINS);
+    else
+      $display("FAIL %0d of %0d arrivals seen with dp_power_good low", dropped_arrivals, CHAINS);
+    if (capture_misses == 0)
+      $display("PASS every scan output at 0 in all %0d cycles with scan_en low, dp_power_good toggled", capture_cycles);
+    else
+      $display("FAIL a scan output not 0 in %0d of %0d cycles with scan_en low", capture_misses, capture_cycles);
     if (power_misses == 0)
       $display("PASS dp_power_en at 1 in all %0d shift cycles", shift_cycles);
     else
       $display("FAIL dp_power_en low in %0d of %0d shift cycles", power_misses, shift_cycles);
     $display("%0d passed, %0d failed", passed, failed);
-    if (failed != 0 || power_misses != 0 || !rail_up || file_misses != 0 || left_ones != 0)
+    if (failed != 0 || power_misses != 0 || !rail_up || file_misses != 0 || left_ones != 0
+        || dropped_arrivals != CHAINS || capture_misses != 0)
       $fatal(1, "scan walk failed");
     $finish;
   end
