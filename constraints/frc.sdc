@@ -182,6 +182,15 @@ if {$::frc_mode eq "flow"} {
   set_multicycle_path 2 -setup -from [get_ports test_mode]
   # The hold check stays on the launch edge
   set_multicycle_path 1 -hold -from [get_ports test_mode]
+  # dp_power_good reaches the switched chains' scan outputs only through their clamp enable ANDed with
+  # scan_en. The outputs read 0 while scan_en is low, and in shift test_mode holds the clamp enable
+  # open, so the pin changes no scan output in any mode that reads one: func and bypass hold scan_en
+  # and shift holds test_mode by case analysis. Left in the flow under the rail status bound with the
+  # scan ports' output budget, the path missed by about 2 ns, and timing repair stopped on it with the
+  # path to egress's data registers unrepaired (run record "Sign-off of the gated block", run E). The walking-one shift
+  # of the final netlist asserts both halves: every arrival is seen with dp_power_good low, and every
+  # scan output stays 0 with scan_en low while the pin toggles.
+  set_false_path -from $rail_status -to [get_ports {scan_out[*]}]
   # Hold into the SRAMs' input pins lost 0.07 ns between repair and the extracted final wires, and a
   # wider repair margin everywhere cost setup on the correlator's multipliers, so repair counts 0.05 ns
   # more hold uncertainty at the SRAMs' clock pins alone
