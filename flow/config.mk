@@ -63,7 +63,10 @@ export PRE_CTS_TCL = $(FRC_ROOT)/flow/domains.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FRC_ROOT)/flow/global_route_layers.tcl
 
 # Timing repair at both corners
-export SETUP_SLACK_MARGIN = 0.0
+# Repair leaves 0.15 ns of setup slack: the sign-off run keeps a margin of 0.1 ns, and on the binding SRAM
+# read paths sign-off's extraction read 0.05 ns less than the flow's own (run record "Sign-off of the
+# gated block", trial with the rail status fixes)
+export SETUP_SLACK_MARGIN = 0.15
 export HOLD_SLACK_MARGIN = 0.1
 # Repair leaves a fifth of each slew and capacitance limit free: on one clean-checkout layout the extracted
 # wires put an SRAM data input 7.7% over its slew limit and an SRAM output 3.6% over its load limit,
