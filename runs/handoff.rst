@@ -119,3 +119,63 @@ globally. The netlist with supplies was not simulated and the UPF was not read b
 The typical view was written but not read back. The Liberty views hold scan_en and test_mode setup arcs
 (slow: 4.40 to 5.66 ns and 2.91 to 3.88 ns to clk_core), but every mode holds both constant, so the
 read-back did not time them. The SRAMs' own Liberty models are inside every figure here.
+
+Refresh on the release layout
+-----------------------------
+
+``make handoff-readback`` was run again on the layout of commit a01d353, whose final DEF (sha256
+``a134fdae...``) is byte for byte the one that the clean-checkout run F built at commit b75cc8a (run
+record "Sign-off of the gated block"). The views took about 2 minutes and the read-back 5, on two
+threads (run handoff F).
+
+The Liberty views now hold 90 setup or recovery, 89 hold and 290 clock-to-output arcs as before, and 66
+combinational ones: test_mode to dp_power_en, and test_mode, scan_en and dp_power_good to the scan
+outputs through the scan output gates and clamps that the layout flow adds. The views are written from
+the flow's own constraints, and the timing model leaves out exceptions that end at a pin ("may be too
+tight"), so the flow's false path from dp_power_good to the scan outputs does not reach the view. The
+flow's constraints also time the rail status bound 0.3 ns tighter than sign-off's modes, and the views
+were written with that bound.
+
+The mean arrivals that the standalone constraints resolve (ns), the same in all three modes:
+
+========  ======================  ======================
+Clock     slow, late / early      fast, late / early
+========  ======================  ======================
+clk_core  2.256 / 1.955           0.956 / 0.795
+clk_sc    1.409 / 1.240           0.563 / 0.489
+========  ======================  ======================
+
+Worst slack by port group in func mode (``readback_func/compare.txt``), at the corner that each side of
+the standalone file is exact for::
+
+   Ports               Check  standalone  wrapper  flat    wrapper - standalone
+   s_axis_tvalid       setup  +0.904      +0.906   +0.904  +0.002     (slow)
+   s_axis_tdata (64)   setup  +2.025      +1.992   +2.025  -0.160     (slow)
+   m_axis_tdata (128)  setup  +1.579      +1.550   +1.641  -0.029     (slow)
+   scan_in (12)        setup  +1.919      +1.925   +1.919  +0.006     (slow)
+   s_axis_tdata (64)   hold   +0.085      +0.083   +0.085  +0.051     (fast)
+   m_axis_tdata (128)  hold   +0.069      +0.084   +0.124  +0.015     (fast)
+   scan_in (12)        hold   +0.070      +0.065   +0.070  -0.011     (fast)
+   dp_power_good       setup  +0.513      -0.392   +0.513  -0.905     (slow)
+   rst_core_n          setup  +1.202      +0.040   +1.202  -1.162     (slow)
+   rst_sc_n            setup  +0.619      +0.470   +0.619  -0.150     (slow)
+   scan_out (12)       setup  none        -0.392   none    none       (slow)
+
+The last column is the largest difference of any one port. On the data, scan input and power-enable
+ports the worst of each group is within 0.033 ns of the standalone figure, and every single port within
+0.160 ns (setup on ``s_axis_tdata`` at the slow corner). The other rows, as with run A's layout:
+
+* ``dp_power_good`` and both resets are bounded by ``set_max_delay -ignore_clock_latency``, which the
+  view's arcs cannot carry, and the view was written with the flow's 7.7 ns rail status bound. The
+  wrapper reads ``dp_power_good`` 0.905 ns worse at the slow corner, ``rst_core_n`` 1.162 ns and
+  ``rst_sc_n`` 0.150 ns worse. For these ports the block's sign-off timing is the reference (rail
+  status +0.535 ns, run F), not the view.
+* The scan outputs, which func holds at 0 through scan_en, are timed in the wrapper through the view's
+  combinational arcs from dp_power_good (-0.392 ns at the slow corner), since case analysis does not
+  pass through a timing model. At the top, scan_en and test_mode have to be held as in the block's own
+  modes for these arcs to drop out.
+* Hold at the slow corner and setup at the fast corner are off by the spread of the tree, as before
+  (``s_axis_tdata`` hold at the slow corner -0.818 ns standalone against +0.342 ns flat).
+
+Not done, as before: no DRC or LVS of the abstract in a top, no simulation of the netlist with supplies,
+the UPF read by no tool, the typical view not read back, and only func was read back.

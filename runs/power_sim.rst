@@ -285,6 +285,32 @@ to 1 fails every run: in ``planned`` 131 clamp outputs are unknown from cycle 26
 in all, and in ``rail_loss`` the unknown reaches the always-on registers (29,270 of 30,936 cycles) and
 the ports (35,112 of 37,116 clk_sc cycles).
 
+On the release layout
+---------------------
+
+The layout of commit a01d353, whose final DEF is byte for byte the one of the clean-checkout run F
+(run record "Sign-off of the gated block"), passes all four runs, with ``make power-sim`` in 2 minutes
+on two threads::
+
+   power_sim: planned PASS in 42 s
+   power_sim: rail_loss PASS in 28 s
+   power_sim: quiet_loading PASS in 35 s
+   power_sim: partial_table PASS in 14 s
+
+=================  ==============================  ================================================
+Run                Beats matched                   Unknown
+=================  ==============================  ================================================
+planned            1,536 bypass, 1,152 interp.     clamp outputs 0 cycles, always-on 0, ports 0
+rail_loss          1,536 bypass, 599 interp.       clamp outputs 0 cycles, always-on 0, ports 0
+                   (169 cut beats, 1 line end)
+quiet_loading      1,152 bypass, 1,152 interp.     clamp outputs 0 cycles, always-on 0, ports 0
+partial_table      576 bypass, 192 interp.         clamp outputs 0 cycles, always-on 0, ports 0
+=================  ==============================  ================================================
+
+On a copy of the same netlist with the valid bit's clamp ``u_clamp.g_bit[128]`` tied open (enable on
+pin A, ``scripts/power_break_clamp.py``), run ``planned`` fails in 69 s: clamp outputs unknown in 1,828
+cycles, from cycle 26 on.
+
 Checks seen to fail
 -------------------
 

@@ -386,3 +386,35 @@ that of the placed instances, macros included, and its share of the core.
      - not recorded
      - router 0, deck 0
      - 2.11 mm2 of cells
+   * - :doc:`signoff_release`, rail status fix 1 (5efbf48)
+     - routed, sign-off slack and electrical only
+     - +0.125 (line buffer SRAM read); rail status +0.300
+     - 0
+     - +0.108
+     - not recorded
+     - not checked
+     - not read
+   * - :doc:`signoff_release`, rail status fixes 1-2 (b9da014)
+     - routed, sign-off slack and electrical only
+     - +0.036 (line buffer SRAM read); rail status +0.430
+     - 0
+     - +0.096
+     - not recorded
+     - not checked
+     - not read
+   * - :doc:`signoff_release`, rail status fixes 1-3 (a01d353)
+     - routed, sign-off slack and electrical only
+     - +0.141 (line buffer SRAM read); rail status +0.535
+     - 0
+     - +0.100
+     - not recorded
+     - not checked
+     - not read
+   * - :doc:`signoff_release`, run F (b75cc8a)
+     - whole sign-off, SIGNOFF PASS, ``--record``
+     - +0.141 (func and bypass slow, line buffer SRAM read); rail status +0.535
+     - 0
+     - +0.100
+     - not recorded
+     - router 0, deck 0
+     - 2.13 mm2 of cells, 63.9%

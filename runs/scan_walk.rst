@@ -208,6 +208,49 @@ rewired
 The "walk alone" column of the two bad copies is read from the same runs, whose walk verdict for chain 5
 (one seen once after 1,351 shift edges, no other ones) is the old pass condition.
 
+dp_power_good and the scan outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout flow has no rail status bound from dp_power_good to the scan outputs (constraints, "Test
+controls in the layout flow"; run record "Sign-off of the gated block", section "The rail status miss").
+That false path rests on two facts, and the walk now asserts both on the final netlist:
+
+* In shift the pin reaches no scan output. The bench holds dp_power_good low from the middle of each
+  chain's walk to the end of its window, so that every one arrives at its scan output with the pin low,
+  and counts those arrivals.
+* With scan_en low every scan output reads 0. After the drain every register is shifted to 1, then
+  scan_en goes low for 16 cycles while the pin toggles every two cycles, and each output is read 1 ns
+  after each falling edge.
+
+On the layout of fixes 1 and 2 of that record (commit b9da014) the walk passed, 419 s on 3 cores::
+
+   PASS all 12 arrivals seen with dp_power_good low
+   PASS every scan output at 0 in all 16 cycles with scan_en low, dp_power_good toggled
+   PASS dp_power_en at 1 in all 19477 shift cycles
+
+``scripts/scan_walk_rail.sh`` breaks a copy of the netlist and passes only if the walk fails as it must:
+
+* ``BREAK=pin``: ``scan_stitch.scan_open``, the clamp enable of the switched chains' scan outputs, takes
+  the raw pin in place of the clamp enable that test_mode holds open::
+
+     FAIL chain  1  length  1351  one first seen after     0 shift edges (0 is never), 0 other ones, 0 of 1351 registers out of order
+     ... the same for chains 2 to 10 ...
+     FAIL 2 of 12 arrivals seen with dp_power_good low
+     2 passed, 10 failed
+     scan_walk_rail: the pin at the switched scan outputs is found on all 10 switched chains
+
+* ``BREAK=scan_en``: chain 0's output gate ``scan_stitch.shift_gate_0`` takes 1 in place of scan_en::
+
+     PASS all 12 arrivals seen with dp_power_good low
+     FAIL a scan output not 0 in 16 of 16 cycles with scan_en low
+     12 passed, 0 failed
+     scan_walk_rail: scan_out[0] with scan_en low is found
+
+Each copy needs a build of its own (about 7 minutes on 3 cores), so the two breaks are run by hand and
+recorded here, not in CI; the walk itself, with both assertions, runs in CI on every landing. The
+combination of scan_en high with test_mode low is no test state (integration notes, Scan test), and
+neither the walk nor any sign-off mode reads the scan outputs in it.
+
 What the order check leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
