@@ -9,11 +9,11 @@ the east edge, and the shared ground VSS beside both. These notes give what the 
 supply, clock and test the block. The ports and their behaviour are specified in the interface document
 (Luapula-FRC interface). Release 1.0 of the block passes sign-off in every mode (README, Status).
 
-Every figure names its run. Runs C and D are the clean-checkout sign-off runs of the gated block (run
-record "Sign-off of the gated block"); run D is the release. Run handoff wrote the views from an earlier
-layout, that of sign-off run A before the clock gates (run record "Hand-off views"), and the port and
-clock figures marked with it have not been read again on the release layout, though ``make handoff``
-builds the views themselves from whatever layout ``build/frc`` holds.
+Every figure names its run. Run F is the clean-checkout sign-off run of release 1.0, commit b75cc8a
+(run record "Sign-off of the gated block"), and run G its ``--release`` run. Run handoff F wrote the views from the same layout (its final
+DEF is byte for byte run F's) and read them back in a wrapper (run record "Hand-off views", section
+"Refresh on the release layout"). ``make handoff`` builds the views from whatever layout ``build/frc``
+holds.
 
 Views
 -----
@@ -52,7 +52,10 @@ Each Liberty view was written in a session that had read only its own corner, fr
 constraints (no mode, so every port is timed) without driving cells. The timing model leaves out the
 exceptions that name ``-through`` or ``-to``, so the figures of ``dp_power_good``, ``rst_core_n`` and
 ``rst_sc_n`` differ from the block's own timing (below). For those three ports the block's sign-off is
-the reference.
+the reference. The flow's constraints time the rail status bound from ``dp_power_good`` 0.3 ns tighter
+than the block's modes do (7.7 ns), as a layout margin, and the views were written with it. Because no
+mode holds scan_en or test_mode there, the views also carry combinational arcs from test_mode, scan_en
+and ``dp_power_good`` to the scan outputs, which the block's own modes hold constant.
 
 Figures that rest on the SRAMs' own models are estimates. These are the timing of every path to or from
 an SRAM pin, in the views and in sign-off, and the SRAMs' share of the workload power and of the IR drop
@@ -77,16 +80,16 @@ from the final DEF. The chip grid must reach each rail at exactly these points: 
 TopMetal1 and TopMetal2 are blockages in the abstract, so the chip's own wires on those layers may only
 pass between them. The straps are listed in the floorplan and power notes, section Power grid.
 
-The workload draws 186.8 mW (run C), 42.4 mW of it on VDD and 144.4 mW on VDD_SW. The specification allows 2% of static drop per rail at 1.25 times
+The workload draws 187.7 mW (run F), 42.7 mW of it on VDD and 145.0 mW on VDD_SW. The specification allows 2% of static drop per rail at 1.25 times
 that, and in a hierarchy the levels share that limit. The block's own drop from its feed points at
-1.25 times the workload (``make ir``, run C) leaves the chip this much up to the feed points:
+1.25 times the workload (``make ir``, run F) leaves the chip this much up to the feed points:
 
 =======  ====================  ===================
 Rail     Block's own drop      Left for the chip
 =======  ====================  ===================
-VDD      14.96 mV, 1.25%       9.0 mV, 0.75%
-VDD_SW   9.71 mV, 0.81%        14.3 mV, 1.19%
-VSS      9.98 mV, 0.83%        14.0 mV, 1.17%
+VDD      16.53 mV, 1.38%       7.5 mV, 0.62%
+VDD_SW   10.06 mV, 0.84%       13.9 mV, 1.16%
+VSS      11.20 mV, 0.93%       12.8 mV, 1.07%
 =======  ====================  ===================
 
 The load switch
@@ -161,19 +164,18 @@ Clocks
 ========  ===============  ============  ======================  ==================================
 Clock     Period           Uncertainty   Tree insertion (slow)   Tree insertion (fast)
 ========  ===============  ============  ======================  ==================================
-clk_core  8.0 ns, 125 MHz  0.25 / 0.05   1.26 to 1.73 ns         0.54 to 0.75 ns
-clk_sc    6.667 ns, 150    0.20 / 0.05   0.78 to 0.97 ns         0.34 to 0.43 ns
+clk_core  8.0 ns, 125 MHz  0.25 / 0.05   1.71 to 2.23 ns         0.73 to 0.91 ns
+clk_sc    6.667 ns, 150    0.20 / 0.05   1.03 to 1.28 ns         0.44 to 0.52 ns
           MHz, async
 shift     40 ns on both    0.25 / 0.05
 ========  ===============  ============  ======================  ==================================
 
 Uncertainty is setup / hold. The insertion is the range over the block's registers at a clock pin
-transition of 0 (the views' clock-tree arcs, run handoff). The chip's clock tree must allow for it, and
-the views carry it in their arcs. The two clocks are asynchronous, and no clock is divided or
-generated inside the block. With the clock gates the clock skew is 0.349 ns over all registers and
-0.189 ns over the port registers, and the mean arrival at the registers is 2.21 ns on clk_core and 1.36
-ns on clk_sc at the slow corner, 0.96 and 0.59 ns at the fast one (run C). The insertion ranges in the
-table are those of run handoff.
+transition of 0 (the views' clock-tree arcs, run handoff F). The chip's clock tree must allow for it,
+and the views carry it in their arcs. The two clocks are asynchronous, and no clock is divided or
+generated inside the block. With the clock gates the clock skew is 0.278 ns over all registers and
+0.142 ns over the port registers, and the mean arrival at the registers is 2.16 ns on clk_core and 1.37
+ns on clk_sc at the slow corner, 0.95 and 0.58 ns at the fast one (run F).
 
 Port budgets
 ------------
@@ -181,52 +183,56 @@ Port budgets
 Every clocked port has 3.2 ns of input delay and 3.0 ns of output delay (0.0 ns minimum), counted from
 the mean clock arrival at the block's port registers, with an sg13g2_buf_4 driving each input and 10 fF
 on each output. The standalone constraints resolve that mean arrival to plain delays at the clock pin,
-exact for ``-max`` at the slow corner and for ``-min`` at the fast corner (run handoff):
+exact for ``-max`` at the slow corner and for ``-min`` at the fast corner (run handoff F):
 
 ========  ==============  ===============  ===============  ================  ================
 Clock     Ports           Input -max       Input -min       Output -max       Output -min
                           (slow)           (fast)           (slow)            (fast)
 ========  ==============  ===============  ===============  ================  ================
-clk_core  s_axis,         5.003 ns         0.630 ns         1.462 ns          -0.756 ns
+clk_core  s_axis,         5.456 ns         0.795 ns         1.045 ns          -0.956 ns
           rst_core_n,
           test_mode,
           scan_en,
           dp_power_good,
           dp_power_en,
           scan 0 to 10
-clk_sc    m_axis,         4.298 ns         0.416 ns         2.028 ns          -0.474 ns
+clk_sc    m_axis,         4.609 ns         0.489 ns         1.760 ns          -0.563 ns
           rst_sc_n,
           scan 11
 ========  ==============  ===============  ===============  ================  ================
 
 At the other corner of each check the figures are off by the spread of the tree. Hold at the slow corner
-reads 0.91 ns worse on clk_core inputs than the block's own timing, and setup at the fast corner 1.05 ns
-worse, while hold at the slow corner reads 0.56 ns better on clk_sc outputs. The header of each file
+reads 1.16 ns worse on clk_core inputs than the block's own timing, and setup at the fast corner 1.30 ns
+worse, while hold at the slow corner reads 0.78 ns better on clk_sc outputs. The header of each file
 lists the reference registers' arrivals at both corners, so the figures can be moved to another corner.
 
 Three inputs carry bounds of their own, from the pin to the register that they reach, without the
-clock tree. ``dp_power_good`` has 8.0 ns to its synchronizer and, through the clamp enable, to egress's input registers, with no hold check. ``rst_core_n`` has one
+clock tree. ``dp_power_good`` has 8.0 ns to its synchronizer and, through the clamp enable, to egress's
+input registers, with no hold check (+0.535 ns at the slow corner, run F). ``rst_core_n`` has one
 clk_core period (8.0 ns) into the clk_sc side, and ``rst_sc_n`` one clk_sc period (6.667 ns) into the
 clk_core side, with no removal check there.
 
-Worst slack at the ports, func mode (run handoff, flat block under the committed constraints, and the
+Worst slack at the ports, func mode (run handoff F, flat block under the committed constraints, and the
 Liberty view in its wrapper under the standalone ones):
 
 =====================  ================  ================  ================  ================
 Ports                  Setup, slow,      Setup, slow,      Hold, fast,       Hold, fast,
                        flat              view              flat              view
 =====================  ================  ================  ================  ================
-s_axis (clk_core)      +0.599            +0.603            +0.078            +0.084
-m_axis_tready          +0.621            +0.623            +0.229            +0.225
-m_axis (clk_sc)        +1.826            +1.735            +0.114            +0.093
-dp_power_en            +3.268            +3.241            +0.240            +0.251
-scan_in / scan_out     +1.825 / +1.597   +1.826 / +1.566   +0.092 / +0.235   +0.085 / +0.180
+s_axis (clk_core)      +0.731            +0.736            +0.085            +0.083
+m_axis_tready          +0.512            +0.517            +0.299            +0.290
+m_axis (clk_sc)        +1.641            +1.550            +0.124            +0.084
+dp_power_en            +3.108            +3.080            +0.242            +0.253
+scan_in / scan_out     +1.919 / held 0   +1.925 / -0.392   +0.070 / held 0   +0.065 / +0.141
 =====================  ================  ================  ================  ================
 
-Under the same standalone constraints the view stands within 0.124 ns of the flat block on every port in
-this table, in func and bypass at both corners. On ``dp_power_good`` it reads 1.574 ns better and on
-``rst_core_n`` 0.755 ns worse at the slow corner, and in shift it reads ``scan_out`` up to 1.594 ns worse
-(run record "Hand-off views").
+Against the same standalone constraints the view stands within 0.033 ns on the worst port of each group
+in this table, and within 0.160 ns on every single port, in func at both corners (bypass and shift were
+not read back on this layout). func holds the scan outputs at 0 through scan_en, but the view's
+combinational arcs from ``dp_power_good`` to them are timed in the wrapper, at -0.392 ns: at the top,
+scan_en and test_mode have to be held as in the block's modes for those arcs to drop out. On
+``dp_power_good`` the view reads 0.905 ns worse, on ``rst_core_n`` 1.162 ns and on ``rst_sc_n`` 0.150 ns
+worse at the slow corner (run record "Hand-off views").
 
 Resets
 ------
@@ -252,7 +258,7 @@ Scan test
 The block has 12 scan chains of sg13g2_sdfrbpq flops, stitched by placement, each within one power
 domain and one clock, so no chain needs a lockup latch. They were checked by a walking-one shift on the
 final netlist, with each register's place checked against the order file (``make scan-walk``). The
-figures below are those of the routed layout of the clean-checkout sign-off run signoff_release:
+figures below are those of the routed layout of the clean-checkout sign-off run F:
 
 =====  =============  ========  ======  ===================
 Chain  Domain         Clock     Length  scan_in / scan_out
@@ -282,10 +288,13 @@ The tester works as follows:
   ``dp_power_en`` at 1, opens the clamps and takes the resets from their pins.
 * The tester waits for ``dp_power_good`` before the first shift, and ``dp_power_en`` stays at 1 in every
   shift cycle (checked by ``make scan-walk``).
+* Every scan output reads 0 while scan_en is 0, and in shift no scan output depends on
+  ``dp_power_good``, since test_mode holds the clamps open (both asserted by ``make scan-walk``). The
+  state with scan_en at 1 and test_mode at 0 is no test state, and the block's timing leaves it out.
 * Shift runs at 25 MHz (40 ns) on both clock ports with scan_en at 1.
-* scan_en must be settled 5.7 ns before a clk_core capture edge and 4.6 ns before a clk_sc edge at the
-  block's clock pins at the slow corner, and 2.2 and 1.8 ns at the fast corner (the largest entries of
-  the views' setup tables, run handoff). The flow's constraints give scan_en two cycles of the capturing
+* scan_en must be settled 5.8 ns before a clk_core capture edge and 6.0 ns before a clk_sc edge at the
+  block's clock pins at the slow corner, and 2.5 and 2.6 ns at the fast corner (the largest entries of
+  the views' setup tables, run handoff F). The flow's constraints give scan_en two cycles of the capturing
   clock from its port to every scan flop, so scan_en must change at least two cycles before the capture
   edge.
 
@@ -298,10 +307,11 @@ allowance cannot be written into a Liberty view and has to be given again at the
 Open items
 ----------
 
-* The port budget and view figures of run handoff come from the layout before the clock gates, and the
-  wrapper read-back was not repeated on the release layout.
-* The Liberty views are not exact on ``dp_power_good`` and the resets, and the standalone constraints
-  are exact only at the corner named for each side (Port budgets).
+* The wrapper read-back on the release layout was run in func mode only; bypass and shift were not read
+  back, and the typical view was not read back at all.
+* The Liberty views are not exact on ``dp_power_good`` and the resets, they carry the flow's tighter rail
+  status bound and the arcs to the scan outputs that the block's modes hold constant (Views), and the
+  standalone constraints are exact only at the corner named for each side (Port budgets).
 * The abstract was not checked against the GDS by a DRC or LVS of a top, the netlist with supplies was
   not simulated, and the hand-off runs did not read the UPF with a tool.
 * A pulse on ``dp_power_good`` shorter than two clk_core cycles can close the clamps without a
