@@ -418,3 +418,11 @@ that of the placed instances, macros included, and its share of the core.
      - not recorded
      - router 0, deck 0
      - 2.13 mm2 of cells, 63.9%
+   * - :doc:`signoff_release`, run G (b75cc8a), release 1.0
+     - ``--release`` on run F's build, SIGNOFF PASS, record within its bars
+     - +0.141, as run F
+     - 0
+     - +0.100
+     - not recorded
+     - router 0, deck 0
+     - as run F

@@ -244,6 +244,21 @@ VSS       234.6 mW    11.20 mV      (42, 2,271) um                      0.93%
 The layout, density, congestion and IR pictures in ``doc/images`` were drawn from this build by
 ``make pictures``.
 
+Run G: the release run (commit b75cc8a, ``--release``)
+-----------------------------------------------------
+
+In the same clone and build as run F, ``signoff run signoff/frc.toml --release --out
+build/signoff/frc_release -j 8`` took 3,012 s and compared its figures with run F's ``runs/signoff.csv``::
+
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  drc          3 of 3 items passed, 2988 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... power_mw=187.69 period_ns=8 setup_slack_ns=0.14091 hold_slack_ns=0.099842 ...
+   SIGNOFF PASS frc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its figures equal run F's. This run is release 1.0. As the note says, the kit's extra DRC rules were
+not run in either run.
+
 CI
 --
 
