@@ -278,6 +278,21 @@ checks set the critical path::
 
 That is 38 minutes, still above the 30-minute aim. The routing check alone takes 27 minutes of it.
 
+A clean clone at commit ede259f (release 1.0 with its records), run the same way, passed all 14 steps
+in 1,857 s::
+
+   step               result  start_s  seconds
+   signoff_function   pass          0      569
+   flow_place         pass          0      167
+   flow_route         pass        167      267
+   signoff_routed     pass        434     1423
+   equivalence        pass        434      698
+   power_sim          pass       1132      154
+   scan_walk          pass        434      372
+   wall time 1857 s
+
+That is 31 minutes, one over the 30-minute aim; the routed sign-off checks take 24 of them.
+
 Not checked
 -----------
 
