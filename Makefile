@@ -338,3 +338,49 @@ handoff-readback: handoff
 	$(call readback_corner,slow)
 	$(call readback_corner,fast)
 	cat $(READBACK)/compare.txt
+
+# Release 1.1, a functional ECO on release 1.0's routed database
+# Release 1.0's sources stay as they are. The RTL and test changes are patches in eco/, applied in order
+# to a copy of rtl/, tb/, tests/ and design.json in build/frc_eco/src, and sign-off of release 1.1 reads
+# build/frc_eco/design.json, which names the patched files.
+ECO := build/frc_eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tests.patch)
+ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv) $(shell find tests -type f)) design.json
+
+$(ECO)/keys/src: FORCE
+	$(call write_key,$(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_design.py,)
+
+$(ECO)/src.done: $(ECO)/keys/src
+	rm -rf $(ECO_SRC) $@
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb tests design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO)/design.json
+	touch $@
+
+.PHONY: eco-src eco-synth
+eco-src: $(ECO)/src.done
+
+# Synthesis of the patched RTL, with 1.0's script and constraints
+ECO_RTL_FILES = $(ECO_SRC)/rtl/frc_pkg.sv $(filter-out $(ECO_SRC)/rtl/frc_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
+
+$(ECO)/keys/synth: $(ECO)/src.done FORCE
+	$(call write_key,$(ECO)/keys/src constraints/frc.sdc tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS))
+
+$(ECO)/synth/frc.v: $(ECO)/keys/synth
+	rm -rf $(ECO)/synth.new
+	mkdir -p $(ECO)/synth.new
+	$(call SYNTH_CMD,$(ECO)/synth.new,constraints/frc.sdc,$(ECO_RTL_FILES)) > $(ECO)/synth.new/synth.log 2>&1 \
+	  || { tail -20 $(ECO)/synth.new/synth.log; exit 1; }
+	rm -rf $(ECO)/synth
+	mv $(ECO)/synth.new $(ECO)/synth
+	scripts/cell_count.sh $(ECO)/synth/frc.v > $(ECO)/synth/cell_count.txt
+	cat $(ECO)/synth/cell_count.txt
+
+$(ECO)/synth.v: $(ECO)/synth/frc.v
+	cp $< $@
+
+eco-synth: $(ECO)/synth.v

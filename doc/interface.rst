@@ -157,25 +157,34 @@ The host requests a mode with CONTROL bit 0, and the power controller follows it
 The block is at a transmit boundary when no transmit is in progress and no data beat has been taken for 96 cycles.
 It is at a boundary after reset too.
 
+The power controller does not read dp_power_good directly.
+A rail flag in the always-on strip is cleared by every fall of the pin, at once and with no clock edge.
+It is set again at a clk_core edge only when the pin is high and the state is neither LOADING nor FUNCTIONAL nor the first power-down step (clamps enabled), and the controller reads it through a two-flop synchronizer.
+Below, "the rail reads 0" and "the rail reads 1" are values of that synchronized flag.
+
 Power-up starts at once when FUNCTIONAL is set in state OFF.
-dp_power_en is set once the synchronized dp_power_good reads 0.
-When the synchronized dp_power_good has read 1 for 16 cycles, the datapath clock is enabled, its reset is released two cycles later, the table is marked empty and a POWERED_UP status beat is requested.
+dp_power_en is set once the rail reads 0.
+When the rail has read 1 for 16 cycles, the datapath clock is enabled, its reset is released two cycles later, the table is marked empty and a POWERED_UP status beat is requested.
 If dp_power_good falls during those 16 cycles, the count starts again.
 The state is then LOADING, and the coefficient table is loaded by TAP beats.
 At the first transmit boundary with a full table the clamps are released and the state becomes FUNCTIONAL, and from the next group on the output is interpolated.
 
 Power-down starts when FUNCTIONAL is cleared, at the next transmit boundary in state FUNCTIONAL and at once in state LOADING.
 Bypass is selected, the clamps are enabled, the datapath's reset is asserted and its clock stopped, and then dp_power_en is cleared, one step a cycle.
-When the synchronized dp_power_good reads 0 a POWERED_DOWN status beat is requested and the state is OFF.
+When the rail reads 0 a POWERED_DOWN status beat is requested and the state is OFF.
 
-A fall of the synchronized dp_power_good in LOADING or FUNCTIONAL starts the same power-down at once, sets RAIL_FAULT and clears CONTROL bit 0.
-The clamps close as soon as the pin falls, with no clock edge, because the switched region's outputs may be unknown from that moment.
+A fall of dp_power_good in LOADING or FUNCTIONAL, of any length, starts the same power-down, sets RAIL_FAULT and clears CONTROL bit 0.
+The rail flag stays cleared until the power-down has enabled the clamps, so even a pulse far shorter than a cycle is seen.
+The power-down starts at the third clk_core edge after the fall, or at the fourth when the first synchronizer stage goes metastable and resolves to the old value.
+The clamps close as soon as the pin falls, with no clock edge, because the switched region's outputs may be unknown from that moment, and they stay closed whatever the pin does next.
 Egress therefore takes no beat from the datapath at any clk_core edge after the fall, except that the beat at the first edge may still be taken, or taken with its TLAST or first-beat flag lost, when the fall comes too close to that edge.
-The power controller's clamp enable follows at the fourth clk_core edge after the fall, or at the fifth when the first synchronizer stage goes metastable and resolves to the old value, and keeps the clamps closed once the pin rises again, without waiting for the datapath to drain.
 A fault during a transmit can cut the groups in flight, so egress then writes nothing more until the next beat with s_axis_tuser bit 1, as after a reset.
 If the cut leaves an output line without its last beat, egress adds a line end for it, written as a pending line end (see Overflow), so that line still ends with m_axis_tlast.
-A pulse on dp_power_good shorter than two clk_core cycles may be missed, and one of two cycles or more is seen.
-A missed pulse still closes the clamps for its length, so datapath beats in that time are lost without RAIL_FAULT.
+A short fall and a long one thus end a transmit in the same way, and the only difference is when the controller next sees the rail at 1.
+In every other state a fall of dp_power_good raises no fault: in OFF (bypass with the rail off) it only clears the flag, and during power-up it restarts the 16-cycle count.
+
+Release 1.0 (the frozen layout) lacks the rail flag.
+Its controller reads the pin through the synchronizer alone and its clamps take the raw pin, so a pulse shorter than two clk_core cycles may be missed, and datapath beats in that time are then lost without RAIL_FAULT.
 
 In test_mode the clamps are open, dp_power_en is 1, and each reset is taken straight from its pin.
 
