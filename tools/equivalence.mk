@@ -4,7 +4,6 @@ EQ_THREADS ?= 3
 EQ_BUDGET_S ?= 1800
 EQ_CLOCKS := clk_core clk_sc
 EQ_SCAN_OUTPUTS := scan_out
-EQ_WORK := $(BUILD)/eqcheck
 
 # Liberty views, slow corner
 EQ_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -27,23 +26,23 @@ EQ_CUT_PORTS = perl -0p \
   -e '"$$head$$ports$$tail"}se;' \
   -e 's{^(\s*)output(\s+\[\d+:\d+\])?\s+($(call eq_alternatives,$(EQ_SCAN_OUTPUTS)));}{$$1wire$$2 $$3;}mg'
 
-.PHONY: equivalence
-equivalence: $(BUILD)/synth/frc.v $(BUILD)/final.v
-	rm -rf $(EQ_WORK)
-	mkdir -p $(EQ_WORK)/in
+# Proof of BUILD/final.v against RTL FILES, in BUILD/eqcheck, with the inner stages of BUILD's synthesis as hints
+define eq_recipe
+	rm -rf $(1)/eqcheck
+	mkdir -p $(1)/eqcheck/in
 
 # Reference from the RTL, SRAMs kept as Liberty macros
 	gatesyn ref --top frc $(foreach lib,$(EQ_LIBS),--lib $(lib)) $(foreach port,$(EQ_SCAN_OUTPUTS),--remove-port $(port)) \
-	  --findings $(EQ_WORK)/in/ref_findings.txt -o $(EQ_WORK)/in/ref.v $(RTL_FILES) > $(EQ_WORK)/ref.log 2>&1 \
-	  || { tail -20 $(EQ_WORK)/ref.log; exit 1; }
+	  --findings $(1)/eqcheck/in/ref_findings.txt -o $(1)/eqcheck/in/ref.v $(2) > $(1)/eqcheck/ref.log 2>&1 \
+	  || { tail -20 $(1)/eqcheck/ref.log; exit 1; }
 
 # Netlist of the final database, physical-only cells left out
-	cp $(BUILD)/final.v $(EQ_WORK)/$(EQ_STAGE).v
-	$(EQ_CUT_PORTS) $(EQ_WORK)/$(EQ_STAGE).v > $(EQ_WORK)/in/final.v
-	! grep -qE '^\s*output.*\b($(call eq_alternatives,$(EQ_SCAN_OUTPUTS)))\b' $(EQ_WORK)/in/final.v
+	cp $(1)/final.v $(1)/eqcheck/$(EQ_STAGE).v
+	$(EQ_CUT_PORTS) $(1)/eqcheck/$(EQ_STAGE).v > $(1)/eqcheck/in/final.v
+	! grep -qE '^\s*output.*\b($(call eq_alternatives,$(EQ_SCAN_OUTPUTS)))\b' $(1)/eqcheck/in/final.v
 
 # Inner stages of the synthesis run that made this netlist
-	cp -r $(BUILD)/synth/stages $(EQ_WORK)/in/stages
+	cp -r $(1)/synth/stages $(1)/eqcheck/in/stages
 
 # Job
 # An x in the reference, such as a read past an array's end, needs golden_x: dont_care.
@@ -55,7 +54,7 @@ equivalence: $(BUILD)/synth/frc.v $(BUILD)/final.v
 	  "verilog_design2_top: 'frc'" \
 	  "liberty_files: $(call eq_list,$(EQ_LIBS))" \
 	  'mode: replace' \
-	  "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_WORK)/in/ref_findings.txt && echo dont_care || echo free)" \
+	  "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(1)/eqcheck/in/ref_findings.txt && echo dont_care || echo free)" \
 	  'coarse_cells: true' \
 	  "clock: $(call eq_list,$(EQ_CLOCKS))" \
 	  'control_rule: off' \
@@ -65,8 +64,13 @@ equivalence: $(BUILD)/synth/frc.v $(BUILD)/final.v
 	  'budget_wall_s: $(EQ_BUDGET_S)' \
 	  "report_json: 'report.json'" \
 	  "log_file: 'eqcheck.log'" \
-	  > $(EQ_WORK)/job.yaml
+	  > $(1)/eqcheck/job.yaml
 
 # Only exit 0 is a proof
 # eqcheck refuses a path through a symbolic link, and build/ is one, so it runs in the real folder.
-	cd "$$(readlink -f $(EQ_WORK))" && set -o pipefail && eqcheck --config job.yaml 2>&1 | tee eqcheck.out
+	cd "$$(readlink -f $(1)/eqcheck)" && set -o pipefail && eqcheck --config job.yaml 2>&1 | tee eqcheck.out
+endef
+
+.PHONY: equivalence
+equivalence: $(BUILD)/synth/frc.v $(BUILD)/final.v
+	$(call eq_recipe,$(BUILD),$(RTL_FILES))
