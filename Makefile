@@ -345,7 +345,7 @@ handoff-readback: handoff
 # build/frc_eco/design.json, which names the patched files.
 ECO := build/frc_eco
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tests.patch)
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/tests.patch eco/power.patch)
 ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv) $(shell find tests -type f)) design.json
 
 $(ECO)/keys/src: FORCE
@@ -384,3 +384,8 @@ $(ECO)/synth.v: $(ECO)/synth/frc.v
 	cp $< $@
 
 eco-synth: $(ECO)/synth.v
+
+# Equivalence of the ECO's netlist with the patched RTL
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO)/synth/frc.v $(ECO)/final.v
+	$(call eq_recipe,$(ECO),$(ECO_RTL_FILES))
