@@ -345,7 +345,7 @@ handoff-readback: handoff
 # build/frc_eco/design.json, which names the patched files.
 ECO := build/frc_eco
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(wildcard eco/rtl.patch eco/tests.patch eco/power.patch)
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/tests.patch eco/units.patch eco/power.patch)
 ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv) $(shell find tests -type f)) design.json
 
 $(ECO)/keys/src: FORCE

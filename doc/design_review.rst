@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the customer's requirements before design work started, by reviewers who had no part in writing it.
 Each finding below comes with the case that fails, and each fix names the test or run that covers it.
-Findings F11 to F13 came up while the specification was written from the plan, F14 at the first global route, F15 to F19 in a second review of the plan against the requirements, F20 in a review of the frozen netlist against the requirements and F21 in the power-down and power-up simulation of the final netlist.
+Findings F11 to F13 came up while the specification was written from the plan, F14 at the first global route, F15 to F19 in a second review of the plan against the requirements, F20 in a review of the frozen netlist against the requirements, F21 in the power-down and power-up simulation of the final netlist, and F22 in a review of release 1.0 against the requirements after its sign-off. F22 is fixed in release 1.1 by an ECO on 1.0's layout.
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +119,8 @@ Findings F11 to F13 came up while the specification was written from the plan, F
      - high
      - The clamp enable is ANDed with the dp_power_good pin itself, so the clamps close as the pin falls, and the power controller's enable holds them closed from the fourth edge on. The same simulation showed stale unknown words of the idle region passing the clamps when they open after a power-up, so every bit but valid is now clamped with the clamped valid.
      - power-down and power-up simulation of the final netlist, run rail_loss, and the always-on unit test
+   * - F22
+     - A fall of dp_power_good of 3 ns between two clk_core edges in FUNCTIONAL, mid-transmit, is sampled by no edge, so release 1.0 raises no RAIL_FAULT and reopens the clamps as the pin rises. The switched region may have lost its state in that time, and its output goes on to the ports with no fault reported. A fall across one edge that the synchronizer resolves to 1 loses that edge's beat, again without RAIL_FAULT. The requirements also ask for the clamps to be enabled from always-on flops, and 1.0 takes the raw pin into the clamp enable.
+     - high
+     - Release 1.1 adds the rail flag, an always-on register cleared asynchronously by the pin's fall and set again by clk_core edges only after the power-down has passed its clamp step. It closes the clamps and the power controller reads it through the synchronizer, so a fall of any length in LOADING or FUNCTIONAL ends the transmit as a long fall does (specification, section Power).
+     - bench runs of short falls on the patched RTL (seen to fail on 1.0's RTL), the always-on unit test, and the power-down and power-up simulation of the ECO's netlist with a fall under one cycle (seen to fail with the flag's asynchronous clear cut)

@@ -250,8 +250,10 @@ shift         40.0            both clock ports, scan_en and test_mode at 1
 
 Crossings.
 The output buffer pointers cross in Gray code through two-flop synchronizers, and the buffer data and marker bits are read only behind the synchronized pointer.
-dp_power_good enters through a two-flop synchronizer, and the raw pin also reaches the input registers of egress through the clamp enable.
+dp_power_good clears the rail flag asynchronously, the flag is set again only by clk_core edges, and the power controller reads it through a two-flop synchronizer.
+The flag's fall also reaches the input registers of egress through the clamp enable with no clock edge.
 Those registers are read only by clk_core logic at the next edge, so a register that samples the fall has one cycle to resolve before any pointer or buffer write uses it.
+In release 1.0 the synchronizer and the clamp enable take the raw pin.
 The resets are the only other signals that cross.
 
 Clock gating
@@ -515,10 +517,10 @@ The power controller in ingress changes mode only at a transmit boundary, when t
      - Power up
    * - 1
      - bypass selected
-     - dp_power_en set, once synchronized dp_power_good has read 0
+     - dp_power_en set, once the synchronized rail flag has read 0
    * - 2
      - clamps enabled
-     - synchronized dp_power_good rises, then 16 cycles
+     - synchronized rail flag rises, then 16 cycles
    * - 3
      - u_dp reset asserted and its clock gate closed
      - clock gate opened, u_dp reset released two cycles later, tables marked invalid, status beat
@@ -526,16 +528,21 @@ The power controller in ingress changes mode only at a transmit boundary, when t
      - dp_power_en cleared
      - coefficient tables loaded by configuration beats, clamps still enabled
    * - 5
-     - done when synchronized dp_power_good reads 0, status beat
+     - done when the synchronized rail flag reads 0, status beat
      - clamps released and functional mode entered at the first transmit boundary with a full table
 
-The clamps pass the region's outputs only while both the power controller's open flop and the raw dp_power_good pin are 1, or while test_mode is 1.
+The rail flag is one always-on register whose asynchronous clear is the dp_power_good pin ANDed with the core reset (test_mode takes the pin out, so that scan controls it).
+A clk_core edge sets it again only while the pin is high and the power controller is in none of LOADING, FUNCTIONAL and the clamp step of a power-down.
+The power controller reads the flag through a two-flop synchronizer, and the flag stays cleared until the controller has passed the clamp step, so every fall of the pin in LOADING or FUNCTIONAL is seen, however short.
+
+The clamps pass the region's outputs only while both the power controller's open flop and the rail flag are 1, or while test_mode is 1.
 That enable drives the clamp of the valid bit, and every other clamp takes the clamped valid, so data, TLAST and the first-beat flag pass only with a valid beat. The region's output words can be stale or, in a four-state simulation, unknown after a power-up before any group has passed, and they then never reach egress.
-A fall of the pin therefore closes every clamp at once, with no clock edge, because the switched region's outputs may be unknown from that moment.
+A fall of the pin therefore closes every clamp at once, through the flag's clear and with no clock edge, because the switched region's outputs may be unknown from that moment.
 A fall of dp_power_good while the rail should be on is handled as an immediate power-down, sets a sticky status bit and clears the functional request.
-The open flop is cleared at the fourth clk_core edge after the fall (the fifth if the first synchronizer stage resolves to the old value), so the clamps stay closed when the pin rises again.
+The power-down starts at the third clk_core edge after the fall and the open flop is cleared at the fourth (one edge later if the first synchronizer stage resolves to the old value), and the flag keeps the clamps closed until then whatever the pin does.
 When the fall comes too close to a clk_core edge, the beat at that edge may still be taken, whole or with some of its data bits, TLAST or the first-beat flag cleared.
-The open flop, the AND gate and the reset of ``u_dp`` are all in the always-on strip.
+The open flop, the rail flag, the AND gate and the reset of ``u_dp`` are all in the always-on strip.
+Release 1.0 has no rail flag: its clamp enable takes the raw pin, and a pulse shorter than two clk_core cycles may pass its synchronizer unseen.
 In test_mode the clamps are held open, every reset is taken from its pin and dp_power_en is forced to 1, so shift reaches every chain.
 The tester waits for dp_power_good before the first shift.
 
