@@ -168,17 +168,18 @@ power-sim: $(POWER_NETLIST) $(POWER_DEF)
 # Static IR drop of each rail from its own feed points at 1.25 times the workload's power, from the
 # instance powers of the last sign-off run
 SIGNOFF_OUT := build/signoff/frc
+# BUILD FLOW_WORK SIGNOFF_OUT
 define ir_solve
-	rm -rf $(BUILD)/ir
-	mkdir -p $(BUILD)/ir
-	$(call FLOW_CMD,$(FLOW_WORK)) run RUN_SCRIPT=$(CURDIR)/flow/ir_drop.tcl RUN_LOG_NAME_STEM=6_ir \
-	  FRC_POWER=$(abspath $(SIGNOFF_OUT))/power/instances.tsv FRC_IR_REPORT=$(abspath $(BUILD))/ir_drop.txt \
-	  FRC_IR_MAPS=$(abspath $(BUILD))/ir
+	rm -rf $(1)/ir
+	mkdir -p $(1)/ir
+	$(call FLOW_CMD,$(2)) run RUN_SCRIPT=$(CURDIR)/flow/ir_drop.tcl RUN_LOG_NAME_STEM=6_ir \
+	  FRC_POWER=$(abspath $(3))/power/instances.tsv FRC_IR_REPORT=$(abspath $(1))/ir_drop.txt \
+	  FRC_IR_MAPS=$(abspath $(1))/ir
 endef
 
 .PHONY: ir
 ir: $(BUILD)/final.done
-	$(ir_solve)
+	$(call ir_solve,$(BUILD),$(FLOW_WORK),$(SIGNOFF_OUT))
 	cat $(BUILD)/ir_drop.txt
 
 # Pictures in doc/images: the routed layout, placement density, routing congestion and each rail's IR
@@ -188,7 +189,7 @@ IR_RAILS := VDD VDD_SW VSS
 IR_MAPS := $(foreach rail,$(IR_RAILS),$(BUILD)/ir/$(rail).csv)
 
 $(IR_MAPS) &: $(BUILD)/final.done flow/ir_drop.tcl $(SIGNOFF_OUT)/power/instances.tsv
-	$(ir_solve)
+	$(call ir_solve,$(BUILD),$(FLOW_WORK),$(SIGNOFF_OUT))
 
 # The heat maps need OpenROAD's own GUI, so the run target gets openroad in place of the layout tool.
 .PHONY: pictures
