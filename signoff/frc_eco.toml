@@ -1,0 +1,109 @@
+include = "signoff/frc.limits.toml"
+# Release 1.1, the ECO of the rail flag on release 1.0's routed database. The patched sources and this
+# design description are made by make eco-src.
+name = "frc_eco"
+design = "build/frc_eco/design.json"
+# A full run at 120,000 cells takes about an hour, so every tool gets three times its time-out
+patience = 3
+
+[files]
+synth = "build/frc_eco/synth.v"
+def = "build/frc_eco/final.def"
+gds = "build/frc_eco/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Timing modes, the first is the main one
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bypass"
+sdc = ["constraints/bypass.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["dp_power_good"]
+to = ["u_ingress.u_rail_flag.good_q"]
+reason = "rail status from the external load switch, asynchronous: its fall clears the rail flag, which only clk_core edges set again, and the power controller reads the flag through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress.u_read.rd_gray", "u_egress.wr_gray_q"]
+reason = "output buffer pointers in Gray code, each bit into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_sc_n"]
+to = ["u_egress.u_write_reset_sync.meta_q", "u_egress.u_write_reset_sync.sync_q"]
+reason = "the scan converter reset also empties the write side of the output buffers, through its own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_egress.u_read_reset_sync.meta_q", "u_egress.u_read_reset_sync.sync_q"]
+reason = "the core reset also empties the read side of the output buffers, through its own reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_egress.u_markers.entry_q"]
+to = ["u_egress.u_markers.rd_data"]
+reason = "marker bits of an entry are read only after the synchronized write pointer has passed it"
+
+# Release 1.0's routed layout is the start. Only the rail flag's register and gates are new, placed in
+# the strip with every other cell locked.
+[frozen]
+start = "build/frc/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_ingress.u_rail_flag.good_q*"]
+reason = "the rail flag is a new register on the clk_core tree of the strip, and the ECO adds only its cone and the changed clamp enable"
+
+# The ECO's own targets, set before its first run
+[[goal]]
+figure = "cells_added"
+max = 12
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 30
+
+# Power on the sustained workload, fed at the plan's taps and pads
+[power]
+mode = "func"
+workload = "test=workload,seed=1"
+# Feed points are the supply pins that flow/supply_pins.tcl places on the TopMetal2 straps: VDD at
+# two taps on the north edge and two on the south edge over the strip, VDD_SW at four pads on the
+# east edge, and VSS beside each. Written by scripts/feed_points.py from the final DEF.
+sources.VDD = [["TopMetal2", 69.84, 68.84], ["TopMetal2", 69.84, 3218.84], ["TopMetal2", 189.36, 68.84], ["TopMetal2", 189.36, 3218.84]]
+sources.VDD_SW = [["TopMetal2", 1626.80, 443.84], ["TopMetal2", 1626.80, 1193.84], ["TopMetal2", 1626.80, 2018.84], ["TopMetal2", 1626.80, 2843.84]]
+sources.VSS = [["TopMetal2", 69.84, 31.34], ["TopMetal2", 69.84, 3256.34], ["TopMetal2", 189.36, 31.34], ["TopMetal2", 189.36, 3256.34], ["TopMetal2", 1626.80, 406.34], ["TopMetal2", 1626.80, 1231.34], ["TopMetal2", 1626.80, 2056.34], ["TopMetal2", 1626.80, 2881.34]]
+
+# The kit's extra DRC rules take over an hour on this die
+[decks]
+extra_rules = false
