@@ -181,6 +181,12 @@ ir: $(BUILD)/final.done
 	$(ir_solve)
 	cat $(BUILD)/ir_drop.txt
 
+# Every supply pin shape of the SRAMs reached by a via of the grid
+.PHONY: macro-supplies
+macro-supplies: $(BUILD)/final.done
+	$(call FLOW_CMD,$(FLOW_WORK)) run RUN_SCRIPT=$(CURDIR)/scripts/check_macro_supplies.tcl \
+	  RUN_LOG_NAME_STEM=6_macro_supplies
+
 # Pictures in doc/images: the routed layout, placement density, routing congestion and each rail's IR
 # drop, from the final layout and the voltage maps of the IR solve
 IMAGES := doc/images
