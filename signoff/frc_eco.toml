@@ -44,10 +44,16 @@ reason = "the scan flops are swapped in after the floorplan and stitched after t
 
 # Clock-domain crossings and asynchronous inputs
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["dp_power_good"]
 to = ["u_ingress.u_rail_flag.good_q"]
-reason = "rail status from the external load switch, asynchronous: its fall clears the rail flag, which only clk_core edges set again, and the power controller reads the flag through a two-flop synchronizer"
+reason = "rail status from the external load switch, asynchronous: its fall clears the rail flag, which only clk_core edges set again, and only while the power controller expects no rail and the clamp enable is low. The flag feeds the power controller's two-flop synchronizer and the clamp enable, which must close the clamps at the fall with no clock edge, so it is one flop and not a reset synchronizer's chain. The bench's short-fall runs, the always-on unit test and the power-down simulation test it"
+
+[[crossing]]
+scheme = "other"
+from = ["dp_power_good"]
+to = ["u_egress.egress_valid", "u_egress.egress_last", "u_egress.egress_txfirst", "u_egress.egress_data"]
+reason = "the rail status clears the rail flag, which closes the clamps with no clock edge, so the egress input registers may sample its fall; they are read only by clk_core logic at the next edge, so they resolve within one cycle before any pointer or buffer write uses them"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -77,8 +83,8 @@ reason = "marker bits of an entry are read only after the synchronized write poi
 [frozen]
 start = "build/frc/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_ingress.u_rail_flag.good_q*"]
-reason = "the rail flag is a new register on the clk_core tree of the strip, and the ECO adds only its cone and the changed clamp enable"
+except = ["u_ingress.u_rail_flag.good_q*", "_06405_"]
+reason = "the rail flag is a new register on the clk_core tree of the strip, and _06405_ is 1.0's clamp enable gate, which took the raw pin and drives nothing once the new enable gate replaces it"
 
 # The ECO's own targets, set before its first run
 [[goal]]
