@@ -233,17 +233,27 @@ gating: $(BUILD)/final.v
 power-split: $(BUILD)/final.v
 	python3 scripts/clock_gates.py $(BUILD)/final.v --power $(SIGNOFF_OUT)/power/instances.tsv | tee $(BUILD)/power_split.txt
 
-# Hand-off views of the final layout that build/frc holds, into build/frc/handoff: the merged GDS, the
-# abstract, Liberty and parasitics of the slow, typical and fast corners, the netlist with and without
-# supplies, standalone constraints of each mode and the power intent. They read the layout and do not
-# rebuild it, so run make final first. They depend only on the flow's results, never on a stage's key.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff.work
+# Hand-off views of the final layout that HANDOFF_BUILD holds (build/frc unless given, such as an ECO's
+# build), into its handoff folder: the merged GDS, the abstract, Liberty and parasitics of the slow, typical
+# and fast corners, the netlist with and without supplies, standalone constraints of each mode and the
+# power intent. They read the layout and do not rebuild it, so run make final (or the ECO) first. They
+# depend only on the flow's results, never on a stage's key.
+HANDOFF_BUILD ?= $(BUILD)
+HANDOFF := $(HANDOFF_BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF_BUILD)/handoff.work
+HANDOFF_FLOW_WORK := $(HANDOFF_BUILD)/flow
+HANDOFF_RESULTS := $(call FLOW_RESULTS,$(HANDOFF_FLOW_WORK))
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func bypass shift
 HANDOFF_THREADS := 2
+
+# Timing views: func for the chip's own timing, shift as a separate test view
+HANDOFF_VIEW_MODES := func shift
+handoff_view = $(HANDOFF)/frc$(if $(filter func,$(1)),,_$(1))_$(2).lib
+HANDOFF_VIEWS := $(foreach mode,$(HANDOFF_VIEW_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,$(mode),$(corner))))
+
 HANDOFF_FILES := $(HANDOFF)/frc.gds $(HANDOFF)/frc.lef $(HANDOFF)/frc.v $(HANDOFF)/frc_pg.v $(HANDOFF)/frc.upf \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/frc_$(corner).lib $(HANDOFF)/frc_$(corner).spef) \
+  $(HANDOFF_VIEWS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/frc_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/frc_$(mode).sdc)
 
 # Parasitics by corner as sign-off takes them: the flow's own extraction at the typical corner, and the
@@ -252,14 +262,14 @@ SPEF_CAP_UNIT_slow := 1.12
 SPEF_CAP_UNIT_fast := 0.88
 
 # One corner's libraries in a session, the typical ones named after the slow ones
-HANDOFF_FLOW = $(call FLOW_CMD,$(FLOW_WORK)) run NUM_CORES=$(HANDOFF_THREADS) FRC_HANDOFF=$(abspath $(HANDOFF)) \
+HANDOFF_FLOW = $(call FLOW_CMD,$(HANDOFF_FLOW_WORK)) run NUM_CORES=$(HANDOFF_THREADS) FRC_HANDOFF=$(abspath $(HANDOFF)) \
   TYP_LIB_FILES='$$(subst slow_1p08V_125C,typ_1p20V_25C,$$(SLOW_LIB_FILES))'
 
 .PHONY: handoff
 handoff: $(HANDOFF_FILES)
 	ls -l $(HANDOFF)
 
-$(HANDOFF_WORK)/abstract.done: $(RESULTS)/6_final.odb flow/handoff_abstract.tcl
+$(HANDOFF_WORK)/abstract.done: $(HANDOFF_RESULTS)/6_final.odb flow/handoff_abstract.tcl
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	$(HANDOFF_FLOW) RUN_SCRIPT=$(CURDIR)/flow/handoff_abstract.tcl RUN_LOG_NAME_STEM=handoff_abstract \
 	  FRC_RAW_LEF=$(abspath $(HANDOFF_WORK))/raw.lef
@@ -267,7 +277,7 @@ $(HANDOFF_WORK)/abstract.done: $(RESULTS)/6_final.odb flow/handoff_abstract.tcl
 
 $(HANDOFF)/frc_pg.v: $(HANDOFF_WORK)/abstract.done
 
-$(HANDOFF)/frc_typ.spef: $(RESULTS)/6_final.spef
+$(HANDOFF)/frc_typ.spef: $(HANDOFF_RESULTS)/6_final.spef
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -276,17 +286,27 @@ $(HANDOFF)/frc_slow.spef $(HANDOFF)/frc_fast.spef: $(HANDOFF)/frc_%.spef: $(HAND
 	head -30 $@.new | grep -qx '\*C_UNIT $(SPEF_CAP_UNIT_$*) PF'
 	mv $@.new $@
 
-$(HANDOFF)/frc.lef: $(HANDOFF_WORK)/abstract.done $(RESULTS)/6_final.def scripts/handoff_lef.py scripts/feed_points.py
-	python3 scripts/handoff_lef.py $(HANDOFF_WORK)/raw.lef $(RESULTS)/6_final.def $@
+$(HANDOFF)/frc.lef: $(HANDOFF_WORK)/abstract.done $(HANDOFF_RESULTS)/6_final.def scripts/handoff_lef.py scripts/feed_points.py
+	python3 scripts/handoff_lef.py $(HANDOFF_WORK)/raw.lef $(HANDOFF_RESULTS)/6_final.def $@
 
-# The views' constraints are the flow's own, which time every port, without the driving cells
-$(HANDOFF_WORK)/views.sdc: constraints/frc.sdc
+# The views are written from the sign-off modes' own constraints, so that case analysis holds the test
+# controls as the block's timing does. A driving cell on the ports would be counted into every arc of the
+# model, so the copies that the views read have none.
+HANDOFF_VIEW_SDC := $(HANDOFF_WORK)/view_constraints
+$(HANDOFF_VIEW_SDC)/%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
-	sed '/set_driving_cell/d' $< > $@
+	sed '/set_driving_cell/d' $< > $@.new
+	! grep -n 'set_driving_cell' $@.new
+	mv $@.new $@
 
-$(HANDOFF)/frc_%.lib: $(HANDOFF)/frc_%.spef $(HANDOFF_WORK)/views.sdc flow/handoff_views.tcl
-	$(HANDOFF_FLOW) RUN_SCRIPT=$(CURDIR)/flow/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_view_$* \
-	  CORNERS=$* FRC_CORNER=$* FRC_VIEW_SDC=$(abspath $(HANDOFF_WORK))/views.sdc
+# One laypnr session a view, with only that corner's libraries and parasitics
+define view_rule
+$(call handoff_view,$(1),$(2)): $(HANDOFF)/frc_$(2).spef $(HANDOFF_VIEW_SDC)/$(1).sdc $(HANDOFF_VIEW_SDC)/frc.sdc flow/handoff_views.tcl
+	$$(HANDOFF_FLOW) RUN_SCRIPT=$(CURDIR)/flow/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_view_$(1)_$(2) \
+	  CORNERS=$(2) FRC_SPEF=$$(abspath $(HANDOFF))/frc_$(2).spef FRC_VIEW_SDC=$$(abspath $(HANDOFF_VIEW_SDC))/$(1).sdc \
+	  FRC_VIEW=$$(abspath $$@)
+endef
+$(foreach mode,$(HANDOFF_VIEW_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call view_rule,$(mode),$(corner)))))
 
 # Clock arrival at each mode's reference registers, at the slow and the fast corner
 define arrival_rule
@@ -301,11 +321,11 @@ $(HANDOFF)/frc_%.sdc: $(HANDOFF_WORK)/arrivals_%_slow.txt $(HANDOFF_WORK)/arriva
   constraints/%.sdc constraints/frc.sdc
 	tclsh scripts/handoff_sdc.tcl constraints/$*.sdc $(word 1,$^) $(word 2,$^) $@
 
-$(HANDOFF)/frc.gds: $(RESULTS)/6_final.gds
+$(HANDOFF)/frc.gds: $(HANDOFF_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/frc.v: $(RESULTS)/6_final.v
+$(HANDOFF)/frc.v: $(HANDOFF_RESULTS)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -314,36 +334,41 @@ $(HANDOFF)/frc.upf: flow/frc.upf
 	cp $< $@
 
 # Read-back of the abstract and the Liberty views in a small wrapper that OpenROAD places and times, against
-# the flat block's port slacks under the mode's own and the standalone constraints. A record for
-# runs/handoff.rst, outside CI.
-READBACK_MODE := func
-READBACK = $(HANDOFF_WORK)/readback_$(READBACK_MODE)
+# the flat block's port slacks under the mode's own and the standalone constraints, in every mode at every
+# corner. func and bypass read the func view, shift the shift view. A record for runs/handoff.rst, outside CI.
+READBACK := $(HANDOFF_WORK)/readback
 KIT_CELL_LIB_slow := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+KIT_CELL_LIB_typ := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 KIT_CELL_LIB_fast := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+readback_view = $(call handoff_view,$(if $(filter shift,$(1)),shift,func),$(2))
+READBACK_COMPARES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(READBACK)/$(mode)_$(corner).txt))
 
-define readback_corner
-	$(HANDOFF_FLOW) RUN_SCRIPT=$(CURDIR)/flow/handoff_ports.tcl RUN_LOG_NAME_STEM=handoff_ports_$(1) CORNERS=$(1) \
-	  FRC_SPEF=$(abspath $(HANDOFF))/frc_$(1).spef FRC_PORT_SDC=$(CURDIR)/constraints/$(READBACK_MODE).sdc \
-	  FRC_PORT_SLACK=$(abspath $(READBACK))/flat_$(1).tsv > $(READBACK)/flat_$(1).log 2>&1
-	$(HANDOFF_FLOW) RUN_SCRIPT=$(CURDIR)/flow/handoff_ports.tcl RUN_LOG_NAME_STEM=handoff_ports_standalone_$(1) CORNERS=$(1) \
-	  FRC_SPEF=$(abspath $(HANDOFF))/frc_$(1).spef FRC_PORT_SDC=$(abspath $(HANDOFF))/frc_$(READBACK_MODE).sdc \
-	  FRC_PORT_SLACK=$(abspath $(READBACK))/standalone_$(1).tsv > $(READBACK)/standalone_$(1).log 2>&1
-	FRC_HANDOFF=$(abspath $(HANDOFF)) FRC_CORNER=$(1) FRC_MODE=$(READBACK_MODE) FRC_WORK=$(abspath $(READBACK)) \
-	  FRC_CELL_LIB=$(KIT_CELL_LIB_$(1)) FRC_PORT_SLACK=$(abspath $(READBACK))/wrapper_$(1).tsv \
+define readback_rule
+$(READBACK)/$(1)_$(2).txt: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF)/frc.lef $(call readback_view,$(1),$(2)) \
+  $(HANDOFF)/frc_$(2).spef $(HANDOFF)/frc_$(1).sdc constraints/$(1).sdc constraints/frc.sdc flow/handoff_ports.tcl flow/port_slack.tcl scripts/handoff_readback.tcl scripts/handoff_compare.py
+	rm -rf $(READBACK)/$(1)_$(2)
+	mkdir -p $(READBACK)/$(1)_$(2)
+	$$(HANDOFF_FLOW) RUN_SCRIPT=$(CURDIR)/flow/handoff_ports.tcl RUN_LOG_NAME_STEM=handoff_ports_$(1)_$(2) CORNERS=$(2) \
+	  FRC_SPEF=$(abspath $(HANDOFF))/frc_$(2).spef FRC_PORT_SDC=$(CURDIR)/constraints/$(1).sdc \
+	  FRC_PORT_SLACK=$(abspath $(READBACK))/$(1)_$(2)/flat.tsv > $(READBACK)/$(1)_$(2)/flat.log 2>&1
+	$$(HANDOFF_FLOW) RUN_SCRIPT=$(CURDIR)/flow/handoff_ports.tcl RUN_LOG_NAME_STEM=handoff_ports_standalone_$(1)_$(2) CORNERS=$(2) \
+	  FRC_SPEF=$(abspath $(HANDOFF))/frc_$(2).spef FRC_PORT_SDC=$(abspath $(HANDOFF))/frc_$(1).sdc \
+	  FRC_PORT_SLACK=$(abspath $(READBACK))/$(1)_$(2)/standalone.tsv > $(READBACK)/$(1)_$(2)/standalone.log 2>&1
+	FRC_HANDOFF=$(abspath $(HANDOFF)) FRC_VIEW=$$(abspath $(call readback_view,$(1),$(2))) FRC_MODE=$(1) \
+	  FRC_WORK=$(abspath $(READBACK))/$(1)_$(2) FRC_CELL_LIB=$(KIT_CELL_LIB_$(2)) \
+	  FRC_PORT_SLACK=$(abspath $(READBACK))/$(1)_$(2)/wrapper.tsv \
 	  openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_readback.tcl \
-	  > $(READBACK)/wrapper_$(1).log 2>&1 || { tail -20 $(READBACK)/wrapper_$(1).log; exit 1; }
-	echo "$(1) corner, mode $(READBACK_MODE)" >> $(READBACK)/compare.txt
-	python3 scripts/handoff_compare.py standalone=$(READBACK)/standalone_$(1).tsv \
-	  wrapper=$(READBACK)/wrapper_$(1).tsv flat=$(READBACK)/flat_$(1).tsv >> $(READBACK)/compare.txt
-
+	  > $(READBACK)/$(1)_$(2)/wrapper.log 2>&1 || { tail -20 $(READBACK)/$(1)_$(2)/wrapper.log; exit 1; }
+	echo "$(2) corner, mode $(1)" > $$@.new
+	python3 scripts/handoff_compare.py standalone=$(READBACK)/$(1)_$(2)/standalone.tsv \
+	  wrapper=$(READBACK)/$(1)_$(2)/wrapper.tsv flat=$(READBACK)/$(1)_$(2)/flat.tsv >> $$@.new
+	mv $$@.new $$@
 endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call readback_rule,$(mode),$(corner)))))
 
 .PHONY: handoff-readback
-handoff-readback: handoff
-	rm -rf $(READBACK)
-	mkdir -p $(READBACK)
-	$(call readback_corner,slow)
-	$(call readback_corner,fast)
+handoff-readback: $(READBACK_COMPARES)
+	cat $^ > $(READBACK)/compare.txt
 	cat $(READBACK)/compare.txt
 
 # Release 1.1, a functional ECO on release 1.0's routed database

@@ -1,8 +1,7 @@
 # frc's abstract and Liberty view read back in a small wrapper, placed and timed at one corner
-# openroad -no_init -exit scripts/handoff_readback.tcl, with FRC_HANDOFF, FRC_CORNER, FRC_MODE, FRC_CELL_LIB,
+# openroad -no_init -exit scripts/handoff_readback.tcl, with FRC_HANDOFF, FRC_VIEW, FRC_MODE, FRC_CELL_LIB,
 # FRC_WORK and FRC_PORT_SLACK set
 set handoff $::env(FRC_HANDOFF)
-set corner $::env(FRC_CORNER)
 set work $::env(FRC_WORK)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -10,7 +9,7 @@ read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $handoff/frc.lef
 read_liberty $::env(FRC_CELL_LIB)
-read_liberty $handoff/frc_$corner.lib
+read_liberty $::env(FRC_VIEW)
 
 # Wrapper with the block's ports, buses put together again from the abstract's pins
 set master [[ord::get_db] findMaster frc]
