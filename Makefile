@@ -371,6 +371,14 @@ handoff-readback: $(READBACK_COMPARES)
 	cat $^ > $(READBACK)/compare.txt
 	cat $(READBACK)/compare.txt
 
+# The abstract's pins against the GDS's pin shapes and labels, both ways
+.PHONY: handoff-pins
+handoff-pins: $(HANDOFF)/frc.lef $(HANDOFF)/frc.gds scripts/handoff_pins.py
+	mkdir -p $(HANDOFF_WORK)
+	python3 scripts/handoff_pins.py $(HANDOFF)/frc.lef $(HANDOFF)/frc.gds $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	  > $(HANDOFF_WORK)/pins.txt || { cat $(HANDOFF_WORK)/pins.txt; exit 1; }
+	cat $(HANDOFF_WORK)/pins.txt
+
 # Release 1.1, a functional ECO on release 1.0's routed database
 # Release 1.0's sources stay as they are. The RTL and test changes are patches in eco/, applied in order
 # to a copy of rtl/, tb/, tests/ and design.json in build/frc_eco/src, and sign-off of release 1.1 reads
