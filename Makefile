@@ -379,6 +379,13 @@ handoff-pins: $(HANDOFF)/frc.lef $(HANDOFF)/frc.gds scripts/handoff_pins.py
 	  > $(HANDOFF_WORK)/pins.txt || { cat $(HANDOFF_WORK)/pins.txt; exit 1; }
 	cat $(HANDOFF_WORK)/pins.txt
 
+# The power intent read by the router on the hand-off netlist, with its names resolved there
+.PHONY: handoff-upf
+handoff-upf: $(HANDOFF)/frc.upf $(HANDOFF)/frc.v $(HANDOFF)/frc_pg.v flow/handoff_upf.tcl
+	$(HANDOFF_FLOW) RUN_SCRIPT=$(CURDIR)/flow/handoff_upf.tcl RUN_LOG_NAME_STEM=handoff_upf \
+	  FRC_UPF_REPORT=$(abspath $(HANDOFF_WORK))/upf.txt
+	cat $(HANDOFF_WORK)/upf.txt
+
 # Release 1.1, a functional ECO on release 1.0's routed database
 # Release 1.0's sources stay as they are. The RTL and test changes are patches in eco/, applied in order
 # to a copy of rtl/, tb/, tests/ and design.json in build/frc_eco/src, and sign-off of release 1.1 reads
