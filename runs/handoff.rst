@@ -179,3 +179,215 @@ ports the worst of each group is within 0.033 ns of the standalone figure, and e
 
 Not done, as before: no DRC or LVS of the abstract in a top, no simulation of the netlist with supplies,
 the UPF read by no tool, the typical view not read back, and only func was read back.
+
+Views from the sign-off modes: trial on the release 1.0 layout
+--------------------------------------------------------------
+
+This is a trial of the 1.1 hand-off targets on release 1.0's routed database (final DEF sha256
+``a134fdae...``, run F), in a build copied from that release, while the ECO's own build is not ready.
+Every figure in this section comes from these commands, run in that order (run handoff T)::
+
+   make final                       # no-op on the copied build
+   make -j3 handoff
+   make -j3 handoff-readback
+   make handoff-pins
+   make handoff-upf
+
+Each session ran on two threads and at most three ran side by side. With the abstract, parasitics and
+clock arrivals of the old targets already in place, the six views and the read-back of all nine modes
+and corners took 1 min 36 s. The same targets run on another build with ``HANDOFF_BUILD``. Given a folder
+that held only release 1.0's ``6_final.*`` files, ``make handoff HANDOFF_BUILD=build/frc_eco`` and the
+three targets after it built everything from scratch in 2 min 56 s, with the same views, read-back
+tables and check results.
+
+The Liberty views are now written from the sign-off modes' own constraints, ``constraints/func.sdc``
+for ``frc_CORNER.lib`` and ``constraints/shift.sdc`` for a separate test view ``frc_shift_CORNER.lib``,
+each from a copy with the set_driving_cell line taken out (the Makefile stops if one is left). Every view
+comes from its own session with one corner and one mode. The func view holds 86 setup or recovery, 85
+hold and 266 clock-to-output arcs and no combinational arc, against 90, 89, 290 and 66 in the view of the
+layout flow's constraints. Its arcs from scan_en and test_mode, and from dp_power_good to the scan
+outputs, are gone, because func holds both test controls at 0. The shift view has 86, 85 and 288.
+
+The reset differences: cause and fix
+------------------------------------
+
+Release 1.0's read-back put ``rst_core_n`` 1.162 ns and ``rst_sc_n`` 0.150 ns worse in the wrapper than
+in the flat block at the slow corner (section "Refresh on the release layout"), and run A's layout 0.755
+and 0.308 ns. Run A's layout no longer exists, so we traced the figures of the release layout, which the
+old targets gave again to the picosecond. Each figure is the worst slack of the port on either side, and
+on each side the worst path ends at a different register. Two causes are mixed in.
+
+The first cause lies in our own scripts. The views were written from ``constraints/frc.sdc`` read alone,
+the layout flow's mode, where test_mode is free. ``frc_reset_sync`` passes its pin straight to its output
+while test_mode is 1, so in that mode each reset pin reaches the reset pin of every register of its
+domain through the whole reset tree. In the flat block under the layout flow's constraints::
+
+   Startpoint: rst_core_n (input port clocked by clk_core)
+   Endpoint: u_ingress.u_power_ctrl.loaded_q[56]$_DFFE_PP0P_
+             (recovery check against rising-edge clock clk_core)
+      0.157    0.000    5.683 ^ _06681_/A1 (sg13g2_mux2_1)
+      0.043    0.202    5.885 ^ _06681_/X (sg13g2_mux2_1)
+      ...      (14 buffers of the reset tree)
+      0.273    0.003    9.331 ^ u_ingress.u_power_ctrl.loaded_q[56]$_DFFE_PP0P_/RESET_B (sg13g2_sdfrbpq_1)
+
+The view turned that into a setup arc of 2.281 ns from rst_core_n to clk_core (1.479 ns from rst_sc_n to
+clk_sc), and the wrapper timed it::
+
+   Endpoint: u_frc (rising edge-triggered flip-flop clocked by clk_core)
+                        5.456    5.456 ^ input external delay
+                       -2.281    5.545   library setup time
+                                 0.040   slack (MET)
+
+func holds test_mode at 0, so the flat block has only the path to the synchronizer's first stage,
+``u_rst_core_sync.meta_q``, with +2.922 ns. Written from func.sdc, the view has no arc through the
+multiplexers, and the wrapper reads +2.925 ns on rst_core_n to clk_core and +1.623 ns on rst_sc_n to
+clk_sc, against the flat block's +2.922 and +1.620 ns.
+
+The second cause is in the timing model, and it stays. The bounds on ``dp_power_good`` and on each
+reset into the other clock's side are ``set_max_delay -ignore_clock_latency`` from the pin.
+``write_timing_model`` drops the ``-to`` exceptions (LPN-0006, tools notes) and writes every constraint
+arc against the block's clock pin, with the capturing register's clock latency taken off. A Liberty arc
+cannot say that a bound ignores that latency. The wrapper applies the same bound to the arc, and reads
+it better by the latency of the register at the end of the path. For rst_core_n into clk_sc, flat::
+
+   Endpoint: u_egress.u_read_reset_sync.sync_q$_DFF_PN0_
+             (recovery check against rising-edge clock clk_sc)
+                                 6.537   data arrival time
+                        8.000    8.000   max_delay
+                       -0.261    7.739   library recovery time
+                                 1.202   slack (MET)
+
+and in the wrapper with the func view::
+
+   Endpoint: u_frc (rising edge-triggered flip-flop clocked by clk_sc)
+                                 5.506   data arrival time
+                        8.000    8.000   max_delay
+                       -0.198    7.802   library setup time
+                                 2.296   slack (MET)
+
+The pin-to-register delay and recovery time of 1.342 ns became an arc of 0.198 ns, 1.14 ns less, which
+is the clk_sc latency at that synchronizer. With the view of the layout flow's constraints the arc came
+from the reset tree instead, which hid most of this. In release 1.0's read-back the wrapper's worst
+rst_core_n path was the first cause (0.040 ns) and the flat block's the bound (1.202 ns), hence 1.162 ns.
+
+Worst setup slack at the slow corner, func, of the three ports with latency-free bounds (ns):
+
+=============  =========  ===================  ===================  ===========================
+Port           Flat       Wrapper, view of     Wrapper, view of     Wrapper path now
+                          the flow's SDC       func.sdc
+=============  =========  ===================  ===================  ===========================
+rst_core_n     +1.202     +0.040               +2.296               bound into clk_sc
+rst_sc_n       +0.619     +0.470               +1.623               own clock, clk_sc
+dp_power_good  +0.513     -0.392 (scan_out)    +2.528               bound into clk_core
+=============  =========  ===================  ===================  ===========================
+
+The latency taken off is 1.14 ns (rst_core_n into clk_sc), 2.05 ns (rst_sc_n into clk_core) and 2.04 ns
+(dp_power_good into egress, clk_core) at the slow corner. For these three bounds the block's own
+sign-off timing is the reference, not the view, and the top has to check only the arrival at the pin
+against the input budget of the standalone constraints.
+
+Read-back in every mode
+-----------------------
+
+func and bypass read the func view, shift the shift view, each under the mode's standalone
+constraints. Worst slack of the clocked ports (every port but the three above) and the largest
+difference of any single port between wrapper and standalone (``readback/MODE_CORNER.txt``):
+
+======  ======  ==========================  ==========================  ====================
+Mode    Corner  Setup, flat / standalone /  Hold, flat / standalone /   Largest wrapper -
+                wrapper                     wrapper                     standalone, setup / hold
+======  ======  ==========================  ==========================  ====================
+func    slow    +0.512 / +0.512 / +0.517    +0.335 / -0.818 / -0.805    -0.160 / +0.131
+func    typ     +1.593 / +1.057 / +1.063    +0.180 / -0.248 / -0.255    -0.115 / +0.081
+func    fast    +2.172 / +1.326 / +1.334    +0.070 / +0.069 / +0.065    -0.074 / +0.051
+bypass  slow    +0.512 / +0.512 / +0.517    +0.335 / -0.818 / -0.805    -0.160 / +0.131
+bypass  typ     +1.593 / +1.057 / +1.063    +0.180 / -0.248 / -0.255    -0.115 / +0.081
+bypass  fast    +2.172 / +1.326 / +1.334    +0.070 / +0.069 / +0.065    -0.074 / +0.051
+shift   slow    +32.731 / +32.731 / +32.736 +0.335 / -0.818 / -0.805    -0.160 / +0.131
+shift   typ     +34.162 / +33.327 / +33.331 +0.180 / -0.248 / -0.255    -0.115 / +0.081
+shift   fast    +34.991 / +33.691 / +33.694 +0.070 / +0.069 / +0.065    -0.074 / +0.051
+======  ======  ==========================  ==========================  ====================
+
+The largest single difference is on ``s_axis_tdata[35]`` in every row. The worst port of each group is
+within 0.033 ns of the standalone figure, as in release 1.0. The standalone constraints are exact only
+for setup at the slow corner and hold at the fast one, so the flat and standalone columns part elsewhere,
+by the spread of the tree. No port is timed in the wrapper that the flat block leaves untimed any more:
+the scan outputs in func and bypass read "none" on both sides, and in shift they agree within 0.029 ns.
+The ports with latency-free bounds read better in the wrapper, by their worst slack:
+
+======  =======================  =======================  =======================
+Mode    dp_power_good,           rst_core_n,              rst_sc_n,
+        slow / typ / fast        slow / typ / fast        slow / typ / fast
+======  =======================  =======================  =======================
+func    +2.015 / +1.251 / +0.816 +1.094 / +0.707 / +0.487 +1.004 / +0.574 / +0.328
+bypass  +0.569 / +0.349 / +0.200 +1.094 / +0.707 / +0.487 +1.004 / +0.574 / +0.328
+shift   +1.985 / +1.218 / +0.793 +0.003 / +0.003 / +0.002 +0.140 / +0.007 / +0.007
+======  =======================  =======================  =======================
+
+In shift both resets reach every register of their own domain through the test-mode multiplexers,
+which the shift view holds as the flat block does, and those paths are their worst. In bypass the flat
+block's dp_power_good reaches only its synchronizer, because the open flop's case analysis closes the
+clamps, while the func view still has the path through them. Hold on every port, resets included,
+agrees within 0.051 ns at the fast corner.
+
+Pins of the abstract against the GDS
+------------------------------------
+
+``scripts/handoff_pins.py`` (``make handoff-pins``) reads the abstract's pins and the GDS's pin shapes
+(datatype 2) and labels (datatype 25) of the top cell, with the layers from the kit's stream map. It
+passed on the release layout::
+
+   handoff_pins: 236 LEF pins with 249 port shapes; GDS top cell frc has 249 pin shapes and 249 labels
+   handoff_pins: PASS, every LEF pin has its shape and label in the GDS and every GDS pin a LEF pin
+
+On a copy of the abstract with ``s_axis_tdata[0]`` moved 10 um north it failed, exit 1::
+
+   sed '/^  PIN s_axis_tdata\[0\]$/,/^  END s_axis_tdata\[0\]$/s/RECT  0 31.4 0.96 31.6 ;/RECT  0 41.4 0.96 41.6 ;/' \
+     build/frc/handoff/frc.lef > frc_moved.lef
+   python3 scripts/handoff_pins.py frc_moved.lef build/frc/handoff/frc.gds \
+     $FLOW_HOME/platforms/ihp-sg13g2/sg13g2.map
+   handoff_pins: LEF pin s_axis_tdata[0] Metal3 (0.0, 41.4, 0.96, 41.6) has no pin shape in the GDS
+   handoff_pins: LEF pin s_axis_tdata[0] Metal3 (0.0, 41.4, 0.96, 41.6) has no label s_axis_tdata[0] in its shape in the GDS
+   handoff_pins: GDS pin shape Metal3 (0.0, 31.4, 0.96, 31.6) is no LEF pin's port
+   handoff_pins: GDS label s_axis_tdata[0] on Metal3 at (0.48, 31.5) is in no port shape of that LEF pin
+   handoff_pins: FAIL, 4 mismatches
+
+Every signal pin is on Metal3 in both files. The supply pins sit at x = 68.76 and 186.12 um on the VDD
+feed points in the DEF, the abstract and the GDS alike.
+
+Power intent on the hand-off netlist
+------------------------------------
+
+The router reads ``frc.upf`` with ``read_upf -file`` after ``frc_pg.v`` is linked, and gives no message.
+``flow/handoff_upf.tcl`` (``make handoff-upf``) then looks up every name, and the target fails::
+
+   supply port VDD: port of the netlist
+   supply port VDD_SW: port of the netlist
+   supply port VSS: port of the netlist
+   domain PD_TOP: elements .
+   domain PD_DP: elements u_dp
+     u_dp: no module instance of the netlist, which is flat
+   cells on VDD: 10569
+   cells on VDD_SW: 124354
+   cells on VDD_SW without the name u_dp.* (no RTL path, joined by connection in the layout flow): 16611
+   cells named u_dp.* not on VDD_SW: 0
+   isolation ISO_DP: signal dp_open, sense low, clamp 0, location parent
+     dp_open: no net of the netlist
+   handoff_upf: FAIL, 2 names or supplies unresolved
+
+The UPF is written for the RTL's hierarchy. In the flat netlist, u_dp survives only as a prefix of cell
+names, and synthesis did not keep the name of the clamp enable dp_open. The supplies agree with the
+domains: every u_dp cell is on VDD_SW. Editing ``flow/frc.upf`` would change the floorplan's key and
+rebuild the release, so the file is left as it is and the failure is listed.
+
+Still open
+----------
+
+* The three latency-free bounds (``dp_power_good``, and each reset into the other clock) read up to
+  2.0 ns better through the views than in the block (0.2 to 2.0 ns on the worst slack of the port, by
+  mode and corner). This is a limit of the Liberty timing model, not of the scripts.
+* ``make handoff-upf`` fails: the UPF's domain element and isolation signal are no names of the flat
+  hand-off netlist.
+* Not done: no DRC or LVS of the abstract in a top, the wrapper routed globally only, and no simulation
+  of the netlist with supplies. bypass has no view of its own, since its case analysis sits on inner
+  flops, so it was read back with the func view.

@@ -320,6 +320,14 @@ that of the placed instances, macros included, and its share of the core.
      - 0 in the wrapper's global route
      - not checked
      - as run A
+   * - :doc:`handoff`, run handoff T, trial on the layout of release 1.0 (run F)
+     - hand-off views of the func and shift modes, read back in every mode at every corner
+     - +0.517 at the ports (view, func and bypass, slow)
+     - 0
+     - +0.065 at the ports (view, every mode, fast)
+     - 0 in the wrapper's global route
+     - pins of abstract and GDS match; UPF names unresolved
+     - as run F
    * - :doc:`scan_walk`, run scan_walk_order
      - routed layout, walking-one shift with the order check, all 12 chains in order
      - none
