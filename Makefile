@@ -299,7 +299,7 @@ $(HANDOFF_VIEW_SDC)/%.sdc: constraints/%.sdc
 	! grep -n 'set_driving_cell' $@.new
 	mv $@.new $@
 
-# One laypnr session a view, with only that corner's libraries and parasitics
+# One router session a view, with only that corner's libraries and parasitics
 define view_rule
 $(call handoff_view,$(1),$(2)): $(HANDOFF)/frc_$(2).spef $(HANDOFF_VIEW_SDC)/$(1).sdc $(HANDOFF_VIEW_SDC)/frc.sdc flow/handoff_views.tcl
 	$$(HANDOFF_FLOW) RUN_SCRIPT=$(CURDIR)/flow/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_view_$(1)_$(2) \
