@@ -67,8 +67,8 @@ Supplies and feed points
 =======  ==========  =============================================  ===================================
 Rail     Voltage     Feed points (TopMetal2 pins of 20 by 12 um)    Serves
 =======  ==========  =============================================  ===================================
-VDD      1.2 V       (69.84, 68.84), (189.36, 68.84),               always-on strip: ingress, bypass,
-                     (69.84, 3218.84), (189.36, 3218.84)            egress, output buffers, clamps
+VDD      1.2 V       (68.76, 68.84), (186.12, 68.84),               always-on strip: ingress, bypass,
+                     (68.76, 3218.84), (186.12, 3218.84)            egress, output buffers, clamps
 VDD_SW   1.2 V,      (1626.80, 443.84), (1626.80, 1193.84),         switched region ``u_dp`` and its
          switched    (1626.80, 2018.84), (1626.80, 2843.84)         13 SRAMs
 VSS      0 V         beside each of the eight points above, 37.5    both
