@@ -396,3 +396,22 @@ eco-synth: $(ECO)/synth.v
 .PHONY: eco-equivalence
 eco-equivalence: $(ECO)/synth/frc.v $(ECO)/final.v
 	$(call eq_recipe,$(ECO),$(ECO_RTL_FILES))
+
+# Power simulation of release 1.1 with the patched bench: 1.0's four runs and a fall of dp_power_good
+# shorter than a cycle (short_loss). eco-power-sim-broken runs short_loss on a copy of the netlist whose
+# rail flag is cleared by the core reset alone, and that run must fail.
+ECO_POWER_NETLIST ?= $(ECO)/final.v
+ECO_POWER_DEF ?= $(ECO)/final.def
+ECO_POWER_WORK ?= $(ECO)/power
+ECO_POWER_RUNS := planned rail_loss quiet_loading partial_table short_loss
+
+.PHONY: eco-power-sim eco-power-sim-broken
+eco-power-sim: $(ECO)/src.done $(ECO_POWER_NETLIST) $(ECO_POWER_DEF)
+	NETLIST=$(ECO_POWER_NETLIST) DEF=$(ECO_POWER_DEF) WORK=$(ECO_POWER_WORK) SOURCES=$(ECO_SRC) \
+	  TESTS="$(ECO_POWER_RUNS)" scripts/power_sim.sh
+
+eco-power-sim-broken: $(ECO)/src.done $(ECO_POWER_NETLIST) $(ECO_POWER_DEF)
+	mkdir -p $(ECO_POWER_WORK)_broken
+	python3 scripts/power_break_flag.py $(ECO_POWER_NETLIST) $(ECO_POWER_WORK)_broken/frc_cut.v
+	NETLIST=$(ECO_POWER_WORK)_broken/frc_cut.v DEF=$(ECO_POWER_DEF) WORK=$(ECO_POWER_WORK)_broken \
+	  SOURCES=$(ECO_SRC) TESTS=short_loss scripts/power_sim.sh

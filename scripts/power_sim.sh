@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Power-down and power-up simulation of the final netlist, with the switched region unknown while its rail is off
-# scripts/power_sim.sh, or with NETLIST=FILE, DEF=FILE, WORK=DIR and TESTS="planned rail_loss:hold_cycles=5"
+# scripts/power_sim.sh, or with NETLIST=FILE, DEF=FILE, WORK=DIR, TESTS="planned rail_loss:hold_cycles=5" and
+# SOURCES=DIR, the folder that holds the tb/ and tests/ to simulate (a patched copy, for example)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -8,6 +9,7 @@ netlist=${NETLIST:-build/frc/final.v}
 def=${DEF:-build/frc/final.def}
 work=${WORK:-build/power}
 tests=${TESTS:-planned rail_loss quiet_loading partial_table}
+sources=${SOURCES:+${SOURCES%/}/}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 start=$SECONDS
 
@@ -15,7 +17,7 @@ start=$SECONDS
 mkdir -p "$work/input"
 cp "$netlist" "$work/input/frc.v"
 cp "$def" "$work/input/frc.def"
-echo "power_sim: netlist $netlist, DEF $def"
+echo "power_sim: netlist $netlist, DEF $def, bench from ${SOURCES:-the project root}"
 
 # Cell models from Liberty; flops and the clock gate by hand, SRAMs from the kit's functional models
 rm -rf "$work/cells" "$work/gen"
@@ -31,16 +33,16 @@ cp "${sram_files[@]}" "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm
 
 # Forces of the switched cells and the lists of clamps and always-on registers
 python3 scripts/power_forces.py "$work/input/frc.v" "$work/input/frc.def" "$work/gen" \
-  "$work/cells" tests/scan/cells "$work/srams"
+  "$work/cells" "${sources}tests/scan/cells" "$work/srams"
 
 {
   for file in "$work"/srams/*.v; do
     echo "-v $file"
   done
   echo "$work/input/frc.v"
-  echo tb/frc_model.sv
-  echo tb/frc_rail.sv
-  echo tests/power/power_tb.sv
+  echo "${sources}tb/frc_model.sv"
+  echo "${sources}tb/frc_rail.sv"
+  echo "${sources}tests/power/power_tb.sv"
 } > "$work/files.f"
 prepared=$SECONDS
 echo "power_sim: prepared in $((prepared - start)) s"
@@ -56,7 +58,7 @@ for run in $tests; do
     IFS=, read -ra extra <<< "${run#*:}"
     plusargs+=("${extra[@]/#/+}")
   fi
-  tools/sim_power.sh "$work" "$work/files.f" power_tb "${plusargs[@]}" "+names=$work/gen" \
+  CELL_MODELS="${sources}tests/scan/cells" tools/sim_power.sh "$work" "$work/files.f" power_tb "${plusargs[@]}" "+names=$work/gen" \
     > "$work/$test.log" 2>&1 || result=$?
   grep -E '^(PHASE|RAIL|STATUS|BEATS|TABLE|UNKNOWN|POWER|PORTS|NETLIST|GATES|NEVER KNOWN [0-9]|  )' "$work/$test.log" || true
   if [ "$result" -ne 0 ] || [ "$(grep -E '^POWER (PASS|FAIL)' "$work/$test.log" | tail -n 1)" != "POWER PASS" ]; then
