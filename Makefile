@@ -399,11 +399,14 @@ eco-equivalence: $(ECO)/synth/frc.v $(ECO)/final.v
 
 # Power simulation of release 1.1 with the patched bench: 1.0's four runs and a fall of dp_power_good
 # shorter than a cycle (short_loss). eco-power-sim-broken runs short_loss on a copy of the netlist whose
-# rail flag is cleared by the core reset alone, and that run must fail.
+# rail flag is broken, and that run must fail. FLAG_BREAK=clear (the default) gives the flag the core
+# reset alone as its clear, FLAG_BREAK=release sets it again at every edge with the pin high.
 ECO_POWER_NETLIST ?= $(ECO)/final.v
 ECO_POWER_DEF ?= $(ECO)/final.def
 ECO_POWER_WORK ?= $(ECO)/power
 ECO_POWER_RUNS := planned rail_loss quiet_loading partial_table short_loss
+FLAG_BREAK ?= clear
+FLAG_BREAK_RUNS ?= short_loss
 
 .PHONY: eco-power-sim eco-power-sim-broken
 eco-power-sim: $(ECO)/src.done $(ECO_POWER_NETLIST) $(ECO_POWER_DEF)
@@ -411,7 +414,7 @@ eco-power-sim: $(ECO)/src.done $(ECO_POWER_NETLIST) $(ECO_POWER_DEF)
 	  TESTS="$(ECO_POWER_RUNS)" scripts/power_sim.sh
 
 eco-power-sim-broken: $(ECO)/src.done $(ECO_POWER_NETLIST) $(ECO_POWER_DEF)
-	mkdir -p $(ECO_POWER_WORK)_broken
-	python3 scripts/power_break_flag.py $(ECO_POWER_NETLIST) $(ECO_POWER_WORK)_broken/frc_cut.v
-	NETLIST=$(ECO_POWER_WORK)_broken/frc_cut.v DEF=$(ECO_POWER_DEF) WORK=$(ECO_POWER_WORK)_broken \
-	  SOURCES=$(ECO_SRC) TESTS=short_loss scripts/power_sim.sh
+	mkdir -p $(ECO_POWER_WORK)_$(FLAG_BREAK)
+	python3 scripts/power_break_flag.py $(ECO_POWER_NETLIST) $(ECO_POWER_WORK)_$(FLAG_BREAK)/frc_broken.v $(FLAG_BREAK)
+	NETLIST=$(ECO_POWER_WORK)_$(FLAG_BREAK)/frc_broken.v DEF=$(ECO_POWER_DEF) WORK=$(ECO_POWER_WORK)_$(FLAG_BREAK) \
+	  SOURCES=$(ECO_SRC) TESTS="$(FLAG_BREAK_RUNS)" scripts/power_sim.sh
