@@ -311,6 +311,90 @@ On a copy of the same netlist with the valid bit's clamp ``u_clamp.g_bit[128]`` 
 pin A, ``scripts/power_break_clamp.py``), run ``planned`` fails in 69 s: clamp outputs unknown in 1,828
 cycles, from cycle 26 on.
 
+Release 1.1: a fall shorter than a cycle
+----------------------------------------
+
+Release 1.1 adds the rail flag of the interface's "Power modes" section, so that a fall of
+dp_power_good of any length closes the clamps, raises RAIL_FAULT and ends the transmit as a long fall
+does. Its bench is ``tests/power/power_tb.sv`` with ``eco/power.patch``, which adds run ``short_loss``.
+That is ``rail_loss`` with dp_power_good low for 3 ns (plusarg ``low_ns``), starting 0.1 ns after the
+clk_core edge at sample 30 of the second group, so no edge samples the pin low. The switched cells are
+forced unknown while the pin is low. When it rises with dp_power_en still 1, the forces are released
+with every register, clock gate latch and SRAM word unknown, and the region runs on from that until
+dp_power_en falls and it is lost again. The checks are those of ``rail_loss``, and the run also fails
+unless the pin came back exactly once with the switch closed, so it cannot turn into a long loss
+unnoticed. Runs that never see such a return behave as before.
+
+``make eco-power-sim`` runs 1.0's four runs and ``short_loss`` with the patched bench from
+``build/frc_eco/src`` on ``build/frc_eco/final.v`` and ``final.def`` (``ECO_POWER_NETLIST`` and
+``ECO_POWER_DEF`` take others). The ECO layout's netlist and DEF were copied at 20:12 UTC (sha256
+05f4694df8178025 and 18dec564fb543a7e), and release 1.0's are those of the clean-checkout build of
+commit b75cc8a. Both runs are of commit 6c08bcd (run before a rebase that changed no file they read),
+the simulator on two threads, two runs at a time on a shared machine:
+
+=================  ============================  ============================
+Run                Release 1.0 netlist           Release 1.1 ECO netlist
+=================  ============================  ============================
+planned            pass, 38 s                    pass, 37 s
+rail_loss          pass, 41 s                    pass, 35 s
+quiet_loading      pass, 48 s                    pass, 42 s
+partial_table      pass, 12 s                    pass, 13 s
+short_loss         fail, 57 s                    pass, 41 s
+=================  ============================  ============================
+
+The four runs of 1.0 give the same beats and unknown counts on both netlists as in the sections above.
+The ECO netlist releases the region one cycle later at power-up (cycle 533 against 532), because the
+flag is set one edge after the pin rises. On it ``short_loss`` gives::
+
+   RAIL dp_power_good high again at cycle 1691 (13527.1 ns) after 3.0 ns with dp_power_en 1: 124354 switched cells released, 13519 of 13519 switched registers unknown
+   RAIL dp_power_en 0 from clk_core edge 6 after the fall (cycle 1697)
+   STATUS after the rail loss: word 08000204
+   STATUS after the reload: word 0a000206
+   BEATS 1536 bypass and 599 interpolated data beats matched, 18 status beats, 169 cut beats missing, 1 cut line ends
+   UNKNOWN clamp outputs in 0 cycles, always-on registers in 0 of 3980 clk_core cycles, ports in 0 of 4775 clk_sc cycles
+   POWER PASS
+
+On release 1.0 the synchronizer never sees the pulse, as the interface says of 1.0. The clamps take the
+raw pin, so they open again when it rises, and the first check to fire is the clamp check at the next
+falling edge. The unknown values then reach egress, the gated clocks and the ports, no power-down
+follows, and no RAIL_FAULT or POWERED_DOWN beat comes::
+
+   POWER FAIL cycle 1691 (13528.0 ns) clamp outputs unknown (dp_power_en 1) 131: u_clamp.g_bit[0].u_gate.u_cell ...
+   POWER FAIL cycle 1692 (13536.0 ns) always-on registers unknown 131: u_egress.egress_data[0]$_DFF_P_ ...
+   POWER FAIL cycle 1697 (13572.7 ns) beat with unknown bits: 44da321a5a115eec697c3c2034893489 last x user xx
+   RAIL dp_power_en still 1 at cycle 1790, 100 clk_core edges after the fall
+   POWER FAIL cycle 1890 (15124.0 ns) dp_power_en not 0 within 100 cycles
+   POWER FAIL (27 failures)
+
+Two broken copies of the ECO netlist (``scripts/power_break_flag.py``, ``make eco-power-sim-broken
+FLAG_BREAK=clear`` or ``release``) were run with the same bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Outcome
+   * - ``clear``: the flag flop's RESET_B on the core reset alone, the RESET_B net of the reset release
+       register
+     - every run fails at the first power-up (``dp_power_en not 1 within 2000 cycles``), because the
+       flag then never falls, so the controller never sees the rail low before it closes the switch.
+       ``short_loss`` fails with the others (784 failures) and never reaches its fall
+   * - ``release``: the flag flop's D tied to 1, so the flag is set again at the first edge with the
+       pin high
+     - ``short_loss`` fails on the clamp check at cycle 1692 (131 clamp outputs unknown for 3 cycles,
+       until the power-down's clamp step), then on the always-on registers, the ports and two beats with
+       unknown bits, and sees no RAIL_FAULT, with 22 failures. The other four runs pass, because the flag
+       cannot be set while the pin is low
+
+So every run covers the flag's asynchronous clear, and ``short_loss`` alone covers the hold of the flag
+after a short fall. The four other runs on the ``clear`` copy were run by ``scripts/power_sim.sh`` on
+the copy that the target wrote.
+
+Not checked in this run: other pulse lengths and positions, including a fall close to an edge, where
+the interface allows the first beat to be taken (cells have no delay and the synchronizer is not
+metastable here); a partly lost region after a short fall, since every register, latch and SRAM word
+is taken as lost; and more than one seed.
+
 Checks seen to fail
 -------------------
 
