@@ -23,3 +23,6 @@ FLOW_CMD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_RESULTS = $(1)/results/ihp-sg13g2/frc/base
 FLOW_REPORTS = $(1)/reports/ihp-sg13g2/frc/base
 FLOW_LOGS = $(1)/logs/ihp-sg13g2/frc/base
+
+# Testbench runs of the design.json beside the script's folder: [SEED] [PLUSARGS FILTER]
+BENCH_SIM := tools/sim_poppy.sh
