@@ -364,6 +364,11 @@ $(ECO)/src.done: $(ECO)/keys/src
 .PHONY: eco-src eco-synth
 eco-src: $(ECO)/src.done
 
+# The tests of release 1.1 on release 1.0's RTL, where every new run must fail
+.PHONY: eco-tests-1.0
+eco-tests-1.0:
+	scripts/eco_tests_release.sh $(BENCH_SIM)
+
 # Synthesis of the patched RTL, with 1.0's script and constraints
 ECO_RTL_FILES = $(ECO_SRC)/rtl/frc_pkg.sv $(filter-out $(ECO_SRC)/rtl/frc_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
 
