@@ -27,8 +27,8 @@ for name in design["files"] + design["bench"]["files"]:
     print(name)
 PYTHON
 
+# The loop reads from a process substitution, not a pipe, so that its status reaches the exit code
 status=0
-python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' |
 while read -r plusargs; do
   case "$plusargs" in *"$filter"*) ;; *) continue ;; esac
   log="$work/$(echo "${plusargs#+}" | tr ' +=' '_._').log"
@@ -40,5 +40,5 @@ while read -r plusargs; do
     echo "FAIL  $plusargs (see $log)"
     status=1
   fi
-done
+done < <(python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]')
 exit $status
