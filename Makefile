@@ -210,19 +210,37 @@ pictures: $(BUILD)/final.def $(BUILD)/final.gds $(IR_MAPS)
 	done
 	ls -l $(IMAGES)
 
-# Everything from a clean checkout to GDS, the whole sign-off run, and the project's own checks:
-# the scan shift on the final netlist and the IR drop at 1.25 times the workload. Outside CI.
-# SIGNOFF_ARGS passes more options to the sign-off run, such as --record.
-.PHONY: signoff
-signoff: final
-	rm -rf $(SIGNOFF_OUT)
-	mkdir -p $(dir $(SIGNOFF_OUT))
+# Everything from a clean checkout to GDS for both releases, the whole sign-off run of each, and the
+# project's own checks on each layout: the scan shift, the IR drop at 1.25 times the workload and the
+# power-down simulation, and for release 1.1 also the SRAM supply check. 1.0's checks run beside 1.1's
+# sign-off run. Outside CI. SIGNOFF_ARGS passes more options to both sign-off runs, such as --record.
+# The checks' make calls are told not to remake either layout, so that no two of them rewrite a stage
+# key at once.
+SIGNOFF_CHECKS := build/signoff/checks
+LAYOUTS_MADE = -o $(BUILD)/final.done -o $(ECO)/layout.done -o $(ECO)/src.done
+
+.PHONY: signoff release-checks eco-checks
+signoff: final eco
+	rm -rf $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT) $(SIGNOFF_CHECKS)
+	mkdir -p $(SIGNOFF_CHECKS)
 	set -o pipefail; status=0; \
 	signoff run signoff/frc.toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) | tee $(SIGNOFF_OUT).log || status=1; \
-	$(MAKE) --no-print-directory scan-walk || status=1; \
-	$(MAKE) --no-print-directory ir || status=1; \
+	$(MAKE) --no-print-directory $(LAYOUTS_MADE) release-checks > $(SIGNOFF_CHECKS)/frc.log 2>&1 & release=$$!; \
+	signoff run signoff/frc_eco.toml --out $(ECO_SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) | tee $(ECO_SIGNOFF_OUT).log \
+	  || status=1; \
+	$(MAKE) --no-print-directory $(LAYOUTS_MADE) eco-checks 2>&1 | tee $(SIGNOFF_CHECKS)/frc_eco.log || status=1; \
+	wait $$release || status=1; \
+	echo "release 1.0 checks:"; grep -E '^(scan_walk|power_sim|VDD|VSS|make)' $(SIGNOFF_CHECKS)/frc.log; \
 	tail -1 $(SIGNOFF_OUT).log; \
+	tail -1 $(ECO_SIGNOFF_OUT).log; \
 	exit $$status
+
+# Each check runs even when one before it fails
+release-checks:
+	$(MAKE) --no-print-directory $(LAYOUTS_MADE) -k scan-walk ir power-sim
+
+eco-checks:
+	$(MAKE) --no-print-directory $(LAYOUTS_MADE) -k eco-scan-walk eco-ir eco-power-sim eco-macro-supplies
 
 # Clock gates of the final netlist and the share of registers behind them; with the last sign-off run's
 # instance powers, the power split into clock, sequential, combinational and macro
@@ -463,3 +481,36 @@ eco-power-sim-broken: $(ECO)/src.done $(ECO_POWER_NETLIST) $(ECO_POWER_DEF)
 	python3 scripts/power_break_flag.py $(ECO_POWER_NETLIST) $(ECO_POWER_WORK)_$(FLAG_BREAK)/frc_broken.v $(FLAG_BREAK)
 	NETLIST=$(ECO_POWER_WORK)_$(FLAG_BREAK)/frc_broken.v DEF=$(ECO_POWER_DEF) WORK=$(ECO_POWER_WORK)_$(FLAG_BREAK) \
 	  SOURCES=$(ECO_SRC) TESTS="$(FLAG_BREAK_RUNS)" scripts/power_sim.sh
+
+# Checks of the ECO's layout with 1.0's scripts: the walking-one shift through every chain, the IR solve
+# from the instance powers of release 1.1's sign-off run, and the SRAM supply shapes
+ECO_SIGNOFF_OUT := build/signoff/frc_eco
+
+.PHONY: eco-scan-walk eco-ir eco-macro-supplies
+eco-scan-walk: $(ECO)/final.def $(ECO)/scan_chains.txt
+	SOURCE=$(ECO) WORK=$(ECO)/scan_walk scripts/scan_walk.sh
+
+eco-ir: $(ECO)/final.def
+	$(call ir_solve,$(ECO),$(ECO_FLOW),$(ECO_SIGNOFF_OUT))
+	cat $(ECO)/ir_drop.txt
+
+eco-macro-supplies: $(ECO)/final.def
+	$(call FLOW_CMD,$(ECO_FLOW)) run RUN_SCRIPT=$(CURDIR)/scripts/check_macro_supplies.tcl \
+	  RUN_LOG_NAME_STEM=6_macro_supplies
+
+# Pictures of the area that the ECO changed, in release 1.0's layout and in 1.1's, with the new cells and
+# the rerouted nets highlighted
+ECO_CELLS := eco_* u_ingress.u_rail_flag.*
+ECO_PICTURE = $(call FLOW_CMD,$(ECO_FLOW)) run OPENROAD_EXE=$(shell command -v openroad) \
+  RUN_SCRIPT=$(CURDIR)/scripts/eco_pictures.tcl FRC_CELLS='$(ECO_CELLS)' \
+  FRC_AREA=$$(python3 scripts/eco_area.py $(ECO)/final.def $(SC_LEF_FILE) 25 $(ECO_CELLS) | sed -n 's/^box=//p') \
+  FRC_NETS="$$(sed -n 's/^nets rerouted: [0-9]* (\(.*\))$$/\1/p' $(ECO)/eco_figures.txt | tr -d ',' | tr -d '\\')"
+SC_LEF_FILE := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+.PHONY: eco-pictures
+eco-pictures: $(ECO)/final.def $(BUILD)/final.def
+	$(ECO_PICTURE) RUN_LOG_NAME_STEM=eco_picture_1_0 FRC_DEF=$(abspath $(BUILD))/final.def \
+	  FRC_IMAGE=$(abspath $(IMAGES))/eco_area_1_0.png
+	$(ECO_PICTURE) RUN_LOG_NAME_STEM=eco_picture_1_1 FRC_DEF=$(abspath $(ECO))/final.def \
+	  FRC_IMAGE=$(abspath $(IMAGES))/eco_area_1_1.png
+	ls -l $(IMAGES)/eco_area_*.png
