@@ -8,10 +8,14 @@ cd "$(dirname "$0")/.."
 # same database, and the checks beside it share the rest:
 # sign-off on the RTL 4 and the early run 3, then on the routed layout sign-off 8, the equivalence 3
 # and the scan shift 4 (its own setting). A routed sign-off run needs up to about 30 GB.
+# Release 1.1's checks on its RTL take 3. Its layout takes the flow's 6 once 1.0 is routed, while
+# 1.0's routed sign-off spends most of its time in one long routing check, and its checks then take 4.
 flow_threads=${CI_FLOW_THREADS:-6}
 function_jobs=${CI_FUNCTION_JOBS:-4}
 early_jobs=${CI_EARLY_JOBS:-3}
 routed_jobs=${CI_ROUTED_JOBS:-8}
+eco_function_jobs=${CI_ECO_FUNCTION_JOBS:-3}
+eco_routed_jobs=${CI_ECO_ROUTED_JOBS:-4}
 
 logs=build/ci
 rm -rf "$logs"
@@ -47,10 +51,15 @@ passed() {
 
 # Sign-off's verdict line must be one that passes
 signoff_step() {
-  local out=$1
-  local jobs=$2
-  shift 2
-  signoff run signoff/frc.toml --out "$out" -j "$jobs" "$@" | tee "$out.log"
+  config_step signoff/frc.toml "$@"
+}
+
+config_step() {
+  local config=$1
+  local out=$2
+  local jobs=$3
+  shift 3
+  signoff run "$config" --out "$out" -j "$jobs" "$@" | tee "$out.log"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] && tail -1 "$out.log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
@@ -86,11 +95,61 @@ routed_lane() {
   wait "$routed" "$equivalence" "$scan_walk"
 }
 
+# Release 1.1 on its patched RTL: the copy and its synthesis, the always-on unit test, the new tests'
+# catch of release 1.0's RTL, then bench, coverage and mutants
+eco_lane() {
+  step eco_synth make --no-print-directory eco-synth
+  if ! passed eco_synth; then
+    for name in eco_units eco_tests_release eco_function; do
+      not_run "$name" "eco_synth failed"
+    done
+    return
+  fi
+  step eco_units sh build/frc_eco/src/tests/units/run_aon.sh
+  step eco_tests_release make --no-print-directory eco-tests-1.0
+  step eco_function config_step signoff/frc_eco.toml build/ci_eco_function "$eco_function_jobs" \
+    --only lock,design,bench,coverage,mutants
+}
+
+# Release 1.1's layout on 1.0's routed database, then its frozen, slack and equivalence checks, the scan
+# shift and the power-down simulation with the short fall. make is told not to remake 1.0's layout.
+eco_routed_steps="eco_layout eco_signoff_routed eco_equivalence eco_scan_walk eco_power_sim"
+eco_routed_lane() {
+  while [ ! -f "$logs/eco_synth.result" ]; do
+    sleep 5
+  done
+  if ! passed eco_synth; then
+    for name in $eco_routed_steps; do
+      not_run "$name" "eco_synth failed"
+    done
+    return
+  fi
+  step eco_layout make --no-print-directory -o build/frc/final.done eco THREADS="$flow_threads"
+  if ! passed eco_layout; then
+    for name in eco_signoff_routed eco_equivalence eco_scan_walk eco_power_sim; do
+      not_run "$name" "eco_layout failed"
+    done
+    return
+  fi
+  step eco_signoff_routed config_step signoff/frc_eco.toml build/ci_eco_routed "$eco_routed_jobs" \
+    --only frozen,goals,placement,parasitics,slack &
+  local routed=$!
+  {
+    step eco_equivalence make --no-print-directory -o build/frc_eco/synth/frc.v -o build/frc_eco/final.v \
+      eco-equivalence
+    step eco_power_sim make --no-print-directory -o build/frc_eco/final.v -o build/frc_eco/final.def eco-power-sim
+  } &
+  local equivalence=$!
+  step eco_scan_walk make --no-print-directory -o build/frc_eco/final.def eco-scan-walk
+  wait "$routed" "$equivalence"
+}
+
 # Full-size flow, with the checks of each layout beside the next stage
 flow_lane() {
   step flow_place make place THREADS="$flow_threads"
   if ! passed flow_place; then
-    for name in signoff_early floorplan_check flow_route signoff_routed equivalence power_sim clock_gates scan_walk; do
+    for name in signoff_early floorplan_check flow_route signoff_routed equivalence power_sim clock_gates scan_walk \
+      $eco_routed_steps; do
       not_run "$name" "flow_place failed"
     done
     return
@@ -107,9 +166,12 @@ flow_lane() {
 
   step flow_route make final THREADS="$flow_threads"
   if passed flow_route; then
+    eco_routed_lane &
+    local eco_routed=$!
     routed_lane
+    wait "$eco_routed"
   else
-    for name in signoff_routed equivalence power_sim clock_gates scan_walk; do
+    for name in signoff_routed equivalence power_sim clock_gates scan_walk $eco_routed_steps; do
       not_run "$name" "flow_route failed"
     done
   fi
@@ -123,11 +185,14 @@ step signoff_function signoff_step build/ci_function "$function_jobs" --only loc
 function=$!
 flow_lane &
 flow=$!
-wait "$units" "$function" "$flow"
+eco_lane &
+eco=$!
+wait "$units" "$function" "$flow" "$eco"
 
 # Logs, then the table of steps
 steps="units_corr units_dp units_aon coef_commit_proof signoff_function flow_place signoff_early floorplan_check flow_route
-  signoff_routed equivalence power_sim clock_gates scan_walk"
+  signoff_routed equivalence power_sim clock_gates scan_walk eco_synth eco_units eco_tests_release eco_function
+  $eco_routed_steps"
 for name in $steps; do
   echo
   echo "=== $name: last lines of $logs/$name.log"
