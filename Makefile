@@ -384,3 +384,43 @@ $(ECO)/synth.v: $(ECO)/synth/frc.v
 	cp $< $@
 
 eco-synth: $(ECO)/synth.v
+
+# Layout of release 1.1: the changed registers' cones copied into release 1.0's routed database, placed and
+# routed incrementally in a flow variant of its own, then the final report and GDS as in the final stage.
+# Release 1.0's files are only read.
+ECO_FLOW := $(ECO)/flow
+ECO_RESULTS := $(call FLOW_RESULTS,$(ECO_FLOW))
+ECO_ENDPOINTS := u_ingress.u_rail_flag.good_q u_ingress.u_power_good_sync.meta_q/D 'u_clamp.g_bit[128].u_gate.u_cell/B'
+ECO_CLOCK_BESIDE := u_ingress.u_power_good_sync.meta_q
+ECO_LAYOUT_INPUTS := scripts/eco_cones.py flow/eco.tcl flow/config.mk flow/route.mk flow/route_rounds.tcl \
+  flow/fastroute.tcl flow/global_route_layers.tcl flow/domains.tcl flow/names.tcl flow/timing_report.tcl flow/clock_report.tcl
+
+.PHONY: eco
+eco: $(ECO)/final.def $(ECO)/final.v $(ECO)/final.gds $(ECO)/scan_chains.txt
+
+$(ECO)/keys/layout: $(BUILD)/final.done $(ECO)/synth.v FORCE
+	$(call write_key,$(BUILD)/keys/final $(BUILD)/scan_chains.txt $(ECO)/synth.v $(ECO_LAYOUT_INPUTS),$(TOOL_VERSIONS) $(ECO_ENDPOINTS) $(ECO_CLOCK_BESIDE))
+
+$(ECO)/layout.done: $(ECO)/keys/layout
+	rm -f $@ $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
+	mkdir -p $(ECO_RESULTS)
+	python3 scripts/eco_cones.py $(ECO)/synth.v $(BUILD)/synth.v $(ECO)/cones.tcl $(ECO_ENDPOINTS)
+	$(call FLOW_CMD,$(ECO_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+	  FRC_BASE_RESULTS=$(abspath $(RESULTS)) FRC_BASE_CHAINS=$(abspath $(BUILD))/scan_chains.txt \
+	  FRC_ECO_CONES=$(abspath $(ECO))/cones.tcl FRC_ECO_CLOCK_BESIDE=$(ECO_CLOCK_BESIDE) \
+	  FRC_ECO_CHAINS=$(abspath $(ECO))/scan_chains.new FRC_ECO_FIGURES=$(abspath $(ECO))/eco_figures.txt \
+	  FRC_ROUTE_THREADS=$(ROUTE_THREADS)
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	mv $(ECO)/scan_chains.new $(ECO)/scan_chains.txt
+	$(call FLOW_CMD,$(ECO_FLOW)) do-6_report do-gds
+	$(call FLOW_CMD,$(ECO_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl RUN_LOG_NAME_STEM=6_timing \
+	  FRC_STAGE=6_1_fill FRC_TREE=1 FRC_EXTRACT=1
+	$(call FLOW_CMD,$(ECO_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=6_clock \
+	  FRC_STAGE=6_1_fill FRC_EXTRACT=1
+	cp $(ECO_RESULTS)/6_final.def $(ECO)/final.def
+	cp $(ECO_RESULTS)/6_final.v $(ECO)/final.v
+	cp $(ECO_RESULTS)/6_final.gds $(ECO)/final.gds
+	cat $(ECO)/eco_figures.txt
+	touch $@
+
+$(ECO)/final.def $(ECO)/final.v $(ECO)/final.gds $(ECO)/scan_chains.txt: $(ECO)/layout.done
