@@ -130,15 +130,15 @@ proc eco_loads {net} {
   return $count
 }
 
-# Nearest net of the list with an always-on driver and room for one more load; a buffered port's
-# own net is left to its buffer
-proc eco_pick {nets} {
+# Nearest net of the list with an always-on driver and room for one more load (or any load count for a
+# gate that may already exist); a buffered port's own net is left to its buffer
+proc eco_pick {nets {room 1}} {
   lassign $::target target_x target_y
   set always_on [$::block findNet VDD]
   set best NULL
   set best_distance 0
   foreach net $nets {
-    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [eco_loads $net] >= $::max_fanout} {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || ($room && [eco_loads $net] >= $::max_fanout)} {
       continue
     }
     set driver [eco_driver $net]
@@ -162,21 +162,21 @@ proc eco_pick {nets} {
       set best_distance $distance
     }
   }
-  if {$best eq "NULL"} {
+  if {$best eq "NULL" && $room} {
     error "eco: no always-on net with a free load among [lmap net $nets {$net getName}]"
   }
   return $best
 }
 
 set new_nets [dict create]
-proc eco_source {reference} {
+proc eco_source {reference {room 1}} {
   lassign $reference kind name pin
   switch $kind {
     port {
-      return [eco_pick [eco_equivalent_nets [[$::block findBTerm $name] getNet]]]
+      return [eco_pick [eco_equivalent_nets [[$::block findBTerm $name] getNet]] $room]
     }
     cell {
-      return [eco_pick [eco_equivalent_nets [[[eco_instance $name] findITerm $pin] getNet]]]
+      return [eco_pick [eco_equivalent_nets [[[eco_instance $name] findITerm $pin] getNet]] $room]
     }
     new -
     gate {
@@ -201,7 +201,7 @@ proc eco_source {reference} {
           }
         }
       }
-      return [eco_pick $equivalent]
+      return [eco_pick $equivalent $room]
     }
   }
   error "eco: unknown source $reference"
@@ -269,7 +269,11 @@ global_route -start_incremental
 
 # New registers as scan flops on the clock leaf, scan enable and supply of a register beside them
 set added {}
-set beside [eco_instance $::env(FRC_ECO_CLOCK_BESIDE)]
+set beside [eco_driver [$block findNet $::env(FRC_ECO_CLOCK_BESIDE)]]
+if {$beside eq "NULL"} {
+  error "eco: no register $::env(FRC_ECO_CLOCK_BESIDE)"
+}
+set beside [$beside getInst]
 foreach register $eco_registers {
   lassign $register name master q_name
   set scan_master [regsub {^sg13g2_dfrbpq_} $master sg13g2_sdfrbpq_]
@@ -287,14 +291,22 @@ set reused {}
 foreach gate $eco_gates {
   lassign $gate id master output_pin inputs
   set pins [dict create]
+  set full {}
   foreach {pin reference} $inputs {
-    dict set pins $pin [[eco_source $reference] getName]
+    if {[catch {eco_source $reference} net]} {
+      set net [eco_source $reference 0]
+      lappend full [$net getName]
+    }
+    dict set pins $pin [$net getName]
   }
   set existing [eco_existing_gate $master $pins $output_pin]
   if {$existing ne "NULL"} {
     dict set new_nets $id $existing
     lappend reused "$id as [[[eco_driver $existing] getInst] getName]"
     continue
+  }
+  if {[llength $full] > 0} {
+    error "eco: $id ($master) needs a load on [join $full {, }], which have no room, and no equal gate exists"
   }
   set label [string trim $id _]
   set inst [eco_add_cell $master eco_$label]
@@ -610,10 +622,12 @@ global_connect
 frc_connect_supplies
 
 # Extracted timing, overall and through the ECO's cells
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 set ::clock_tree_built 1
 read_sdc $::env(FRC_FLOW_SDC)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_eco.spef
+read_spef $::env(RESULTS_DIR)/5_eco.spef
 
 set eco_pins {}
 foreach inst $added {
@@ -633,13 +647,16 @@ proc eco_worst {delay corner args} {
   if {[llength $paths] == 0} {
     return none
   }
-  return [format %.3f [get_property [lindex $paths 0] slack]]
+  return [format %.3f [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]]
 }
 set timing_lines {}
 foreach {delay check corner} {max setup slow min hold slow min hold fast} {
-  set design [eco_worst $delay $corner]
-  set through [eco_worst $delay $corner -through $eco_pins]
-  lappend timing_lines [format "%-5s %-4s worst %8s, through the ECO's cells %8s" $check $corner $design $through]
+  set line [format "%-5s %-4s" $check $corner]
+  foreach group {clk_core clk_sc asynchronous} {
+    append line [format " %s %7s" $group [eco_worst $delay $corner -path_group $group]]
+  }
+  append line [format ", through the ECO's cells %7s" [eco_worst $delay $corner -through $eco_pins]]
+  lappend timing_lines $line
 }
 foreach line $timing_lines {
   puts "eco: $line"
