@@ -267,6 +267,60 @@ source $::env(FASTROUTE_TCL)
 source $::env(FRC_ROOT)/flow/global_route_layers.tcl
 global_route -start_incremental
 
+# Clock gates and the root between a clock net and its port
+proc eco_clock_path {net} {
+  set path {}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [list [[lindex [$net getBTerms] 0] getName] {*}$path]
+    }
+    set driver [eco_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+      lappend path [$inst getName]
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  return $path
+}
+
+# The leaf of the register beside the new one, or, where that leaf has no room for another sink under
+# the kit's fanout limit, the nearest leaf behind the same clock gates that has
+proc eco_clock_leaf {leaf} {
+  if {[eco_loads $leaf] < $::max_fanout} {
+    return $leaf
+  }
+  set path [eco_clock_path $leaf]
+  lassign $::target target_x target_y
+  set best NULL
+  set best_distance 0
+  foreach net [$::block getNets] {
+    if {![string match clknet_leaf_* [$net getName]] || [eco_loads $net] >= $::max_fanout} {
+      continue
+    }
+    set driver [eco_driver $net]
+    if {$driver eq "NULL" || [[[$driver getInst] findITerm VDD] getNet] ne [$::block findNet VDD]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+    if {($best eq "NULL" || $distance < $best_distance) && [eco_clock_path $net] eq $path} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "eco: [$leaf getName] is full and no other leaf behind [join $path { and }] has room"
+  }
+  puts "eco: [$leaf getName] has [eco_loads $leaf] sinks already, the new register takes [$best getName]"
+  return $best
+}
+
 # New registers as scan flops on the clock leaf, scan enable and supply of a register beside them
 set added {}
 set beside [eco_driver [$block findNet $::env(FRC_ECO_CLOCK_BESIDE)]]
@@ -280,7 +334,7 @@ foreach register $eco_registers {
   set inst [eco_add_cell $scan_master [string map {[ \\[ ] \\]} $name]]
   set q_net [odb::dbNet_create $block $q_name]
   eco_connect [$inst findITerm Q] $q_net
-  eco_connect [$inst findITerm CLK] [[$beside findITerm CLK] getNet]
+  eco_connect [$inst findITerm CLK] [eco_clock_leaf [[$beside findITerm CLK] getNet]]
   eco_connect [$inst findITerm SCE] [[$beside findITerm SCE] getNet]
   eco_connect [$inst findITerm SCD] $q_net
   dict set new_nets $name $q_net
@@ -380,9 +434,36 @@ while {[llength $pending] > 0} {
         lappend pending $input
       }
     }
-    lappend removed [$inst getName]
-    dict unset instances [frc_plain_name [$inst getName]]
-    odb::dbInst_destroy $inst
+    # A dead gate of the same function takes the place of a new one, so that it is rewired in place
+    # and no start cell is removed
+    set function [regsub {_[0-9]+$} [[$inst getMaster] getName] {}]
+    set twin NULL
+    foreach candidate $added {
+      if {![[$candidate getMaster] isSequential] && [regsub {_[0-9]+$} [[$candidate getMaster] getName] {}] eq $function} {
+        set twin $candidate
+        break
+      }
+    }
+    if {$twin ne "NULL"} {
+      set connections {}
+      foreach iterm [$twin getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+          lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+      }
+      set twin_name [$twin getName]
+      set added [lsearch -all -inline -not -exact $added $twin]
+      dict unset instances [frc_plain_name $twin_name]
+      odb::dbInst_destroy $twin
+      foreach {term twin_net} $connections {
+        eco_connect [$inst findITerm $term] $twin_net
+      }
+      lappend reused "$twin_name as [$inst getName], rewired in place"
+    } else {
+      lappend removed [$inst getName]
+      dict unset instances [frc_plain_name [$inst getName]]
+      odb::dbInst_destroy $inst
+    }
   }
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
     dict unset touched [$net getName]
