@@ -83,8 +83,8 @@ reason = "marker bits of an entry are read only after the synchronized write poi
 [frozen]
 start = "build/frc/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_ingress.u_rail_flag.good_q*", "_06405_"]
-reason = "the rail flag is a new register on the clk_core tree of the strip, and _06405_ is 1.0's clamp enable gate, which took the raw pin and drives nothing once the new enable gate replaces it"
+except = ["u_ingress.u_rail_flag.good_q*"]
+reason = "the rail flag is a new register on the clk_core tree of the strip, on a leaf that had room for one more sink"
 
 # The ECO's own targets, set before its first run
 [[goal]]
