@@ -20,6 +20,7 @@ set_propagated_clock [all_clocks]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
+# The kit's Liberty fanout limit, which binds clock leaves too
 set max_fanout 8
 source $::env(FRC_ECO_CONES)
 

@@ -426,3 +426,11 @@ that of the placed instances, macros included, and its share of the core.
      - not recorded
      - router 0, deck 0
      - as run F
+   * - :doc:`eco_layout`, release 1.1 (524369d)
+     - ECO on release 1.0's routed database to GDS, sign-off of 10 checks: crossings fails
+     - +0.141
+     - 0
+     - +0.091
+     - not recorded
+     - router 0
+     - as release 1.0, 5 cells added

@@ -4,10 +4,11 @@
 Usage: eco_cones.py NEW.v BASE.v OUT.tcl ENDPOINT...
 
 An endpoint is a register that BASE.v lacks (all its inputs but the clock), or INSTANCE/PIN of a cell
-that both netlists hold. Register and kept cell names match between the netlists, gate and net names
-do not, so each cone is copied back to ports, register outputs and kept cells. A net of the cone that
-also reaches an unchanged register's data or reset pin stops the copy there, since the layout already
-holds a net of the same function at that pin.
+that both netlists hold, where a register may be named by its output. Register and kept cell names
+match between the netlists, gate and net names do not, so each cone is copied back to ports, register
+outputs and kept cells. A net of the cone that also reaches an unchanged register's data or reset pin
+stops the copy there, since the layout already holds a net of the same function at that pin. Each
+endpoint also carries its net in BASE.v and the count of that net's other loads there.
 """
 import re
 import sys
