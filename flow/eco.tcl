@@ -24,6 +24,7 @@ source $::env(FRC_ROOT)/flow/macro_supply_vias.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
+# The kit's Liberty fanout limit, which binds clock leaves too
 set max_fanout 8
 source $::env(FRC_ECO_CONES)
 
