@@ -240,7 +240,7 @@ release-checks:
 	$(MAKE) --no-print-directory $(LAYOUTS_MADE) -k scan-walk ir power-sim
 
 eco-checks:
-	$(MAKE) --no-print-directory $(LAYOUTS_MADE) -k eco-scan-walk eco-ir eco-power-sim eco-macro-supplies
+	$(MAKE) --no-print-directory $(LAYOUTS_MADE) -k eco-scan-walk eco-ir eco-power-sim eco-macro-supplies eco-rail-timing
 
 # Clock gates of the final netlist and the share of registers behind them; with the last sign-off run's
 # instance powers, the power split into clock, sequential, combinational and macro
@@ -554,3 +554,12 @@ eco-pictures: $(ECO)/final.def $(BUILD)/final.def
 	$(ECO_PICTURE) RUN_LOG_NAME_STEM=eco_picture_1_1 FRC_DEF=$(abspath $(ECO))/final.def \
 	  FRC_IMAGE=$(abspath $(IMAGES))/eco_area_1_1.png
 	ls -l $(IMAGES)/eco_area_*.png
+
+# The rail status bound from dp_power_good through the rail flag's clear arc into the egress input
+# registers, which the timer leaves untimed unless clear arcs are enabled. FRC_RAIL_BOUND=NS sets
+# another bound, to see the check fail.
+.PHONY: eco-rail-timing
+eco-rail-timing: $(ECO)/final.def
+	$(call FLOW_CMD,$(ECO_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/rail_clear_timing.tcl RUN_LOG_NAME_STEM=6_rail_timing \
+	  FRC_REPORT=$(abspath $(ECO))/rail_clear_timing.txt $(if $(FRC_RAIL_BOUND),FRC_RAIL_BOUND=$(FRC_RAIL_BOUND))
+	cat $(ECO)/rail_clear_timing.txt

@@ -113,7 +113,7 @@ eco_lane() {
 
 # Release 1.1's layout on 1.0's routed database, then its frozen, slack and equivalence checks, the scan
 # shift and the power-down simulation with the short fall. make is told not to remake 1.0's layout.
-eco_routed_steps="eco_layout eco_signoff_routed eco_equivalence eco_scan_walk eco_power_sim"
+eco_routed_steps="eco_layout eco_signoff_routed eco_equivalence eco_rail_timing eco_scan_walk eco_power_sim"
 eco_routed_lane() {
   while [ ! -f "$logs/eco_synth.result" ]; do
     sleep 5
@@ -126,7 +126,7 @@ eco_routed_lane() {
   fi
   step eco_layout make --no-print-directory -o build/frc/final.done eco THREADS="$flow_threads"
   if ! passed eco_layout; then
-    for name in eco_signoff_routed eco_equivalence eco_scan_walk eco_power_sim; do
+    for name in eco_signoff_routed eco_equivalence eco_rail_timing eco_scan_walk eco_power_sim; do
       not_run "$name" "eco_layout failed"
     done
     return
@@ -140,6 +140,7 @@ eco_routed_lane() {
     step eco_power_sim make --no-print-directory -o build/frc_eco/final.v -o build/frc_eco/final.def eco-power-sim
   } &
   local equivalence=$!
+  step eco_rail_timing make --no-print-directory -o build/frc_eco/final.def eco-rail-timing
   step eco_scan_walk make --no-print-directory -o build/frc_eco/final.def eco-scan-walk
   wait "$routed" "$equivalence"
 }
