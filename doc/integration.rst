@@ -7,34 +7,52 @@ its signals on Metal1 to Metal5. Its supplies enter on TopMetal2 at fixed feed p
 VDD at the north and south ends of the always-on strip along the west edge, the switched rail VDD_SW at
 the east edge, and the shared ground VSS beside both. These notes give what the chip team needs to place,
 supply, clock and test the block. The ports and their behaviour are specified in the interface document
-(Luapula-FRC interface). Release 1.0 of the block passes sign-off in every mode (README, Status).
+(Luapula-FRC interface).
+
+The chip team integrates release 1.1. It is release 1.0's routed layout with one functional ECO, the
+rail flag in the always-on strip (five cells and 18 rerouted nets), and grid vias over lane 3's output
+buffer (run record "Layout of release 1.1"). Outline, pins, feed points, clocks and scan chains are
+those of 1.0, apart from the one register that 1.1 adds to chain 0. Release 1.0 passes sign-off in
+every mode (README, Status). Release 1.1 is not signed off as a whole yet (Open items).
 
 Every figure names its run. Run F is the clean-checkout sign-off run of release 1.0, commit b75cc8a
-(run record "Sign-off of the gated block"), and run G its ``--release`` run. Run handoff F wrote the views from the same layout (its final
-DEF is byte for byte run F's) and read them back in a wrapper (run record "Hand-off views", section
-"Refresh on the release layout"). ``make handoff`` builds the views from whatever layout ``build/frc``
-holds.
+(run record "Sign-off of the gated block"). Run handoff F wrote release 1.0's views from that layout
+(run record "Hand-off views", section "Refresh on the release layout"). Run handoff 1.1 wrote and read
+back the views of release 1.1 at commit bc1278d, on the ECO layout whose final DEF has sha256
+``67e8ccb61a07eb64...``::
+
+   make -j2 handoff HANDOFF_BUILD=build/frc_eco
+   make -j2 handoff-readback HANDOFF_BUILD=build/frc_eco
+   make handoff-pins HANDOFF_BUILD=build/frc_eco
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/frc/handoff`` from the routed layout in ``build/frc``, and
-``make handoff-readback`` reads the abstract and the Liberty views back in a small wrapper.
+``make handoff HANDOFF_BUILD=build/frc_eco`` writes the views of release 1.1 into
+``build/frc_eco/handoff`` from the ECO layout. Without ``HANDOFF_BUILD`` the same targets take release
+1.0's layout in ``build/frc``. ``make handoff-readback`` reads the abstract and the Liberty views back
+in a small wrapper, and ``make handoff-pins`` checks the abstract's pins against the GDS.
 
-=====================  ===============================================================================
-File                   Content
-=====================  ===============================================================================
-``frc.gds``            the final GDS with the SRAMs merged
-``frc.lef``            abstract: signal pins, Metal1 to Metal5 blocked over the whole block, TopMetal1
-                       and TopMetal2 blocked at the block's own straps, supply pins at the feed points
-``frc_CORNER.lib``     timing view of each corner (slow, typ, fast), one cell ``frc``
-``frc_CORNER.spef``    parasitics of each corner
-``frc.v``              the final netlist, without physical cells
-``frc_pg.v``           the final netlist with supply connections (VDD, VDD_SW, VSS), for power-aware
-                       integration
-``frc_MODE.sdc``       standalone constraints of each mode (func, bypass, shift)
-``frc.upf``            power intent: domains PD_TOP and PD_DP (``u_dp``), the isolation in the strip
-=====================  ===============================================================================
+=========================  ===========================================================================
+File                       Content
+=========================  ===========================================================================
+``frc.gds``                the final GDS with the SRAMs merged
+``frc.lef``                abstract: signal pins, Metal1 to Metal5 blocked over the whole block,
+                           TopMetal1 and TopMetal2 blocked at the block's own straps, supply pins at
+                           the feed points
+``frc_CORNER.lib``         timing view of each corner (slow, typ, fast) in func, one cell ``frc``, for
+                           the chip's functional timing (func and bypass)
+``frc_shift_CORNER.lib``   test view of each corner in shift
+``frc_CORNER.spef``        parasitics of each corner
+``frc.v``                  the final netlist, without physical cells
+``frc_pg.v``               the final netlist with supply connections (VDD, VDD_SW, VSS), for
+                           power-aware integration
+``frc_MODE.sdc``           standalone constraints of each mode (func, bypass, shift)
+``frc.upf``                power intent: domains PD_TOP and PD_DP (``u_dp``), the isolation in the
+                           strip (names of the RTL, see Open items)
+``pins.txt``               in ``handoff.work``, the check of every abstract pin against the GDS's pin
+                           shapes and labels, both ways (PASS in run handoff 1.1)
+=========================  ===========================================================================
 
 ======  ===========================  ==============================  ==============================
 Corner  Cells and SRAMs              Parasitics                      Used for
@@ -48,14 +66,17 @@ fast    1.32 V, -40 C (SRAMs -55 C)  flow's extraction, C x 0.88     hold
 The slow and fast SPEF files are the typical file with only their ``*C_UNIT`` line changed to 1.12 and
 0.88 PF, which is how sign-off takes its corners. A reader that ignores that line sees typical wires.
 
-Each Liberty view was written in a session that had read only its own corner, from the flow's own
-constraints (no mode, so every port is timed) without driving cells. The timing model leaves out the
-exceptions that name ``-through`` or ``-to``, so the figures of ``dp_power_good``, ``rst_core_n`` and
-``rst_sc_n`` differ from the block's own timing (below). For those three ports the block's sign-off is
-the reference. The flow's constraints time the rail status bound from ``dp_power_good`` 0.3 ns tighter
-than the block's modes do (7.7 ns), as a layout margin, and the views were written with it. Because no
-mode holds scan_en or test_mode there, the views also carry combinational arcs from test_mode, scan_en
-and ``dp_power_good`` to the scan outputs, which the block's own modes hold constant.
+Each Liberty view is written in a session of its own with one corner and one mode, from the sign-off
+mode's constraints with the driving cell line taken out: ``frc_CORNER.lib`` from func and
+``frc_shift_CORNER.lib`` from shift. Case analysis therefore holds scan_en and test_mode as the block's
+timing does, so neither view has an arc from them, and the func view has no combinational arc. bypass
+has no view of its own, because its case analysis sits on flops inside the block, and the func view
+serves it. A Liberty arc cannot say that a bound ignores the clock latency, so the three latency-free
+bounds (``dp_power_good``, and each reset into the other clock) read better through the views than in
+the block (Port budgets). For those three the block's sign-off is the reference. Release 1.0's views
+were written from the layout flow's own constraints instead, which carried its tighter rail status
+bound and arcs to the scan outputs (run record "Hand-off views", section "Views from the sign-off
+modes: trial on the release 1.0 layout").
 
 Figures that rest on the SRAMs' own models are estimates. These are the timing of every path to or from
 an SRAM pin, in the views and in sign-off, and the SRAMs' share of the workload power and of the IR drop
@@ -80,9 +101,16 @@ from the final DEF. The chip grid must reach each rail at exactly these points: 
 TopMetal1 and TopMetal2 are blockages in the abstract, so the chip's own wires on those layers may only
 pass between them. The straps are listed in the floorplan and power notes, section Power grid.
 
-The workload draws 187.7 mW (run F), 42.7 mW of it on VDD and 145.0 mW on VDD_SW. The specification allows 2% of static drop per rail at 1.25 times
-that, and in a hierarchy the levels share that limit. The block's own drop from its feed points at
-1.25 times the workload (``make ir``, run F) leaves the chip this much up to the feed points:
+Release 1.1 adds grid vias from Metal4 to TopMetal1 over the four supply bars of lane 3's output buffer
+that release 1.0 left unfed, and extends three VDD straps over them (run record "Supply bars of the north
+output buffer"). The vias lie inside the block's own straps, so nothing changes at the feed points or in
+the abstract.
+
+The workload draws 187.7 mW (run F), 42.7 mW of it on VDD and 145.0 mW on VDD_SW. The specification
+allows 2% of static drop per rail at 1.25 times that, and in a hierarchy the levels share that limit.
+The block's own drop from its feed points at 1.25 times the workload (``make ir``, run F) leaves the
+chip this much up to the feed points. The same solve with 1.1's vias added, on a copy of 1.0's database,
+gave the same worst drops (run record "Supply bars of the north output buffer", section Runs):
 
 =======  ====================  ===================
 Rail     Block's own drop      Left for the chip
@@ -103,44 +131,62 @@ Port             Dir   Behaviour
 ===============  ====  ==============================================================================
 dp_power_en      out   1 closes the switch. Driven by an always-on clk_core flop, 0 in reset, forced to 1
                        while test_mode is 1
-dp_power_good    in    1 while VDD_SW is in regulation. Asynchronous, taken through a two-flop
-                       synchronizer on clk_core. A pulse of under two clk_core cycles may be missed, one
-                       of two cycles or more is seen
+dp_power_good    in    1 while VDD_SW is in regulation. Asynchronous. Every fall clears the rail flag
+                       at once, and the flag is read through a two-flop synchronizer on clk_core
 ===============  ====  ==============================================================================
+
+The power controller does not read the pin itself. The rail flag, an always-on register in the strip,
+is cleared asynchronously by every fall of ``dp_power_good``. A clk_core edge sets it again only while
+the pin is high and the controller is in none of LOADING, FUNCTIONAL and the clamp step of a power-down.
+The controller reads the flag through the synchronizer, and "the rail" below means that synchronized
+flag.
 
 Power-up starts as soon as the host asks for it in state OFF, while the change to interpolation, and
 power-down from FUNCTIONAL, wait for a transmit boundary (no transmit in progress and no data beat for
 96 cycles). Counted in clk_core cycles, power-up runs as follows:
 
 #. CONTROL bit 0 (FUNCTIONAL) is written in state OFF.
-#. Once the synchronized ``dp_power_good`` reads 0, ``dp_power_en`` rises. While the switch still
-   reports good, the block waits, without a time-out.
-#. When the synchronized ``dp_power_good`` has read 1 for 16 cycles in a row, the clock gate of ``u_dp``
-   opens, and its reset is released two cycles later. A fall of ``dp_power_good`` in those 16 cycles
-   starts the count again. The state is LOADING, with a POWERED_UP status beat.
+#. Once the rail reads 0, ``dp_power_en`` rises. While the switch still reports good, the block waits,
+   without a time-out.
+#. When the rail has read 1 for 16 cycles in a row, the clock gate of ``u_dp`` opens, and its reset is
+   released two cycles later. A fall of ``dp_power_good`` in those 16 cycles starts the count again.
+   The state is LOADING, with a POWERED_UP status beat. The flag is set at the first edge after the pin
+   rises, so this comes one cycle later than in release 1.0 (cycle 533 against 532 in run record
+   "Power-down and power-up simulation of the final netlist", section "Release 1.1: a fall shorter than
+   a cycle").
 #. The host loads all 64 coefficient phases. At the first transmit boundary with a full table the clamps
    open and the state is FUNCTIONAL.
 
 Power-down, at a transmit boundary in FUNCTIONAL or at once in LOADING, takes one step a cycle: bypass
 is selected, the clamps close, ``u_dp`` goes into reset with its clock stopped, and ``dp_power_en``
-falls. The state becomes OFF, with a POWERED_DOWN status beat, once the synchronized ``dp_power_good``
-reads 0. There is no time-out, so the switch must bring ``dp_power_good`` low after it opens.
+falls. The state becomes OFF, with a POWERED_DOWN status beat, once the rail reads 0. There is no
+time-out, so the switch must bring ``dp_power_good`` low after it opens.
 
 The switch must report good only while VDD_SW is within its regulation, because the block counts the
-16 cycles from the synchronized signal and no further margin. A fall of ``dp_power_good`` while the rail
-should be on powers down at once and sets RAIL_FAULT. The pin closes the clamps itself, with no clock
-edge, so the switch should report a collapse before the rail leaves regulation by at least the pin's
-delay through the clamps, which the rail status constraint holds under one clk_core period (8 ns). The
-power controller's open flop follows at the fourth clk_core edge after the fall, or the fifth when the
-synchronizer's first stage resolves late, and keeps the clamps closed when the pin rises again.
+16 cycles from the synchronized flag and no further margin. A fall of ``dp_power_good`` in LOADING or
+FUNCTIONAL, however short, powers down at once, sets RAIL_FAULT and clears CONTROL bit 0. The flag
+stays cleared until the power-down has passed its clamp step, so even a pulse far shorter than a cycle
+is reported and ends the transmit as a long fall does: the groups in flight are cut, an open output line
+gets its line end, and output resumes with the next transmit (interface, section Power modes). The
+flag's clear closes the clamps with no clock edge, so the switch should report a collapse before the
+rail leaves regulation by at least the pin's delay through the flag and the clamps, which is held under
+one clk_core period (8 ns, Port budgets). The power-down starts at the third clk_core edge after the
+fall, or the fourth when the synchronizer's first stage resolves late, and the open flop follows one edge
+later. In OFF a fall only clears the flag, and during power-up it restarts the 16-cycle count, so
+neither raises a fault.
+
+Release 1.0 has no rail flag. Its controller reads the pin through the synchronizer alone and its clamps
+take the raw pin, so a pulse shorter than two clk_core cycles may be missed, and the datapath beats of
+that time are then lost without RAIL_FAULT (design review, finding F22).
 
 Clamps and the ports in each power state
 ----------------------------------------
 
 Every net from ``u_dp`` passes an AND gate in the always-on strip. The valid bit's gate takes the
-enable ``dp_open``, an always-on flop ANDed with ``dp_power_good``, and every other gate takes the
-clamped valid, so the data bits pass only with a valid beat. The UPF describes these gates as the isolation strategy
-ISO_DP (clamp value 0, in the parent), and no isolation cell is to be inserted. Inputs of ``u_dp`` come
+enable ``dp_open``, which is the power controller's open flop ANDed with the rail flag (both always-on
+flops in the strip), or test_mode. Every other gate takes the clamped valid, so the data bits pass only
+with a valid beat. The UPF describes these gates as the isolation strategy ISO_DP (clamp value 0, in
+the parent), and no isolation cell is to be inserted. Inputs of ``u_dp`` come
 from the strip at the same voltage, so there is no level shifter. No port is driven from ``u_dp``
 without a clamp.
 
@@ -171,11 +217,12 @@ shift     40 ns on both    0.25 / 0.05
 ========  ===============  ============  ======================  ==================================
 
 Uncertainty is setup / hold. The insertion is the range over the block's registers at a clock pin
-transition of 0 (the views' clock-tree arcs, run handoff F). The chip's clock tree must allow for it,
-and the views carry it in their arcs. The two clocks are asynchronous, and no clock is divided or
-generated inside the block. With the clock gates the clock skew is 0.278 ns over all registers and
-0.142 ns over the port registers, and the mean arrival at the registers is 2.16 ns on clk_core and 1.37
-ns on clk_sc at the slow corner, 0.95 and 0.58 ns at the fast one (run F).
+transition of 0 (the views' clock-tree arcs, run handoff 1.1, the same as release 1.0's). The chip's
+clock tree must allow for it, and the views carry it in their arcs. The two clocks are asynchronous, and
+no clock is divided or generated inside the block. With the clock gates the clock skew is 0.278 ns over
+all registers and 0.142 ns over the port registers, and the mean arrival at the registers is 2.16 ns on
+clk_core and 1.37 ns on clk_sc at the slow corner, 0.95 and 0.58 ns at the fast one (run F, release
+1.0). Release 1.1 adds only the rail flag to the clock tree, on a clk_core leaf that had room for it.
 
 Port budgets
 ------------
@@ -183,13 +230,13 @@ Port budgets
 Every clocked port has 3.2 ns of input delay and 3.0 ns of output delay (0.0 ns minimum), counted from
 the mean clock arrival at the block's port registers, with an sg13g2_buf_4 driving each input and 10 fF
 on each output. The standalone constraints resolve that mean arrival to plain delays at the clock pin,
-exact for ``-max`` at the slow corner and for ``-min`` at the fast corner (run handoff F):
+exact for ``-max`` at the slow corner and for ``-min`` at the fast corner (run handoff 1.1):
 
 ========  ==============  ===============  ===============  ================  ================
 Clock     Ports           Input -max       Input -min       Output -max       Output -min
                           (slow)           (fast)           (slow)            (fast)
 ========  ==============  ===============  ===============  ================  ================
-clk_core  s_axis,         5.456 ns         0.795 ns         1.045 ns          -0.956 ns
+clk_core  s_axis,         5.463 ns         0.791 ns         1.051 ns          -0.960 ns
           rst_core_n,
           test_mode,
           scan_en,
@@ -203,36 +250,59 @@ clk_sc    m_axis,         4.609 ns         0.489 ns         1.760 ns          -0
 
 At the other corner of each check the figures are off by the spread of the tree. Hold at the slow corner
 reads 1.16 ns worse on clk_core inputs than the block's own timing, and setup at the fast corner 1.30 ns
-worse, while hold at the slow corner reads 0.78 ns better on clk_sc outputs. The header of each file
-lists the reference registers' arrivals at both corners, so the figures can be moved to another corner.
+worse, while hold at the slow corner reads 0.78 ns better on clk_sc outputs (run handoff 1.1, as in
+release 1.0). The header of each file lists the reference registers' arrivals at both corners, so the
+figures can be moved to another corner.
 
-Three inputs carry bounds of their own, from the pin to the register that they reach, without the
-clock tree. ``dp_power_good`` has 8.0 ns to its synchronizer and, through the clamp enable, to egress's
-input registers, with no hold check (+0.535 ns at the slow corner, run F). ``rst_core_n`` has one
-clk_core period (8.0 ns) into the clk_sc side, and ``rst_sc_n`` one clk_sc period (6.667 ns) into the
-clk_core side, with no removal check there.
+Three inputs carry bounds of their own, from the pin to the register that they reach, without the clock
+tree. ``dp_power_good`` has 8.0 ns to the rail flag's asynchronous clear, with no hold check (+1.848 ns
+at the slow corner in func, flat, run handoff 1.1). The timer stops a path at a clear pin by default, so
+the path on through the flag's clear arc, the clamp enable and the clamps into egress's input registers
+is timed by the project's own check ``make eco-rail-timing`` under the same bound. It gives +2.037 ns on
+131 registers at the slow corner on the same layout (commit bc1278d), and -0.963 ns, a failure, with the
+bound cut to 5.0 ns. ``rst_core_n`` has one clk_core period (8.0 ns) into the clk_sc side, and
+``rst_sc_n`` one clk_sc period (6.667 ns) into the clk_core side, with no removal check there.
 
-Worst slack at the ports, func mode (run handoff F, flat block under the committed constraints, and the
-Liberty view in its wrapper under the standalone ones):
+Worst slack at the ports, func mode (run handoff 1.1, flat block under the committed constraints, and
+the Liberty view in its wrapper under the standalone ones):
 
 =====================  ================  ================  ================  ================
 Ports                  Setup, slow,      Setup, slow,      Hold, fast,       Hold, fast,
                        flat              view              flat              view
 =====================  ================  ================  ================  ================
-s_axis (clk_core)      +0.731            +0.736            +0.085            +0.083
+s_axis (clk_core)      +0.725            +0.729            +0.070            +0.068
 m_axis_tready          +0.512            +0.517            +0.299            +0.290
 m_axis (clk_sc)        +1.641            +1.550            +0.124            +0.084
-dp_power_en            +3.108            +3.080            +0.242            +0.253
-scan_in / scan_out     +1.919 / held 0   +1.925 / -0.392   +0.070 / held 0   +0.065 / +0.141
+dp_power_en            +3.069            +3.041            +0.248            +0.258
+scan_in                +1.919            +1.925            +0.066            +0.061
 =====================  ================  ================  ================  ================
 
-Against the same standalone constraints the view stands within 0.033 ns on the worst port of each group
-in this table, and within 0.160 ns on every single port, in func at both corners (bypass and shift were
-not read back on this layout). func holds the scan outputs at 0 through scan_en, but the view's
-combinational arcs from ``dp_power_good`` to them are timed in the wrapper, at -0.392 ns: at the top,
-scan_en and test_mode have to be held as in the block's modes for those arcs to drop out. On
-``dp_power_good`` the view reads 0.905 ns worse, on ``rst_core_n`` 1.162 ns and on ``rst_sc_n`` 0.150 ns
-worse at the slow corner (run record "Hand-off views").
+func holds the scan outputs at 0 through scan_en, so they are untimed on both sides, as are scan_en
+and test_mode. The read-back covered func, bypass and shift at the slow, typical and fast corners, with
+the func view for func and bypass and the shift view for shift. Against the same standalone constraints
+the view stands within 0.033 ns on the worst port of each group, and within 0.160 ns on every single
+port (``s_axis_tdata[35]``, setup at the slow corner), in every mode and corner. Hold differs by at most
+0.131 ns on a single port at the slow corner and 0.051 ns at the fast one. In shift the scan outputs
+agree within 0.029 ns. No port is timed in the wrapper that the flat block leaves untimed.
+
+The three latency-free bounds read better through the views, by this much on the port's worst slack
+against the standalone constraints (ns, run handoff 1.1):
+
+======  ========================  ========================  ========================
+Mode    dp_power_good,            rst_core_n,               rst_sc_n,
+        slow / typ / fast         slow / typ / fast         slow / typ / fast
+======  ========================  ========================  ========================
+func    +1.742 / +1.077 / +0.711  +1.093 / +0.706 / +0.486  +1.003 / +0.574 / +0.327
+bypass  +1.742 / +1.077 / +0.711  +1.093 / +0.706 / +0.486  +1.003 / +0.574 / +0.327
+shift   +0.220 / +0.136 / +0.090  +0.003 / +0.003 / +0.003  +0.139 / +0.007 / +0.007
+======  ========================  ========================  ========================
+
+The timing model writes each bound as an arc against the block's clock pin and takes off the clock
+latency of the register at the end of the path, which the bound does not count (run record "Hand-off
+views", section "The reset differences: cause and fix"). For these three bounds the block's own timing
+is the reference, and the top has to check only the arrival at the pin against the input budget of the
+standalone constraints. In shift both resets reach every register of their domain through the
+test-mode multiplexers, and those clocked paths are their worst, so the views read them almost exactly.
 
 Resets
 ------
@@ -257,13 +327,14 @@ Scan test
 
 The block has 12 scan chains of sg13g2_sdfrbpq flops, stitched by placement, each within one power
 domain and one clock, so no chain needs a lockup latch. They were checked by a walking-one shift on the
-final netlist, with each register's place checked against the order file (``make scan-walk``). The
-figures below are those of the routed layout of the clean-checkout sign-off run F:
+final netlist, with each register's place checked against the order file (``make eco-scan-walk`` on
+release 1.1). The figures below are those of the ECO layout, where the rail flag joins chain 0 and the
+other chains are release 1.0's (run record "Layout of release 1.1"):
 
 =====  =============  ========  ======  ===================
 Chain  Domain         Clock     Length  scan_in / scan_out
 =====  =============  ========  ======  ===================
-0      always on      clk_core  1,467   bit 0
+0      always on      clk_core  1,468   bit 0
 1      u_dp           clk_core  1,351   bit 1
 2      u_dp           clk_core  1,352   bit 2
 3      u_dp           clk_core  1,352   bit 3
@@ -277,44 +348,57 @@ Chain  Domain         Clock     Length  scan_in / scan_out
 11     always on      clk_sc    721     bit 11
 =====  =============  ========  ======  ===================
 
-The layout flow writes the chains to ``build/frc/scan_chains.txt``, and its header lines hold every
+The ECO stage writes the chains to ``build/frc_eco/scan_chains.txt``, and its header lines hold every
 row of this table::
 
-   grep '^# chain' build/frc/scan_chains.txt
+   grep '^# chain' build/frc_eco/scan_chains.txt
 
 The tester works as follows:
 
 * test_mode is set to 1 before the first shift and held static through the whole test. It holds
   ``dp_power_en`` at 1, opens the clamps and takes the resets from their pins.
 * The tester waits for ``dp_power_good`` before the first shift, and ``dp_power_en`` stays at 1 in every
-  shift cycle (checked by ``make scan-walk``).
+  shift cycle (checked by ``make eco-scan-walk``).
 * Every scan output reads 0 while scan_en is 0, and in shift no scan output depends on
-  ``dp_power_good``, since test_mode holds the clamps open (both asserted by ``make scan-walk``). The
+  ``dp_power_good``, since test_mode holds the clamps open (both asserted by ``make eco-scan-walk``). The
   state with scan_en at 1 and test_mode at 0 is no test state, and the block's timing leaves it out.
 * Shift runs at 25 MHz (40 ns) on both clock ports with scan_en at 1.
-* scan_en must be settled 5.8 ns before a clk_core capture edge and 6.0 ns before a clk_sc edge at the
+* The flow's constraints give scan_en two cycles of the capturing clock from its port to every scan
+  flop, so scan_en must change at least two cycles before the capture edge. On release 1.0's layout it
+  had to be settled 5.8 ns before a clk_core capture edge and 6.0 ns before a clk_sc edge at the
   block's clock pins at the slow corner, and 2.5 and 2.6 ns at the fast corner (the largest entries of
-  the views' setup tables, run handoff F). The flow's constraints give scan_en two cycles of the capturing
-  clock from its port to every scan flop, so scan_en must change at least two cycles before the capture
-  edge.
+  the setup tables of views from the layout flow's constraints, run handoff F). No such figure was
+  taken on the 1.1 layout.
 
 Sign-off's three modes hold scan_en and test_mode constant by case analysis (0 in func and bypass, 1 in
-shift). Their trees, and the switch of scan_en between shift and capture, are therefore timed only in
-the layout flow's own mode (``constraints/frc.sdc`` read without a mode), where both are free. The views
-are written in that mode, so they do carry the setup arcs of scan_en and test_mode, but the two-cycle
-allowance cannot be written into a Liberty view and has to be given again at the top.
+shift), and so do the views, which carry no arc from either. Their trees, and the switch of scan_en
+between shift and capture, are timed only in the layout flow's own mode (``constraints/frc.sdc`` read
+without a mode), where both are free. The top has to time them again, with the two-cycle allowance.
 
 Open items
 ----------
 
-* The wrapper read-back on the release layout was run in func mode only; bypass and shift were not read
-  back, and the typical view was not read back at all.
-* The Liberty views are not exact on ``dp_power_good`` and the resets, they carry the flow's tighter rail
-  status bound and the arcs to the scan outputs that the block's modes hold constant (Views), and the
-  standalone constraints are exact only at the corner named for each side (Port budgets).
-* The abstract was not checked against the GDS by a DRC or LVS of a top, the netlist with supplies was
-  not simulated, and the hand-off runs did not read the UPF with a tool.
-* A pulse on ``dp_power_good`` shorter than two clk_core cycles can close the clamps without a
-  RAIL_FAULT, so the datapath beats of that time are lost unreported (interface, section Power).
+Release 1.1 closes three items of release 1.0's notes. A pulse on ``dp_power_good`` of any length in
+LOADING or FUNCTIONAL is now reported and ends the transmit (The load switch). The read-back now covers
+every mode and corner. The check of the abstract's pins against the GDS passes, and it was seen to fail
+on a copy of the abstract with one pin moved 10 um (run record "Hand-off views", section "Pins of the
+abstract against the GDS").
+
+These stay open:
+
+* Release 1.1 is not signed off as a whole. Its layout passes the ECO sign-off's placement, structure,
+  antenna, equivalence, frozen, electrical, slack, clocks and routing checks, but its crossings check
+  fails on the rail flag's entry, and sign-off's DRC, LVS, grid, IR, power, bench and gate-level
+  simulation checks were not run in those tries (run record "Layout of release 1.1", section Sign-off).
+* The three latency-free bounds read up to 1.74 ns better through the views than in the block, because a
+  Liberty arc cannot carry a bound that ignores the clock latency (Port budgets). The standalone
+  constraints are exact only at the corner named for each side.
+* ``make handoff-upf`` fails. The UPF names the domain element ``u_dp`` and the isolation signal
+  ``dp_open``, which are names of the RTL, and the flat netlist has neither (run record "Hand-off
+  views", section "Power intent on the hand-off netlist", on release 1.0's layout). The target was not
+  run on 1.1's views, whose netlist is flat as well and has no net ``dp_open``. The UPF is release 1.0's
+  file, and its comment still describes 1.0's clamp enable, taken from the pin.
 * The four-state power simulation has no delays, so glitches at the clamps and the synchronizer's
   metastability are not simulated.
+* The abstract was not checked against the GDS by a DRC or LVS of a top, and the netlist with supplies
+  was not simulated.
