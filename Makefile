@@ -329,9 +329,10 @@ $(HANDOFF)/frc.v: $(HANDOFF_RESULTS)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/frc.upf: flow/frc.upf
-	mkdir -p $(@D)
-	cp $< $@
+# The floorplan's power intent names the RTL's hierarchy, which the flat netlist has lost, so the hand-off's
+# copy names the cells on VDD_SW and the clamp enable's net of this netlist
+$(HANDOFF)/frc.upf: flow/frc.upf $(HANDOFF)/frc_pg.v scripts/handoff_upf.py
+	python3 scripts/handoff_upf.py flow/frc.upf $(HANDOFF)/frc_pg.v $@
 
 # Read-back of the abstract and the Liberty views in a small wrapper that OpenROAD places and times, against
 # the flat block's port slacks under the mode's own and the standalone constraints, in every mode at every
@@ -379,11 +380,13 @@ handoff-pins: $(HANDOFF)/frc.lef $(HANDOFF)/frc.gds scripts/handoff_pins.py
 	  > $(HANDOFF_WORK)/pins.txt || { cat $(HANDOFF_WORK)/pins.txt; exit 1; }
 	cat $(HANDOFF_WORK)/pins.txt
 
-# The power intent read by the router on the hand-off netlist, with its names resolved there
+# The power intent read by the router on the hand-off netlist, with its names resolved there. HANDOFF_UPF
+# may name another file to read in its place.
+HANDOFF_UPF ?= $(HANDOFF)/frc.upf
 .PHONY: handoff-upf
-handoff-upf: $(HANDOFF)/frc.upf $(HANDOFF)/frc.v $(HANDOFF)/frc_pg.v flow/handoff_upf.tcl
+handoff-upf: $(HANDOFF_UPF) $(HANDOFF)/frc.v $(HANDOFF)/frc_pg.v flow/handoff_upf.tcl flow/names.tcl
 	$(HANDOFF_FLOW) RUN_SCRIPT=$(CURDIR)/flow/handoff_upf.tcl RUN_LOG_NAME_STEM=handoff_upf \
-	  FRC_UPF_REPORT=$(abspath $(HANDOFF_WORK))/upf.txt
+	  FRC_UPF=$(abspath $(HANDOFF_UPF)) FRC_UPF_REPORT=$(abspath $(HANDOFF_WORK))/upf.txt
 	cat $(HANDOFF_WORK)/upf.txt
 
 # Release 1.1, a functional ECO on release 1.0's routed database
