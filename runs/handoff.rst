@@ -380,14 +380,58 @@ names, and synthesis did not keep the name of the clamp enable dp_open. The supp
 domains: every u_dp cell is on VDD_SW. Editing ``flow/frc.upf`` would change the floorplan's key and
 rebuild the release, so the file is left as it is and the failure is listed.
 
+Power intent generated for the flat netlist
+-------------------------------------------
+
+The hand-off's ``frc.upf`` is now written by ``scripts/handoff_upf.py`` from ``flow/frc.upf`` and
+``frc_pg.v``, and ``flow/frc.upf`` stays byte for byte as released. PD_DP's element ``u_dp`` becomes the
+124,354 cells on VDD_SW: the 107,743 cells named ``u_dp.*`` and 16,611 cells with no RTL path that the
+layout flow joined to VDD_SW (repair and clock tree buffers, four top-level inverters that feed only
+u_dp). The UPF lists them one a line in a single ``-elements`` list, which the router reads in 1.7 s.
+Naming only the ``u_dp.*`` cells would leave those 16,611 in PD_TOP on the wrong supply.
+
+The isolation signal is not at pin B of the valid bit's clamp in this netlist. Synthesis connects
+``u_clamp.g_bit[128].u_gate.u_cell`` as the RTL does (B = ``_02592_``, the clamp enable, A =
+``_00136_`` from ``u_dp.out_valid``), but timing repair after placement swapped the two inputs when it
+resized the gate to ``sg13g2_and2_2`` (``3_6_place_repair_timing``). Pin B now carries the switched valid
+bit, so the generator takes the input driven from the always-on side and fails unless exactly one is.
+dp_open is net ``_02592_``, driven by ``_06405_`` (a21o of open_q, dp_power_good and test_mode) on VDD.
+
+``flow/handoff_upf.tcl`` now resolves every element as a cell, holds every cell's supply to its domain's
+primary supply, and requires the isolation signal to be an always-on net at an input of the valid bit's
+clamp. On the release layout, with the commands of run handoff T (``make final`` a no-op, final DEF
+``a134fdae...``, then ``make -j3 handoff`` and ``make handoff-upf``, run handoff U)::
+
+   domain PD_DP: 124354 elements (_04532_ _04533_ _04535_ ...), 124354 cells, 0 module instances, 0 unresolved
+   cells on VDD: 10569
+   cells on VDD_SW: 124354
+   cells whose supply is not their domain's primary supply: 0
+   isolation ISO_DP of PD_DP: signal _02592_, sense low, clamp 0, location parent
+     _02592_: net of the netlist, driven by _06405_ in PD_TOP on VDD, at pin A of the valid bit's clamp
+   handoff_upf: PASS
+
+It failed (exit 2) on three copies read with ``make handoff-upf HANDOFF_UPF=FILE``. The renamed element
+reads ``u_dp.out_valid_q$_DFF_PN0_``.
+
+================================================  =================================================
+Copy of the generated UPF                         Report
+================================================  =================================================
+element ``u_dp.out_valid$_DFF_PN0_`` renamed      1 unresolved, that cell in PD_TOP on VDD_SW, FAIL
+isolation signal ``_00136_`` (pin B)              driven from the isolated domain, FAIL
+only the 107,743 ``u_dp.*`` cells as elements     16,611 cells not on their primary supply, FAIL
+================================================  =================================================
+
+The generator stopped (exit 1) on a copy of ``frc_pg.v`` with ``u_dp.out_valid$_DFF_PN0_`` moved to VDD:
+``handoff_upf: 1 cells named u_dp.* are not on VDD_SW``. The generated UPF was read by the router only.
+No simulation or isolation check of another tool read it, and the clamps' other 130 gates and the
+crossings into the strip were not checked against the strategy.
+
 Still open
 ----------
 
 * The three latency-free bounds (``dp_power_good``, and each reset into the other clock) read up to
   2.0 ns better through the views than in the block (0.2 to 2.0 ns on the worst slack of the port, by
   mode and corner). This is a limit of the Liberty timing model, not of the scripts.
-* ``make handoff-upf`` fails: the UPF's domain element and isolation signal are no names of the flat
-  hand-off netlist.
 * Not done: no DRC or LVS of the abstract in a top, the wrapper routed globally only, and no simulation
   of the netlist with supplies. bypass has no view of its own, since its case analysis sits on inner
   flops, so it was read back with the func view.
