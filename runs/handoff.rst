@@ -426,6 +426,38 @@ The generator stopped (exit 1) on a copy of ``frc_pg.v`` with ``u_dp.out_valid$_
 No simulation or isolation check of another tool read it, and the clamps' other 130 gates and the
 crossings into the strip were not checked against the strategy.
 
+Release 1.1: run handoff 1.1
+----------------------------
+
+The same targets on release 1.1's ECO layout (main at bc1278d, final DEF sha256 67e8ccb61a07eb64...,
+the same layout as clean-checkout run H), with ``HANDOFF_BUILD=build/frc_eco``::
+
+   make -j2 handoff HANDOFF_BUILD=build/frc_eco           # with the readback and pin check, 5 min 4 s
+   make -j2 handoff-readback HANDOFF_BUILD=build/frc_eco
+   make handoff-pins HANDOFF_BUILD=build/frc_eco
+   make handoff-upf HANDOFF_BUILD=build/frc_eco           # after the UPF generator landed
+
+All nine mode and corner pairs were read back. As on 1.0, the worst port of each group stands within
+0.033 ns of the standalone constraints and every single port within 0.160 ns (``s_axis_tdata[35]``,
+setup, slow), and hold within 0.131 ns at the slow corner and 0.051 ns at the fast one. The latency-free
+bounds read better through the views, in func and bypass at the slow corner by 1.742 ns on
+``dp_power_good``, 1.093 ns on ``rst_core_n`` and 1.003 ns on ``rst_sc_n``. In 1.1 the bound on
+``dp_power_good`` ends at the rail flag's clear (+1.848 ns flat), and the path on through the clear arc
+to egress is timed by ``make eco-rail-timing`` (+2.037 ns, run record "Release 1.1: the rail flag ECO").
+
+The pin check passes (236 LEF pins, 249 shapes, each with its shape and label in the GDS). The
+generated UPF reads with every name resolved::
+
+   cells on VDD: 10574
+   cells on VDD_SW: 124354
+   cells whose supply is not their domain's primary supply: 0
+   isolation ISO_DP of PD_DP: signal eco_net_05973, sense low, clamp 0, location parent
+     eco_net_05973: net of the netlist, driven by _06405_ in PD_TOP on VDD, at pin A of the valid bit's clamp
+   handoff_upf: PASS
+
+The five cells of the ECO are the only change on VDD (10,569 in 1.0), and the isolation signal is the
+ECO's clamp enable net.
+
 Still open
 ----------
 
