@@ -156,7 +156,11 @@ def main():
             output += [f"  {name}" for name in elements]
             output.append("}")
         elif re.match(r"set_isolation\s", line):
-            output += [f"# {rtl_signal} of the RTL is net {signal} here, at pin {enable[0]} of {valid_gate}", line]
+            output += [f"# {rtl_signal} of the RTL is net {signal} here, at pin {enable[0]} of {valid_gate}, driven by",
+                       f"# {signal_driver} in the always-on strip", line]
+        elif "ANDed with the dp_power_good pin" in line:
+            # flow/frc.upf is release 1.0's and names 1.0's enable; the driver above says what this netlist has
+            output.append(line.replace(", from an always-on flop ANDed with the dp_power_good pin,", ""))
         elif f"-isolation_signal {rtl_signal} " in line:
             output.append(line.replace(f"-isolation_signal {rtl_signal} ", f"-isolation_signal {signal_word} "))
             replaced += 1
