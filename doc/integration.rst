@@ -48,8 +48,8 @@ File                       Content
 ``frc_pg.v``               the final netlist with supply connections (VDD, VDD_SW, VSS), for
                            power-aware integration
 ``frc_MODE.sdc``           standalone constraints of each mode (func, bypass, shift)
-``frc.upf``                power intent: domains PD_TOP and PD_DP (``u_dp``), the isolation in the
-                           strip (names of the RTL, see Open items)
+``frc.upf``                power intent: domains PD_TOP and PD_DP (the cells on VDD_SW), the isolation
+                           in the strip, generated for the flat netlist from ``flow/frc.upf``
 ``pins.txt``               in ``handoff.work``, the check of every abstract pin against the GDS's pin
                            shapes and labels, both ways (PASS in run handoff 1.1)
 =========================  ===========================================================================
@@ -378,11 +378,14 @@ without a mode), where both are free. The top has to time them again, with the t
 Open items
 ----------
 
-Release 1.1 closes three items of release 1.0's notes. A pulse on ``dp_power_good`` of any length in
+Release 1.1 closes four items of release 1.0's notes. A pulse on ``dp_power_good`` of any length in
 LOADING or FUNCTIONAL is now reported and ends the transmit (The load switch). The read-back now covers
 every mode and corner. The check of the abstract's pins against the GDS passes, and it was seen to fail
 on a copy of the abstract with one pin moved 10 um (run record "Hand-off views", section "Pins of the
-abstract against the GDS").
+abstract against the GDS"). The hand-off UPF is now written for the flat netlist by
+``scripts/handoff_upf.py``: the switched domain lists the 124,354 cells on VDD_SW and the isolation
+signal is the clamp enable's net (``eco_net_05973`` in 1.1), and the router reads it with every name
+resolved (``make handoff-upf``, run handoff 1.1). Only the router has read it.
 
 These stay open:
 
@@ -393,11 +396,6 @@ These stay open:
 * The three latency-free bounds read up to 1.74 ns better through the views than in the block, because a
   Liberty arc cannot carry a bound that ignores the clock latency (Port budgets). The standalone
   constraints are exact only at the corner named for each side.
-* ``make handoff-upf`` fails. The UPF names the domain element ``u_dp`` and the isolation signal
-  ``dp_open``, which are names of the RTL, and the flat netlist has neither (run record "Hand-off
-  views", section "Power intent on the hand-off netlist", on release 1.0's layout). The target was not
-  run on 1.1's views, whose netlist is flat as well and has no net ``dp_open``. The UPF is release 1.0's
-  file, and its comment still describes 1.0's clamp enable, taken from the pin.
 * The four-state power simulation has no delays, so glitches at the clamps and the synchronizer's
   metastability are not simulated.
 * The abstract was not checked against the GDS by a DRC or LVS of a top, and the netlist with supplies
