@@ -137,11 +137,13 @@ eco_routed_lane() {
   {
     step eco_equivalence make --no-print-directory -o build/frc_eco/synth/frc.v -o build/frc_eco/final.v \
       eco-equivalence
-    step eco_power_sim make --no-print-directory -o build/frc_eco/final.v -o build/frc_eco/final.def eco-power-sim
+    step eco_power_sim make --no-print-directory -o build/frc_eco/final.v -o build/frc_eco/final.def \
+      -o build/frc_eco/src.done eco-power-sim
   } &
   local equivalence=$!
   step eco_rail_timing make --no-print-directory -o build/frc_eco/final.def eco-rail-timing
-  step eco_scan_walk make --no-print-directory -o build/frc_eco/final.def eco-scan-walk
+  step eco_scan_walk make --no-print-directory -o build/frc_eco/final.def -o build/frc_eco/scan_chains.txt \
+    eco-scan-walk
   wait "$routed" "$equivalence"
 }
 
