@@ -47,13 +47,7 @@ reason = "the scan flops are swapped in after the floorplan and stitched after t
 scheme = "other"
 from = ["dp_power_good"]
 to = ["u_ingress.u_rail_flag.good_q"]
-reason = "rail status from the external load switch, asynchronous: its fall clears the rail flag, which only clk_core edges set again, and only while the power controller expects no rail and the clamp enable is low. The flag feeds the power controller's two-flop synchronizer and the clamp enable, which must close the clamps at the fall with no clock edge, so it is one flop and not a reset synchronizer's chain. The bench's short-fall runs, the always-on unit test and the power-down simulation test it"
-
-[[crossing]]
-scheme = "other"
-from = ["dp_power_good"]
-to = ["u_egress.egress_valid", "u_egress.egress_last", "u_egress.egress_txfirst", "u_egress.egress_data"]
-reason = "the rail status clears the rail flag, which closes the clamps with no clock edge, so the egress input registers may sample its fall; they are read only by clk_core logic at the next edge, so they resolve within one cycle before any pointer or buffer write uses them"
+reason = "rail status from the external load switch, asynchronous: its fall clears the rail flag, which only clk_core edges set again, and only while the power controller expects no rail and the clamp enable is low. The flag feeds the power controller's two-flop synchronizer and the clamp enable, which must close the clamps at the fall with no clock edge, so it is one flop and not a reset synchronizer's chain. Through the clamps its fall may be sampled by the egress input registers, which are read only by clk_core logic at the next edge and so resolve within one cycle before any pointer or buffer write uses them. The bench's short-fall runs, the always-on unit test and the power-down simulation test it"
 
 [[crossing]]
 scheme = "synchroniser"
