@@ -533,7 +533,11 @@ ECO_SIGNOFF_OUT := build/signoff/frc_eco
 eco-scan-walk: $(ECO)/final.def $(ECO)/scan_chains.txt
 	SOURCE=$(ECO) WORK=$(ECO)/scan_walk scripts/scan_walk.sh
 
-eco-ir: $(ECO)/final.def
+# The final stage of 1.0 writes 6_final.sdc as a copy of 6_1_fill.sdc, which the ECO's final report does not
+$(ECO_RESULTS)/6_final.sdc: $(ECO)/layout.done
+	cp $(ECO_RESULTS)/6_1_fill.sdc $@
+
+eco-ir: $(ECO)/final.def $(ECO_RESULTS)/6_final.sdc
 	$(call ir_solve,$(ECO),$(ECO_FLOW),$(ECO_SIGNOFF_OUT))
 	cat $(ECO)/ir_drop.txt
 
