@@ -13,3 +13,17 @@ frc,setup_slack_ns,0.14091
 frc,synth_cells,114995
 frc,timed_endpoints,101178
 frc,wire_length_um,6.65133e+06
+frc_eco,bench_transmit_cycles,12365
+frc_eco,cell_area_um2,2.13126e+06
+frc_eco,core_area_um2,5.25537e+06
+frc_eco,die_area_um2,5.35823e+06
+frc_eco,excepted_endpoints,392
+frc_eco,exceptions,18
+frc_eco,hold_slack_ns,0.090899
+frc_eco,max_delays_ns,60.667
+frc_eco,period_ns,8
+frc_eco,power_mw,187.7
+frc_eco,setup_slack_ns,0.14091
+frc_eco,synth_cells,114616
+frc_eco,timed_endpoints,101185
+frc_eco,wire_length_um,6.65176e+06
