@@ -442,3 +442,27 @@ that of the placed instances, macros included, and its share of the core.
      - not recorded
      - router 0
      - as release 1.0, 5 cells added
+   * - :doc:`eco_rail_flag`, run H, release 1.0 (clean clone of 7432e61, ``make signoff --record``)
+     - GDS and whole sign-off: SIGNOFF PASS, 28 passed; scan walk, IR solve and power-down simulation pass
+     - +0.141
+     - 0
+     - +0.100
+     - none
+     - router 0, deck 0
+     - 134,956 placed cells, final DEF as run F byte for byte
+   * - :doc:`eco_rail_flag`, run H, release 1.1 (same run)
+     - ECO stage and whole sign-off: SIGNOFF FAIL, 28 passed, crossings failed on a configuration entry that matched nothing (corrected after); scan walk, power-down simulation and SRAM supply check pass
+     - +0.141
+     - 0
+     - +0.091
+     - none
+     - router 0, deck 0
+     - 134,961 placed cells, 5 logic cells added, none moved, 20 nets rerouted
+   * - :doc:`handoff`, run handoff 1.1 (ECO layout of run H)
+     - hand-off views read back in every mode and corner, pin check and UPF read pass
+     - see record
+     - none
+     - see record
+     - none
+     - none
+     - as release 1.1
