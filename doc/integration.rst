@@ -389,10 +389,11 @@ resolved (``make handoff-upf``, run handoff 1.1). Only the router has read it.
 
 These stay open:
 
-* Release 1.1 is not signed off as a whole. Its layout passes the ECO sign-off's placement, structure,
-  antenna, equivalence, frozen, electrical, slack, clocks and routing checks, but its crossings check
-  fails on the rail flag's entry, and sign-off's DRC, LVS, grid, IR, power, bench and gate-level
-  simulation checks were not run in those tries (run record "Layout of release 1.1", section Sign-off).
+* Release 1.1 is not signed off yet. In run H, a clean-checkout ``make signoff`` of both releases,
+  28 of its sign-off checks passed, DRC, LVS, IR, power and gate-level simulation among them, and
+  crossings failed on a configuration entry that matched no crossing. The entry is removed and crossings
+  passes on the same layout, but the whole run and the ``--release`` run with the corrected
+  configuration are still to be made (run record "Release 1.1: the rail flag ECO").
 * The three latency-free bounds read up to 1.74 ns better through the views than in the block, because a
   Liberty arc cannot carry a bound that ignores the clock latency (Port budgets). The standalone
   constraints are exact only at the corner named for each side.
