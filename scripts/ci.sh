@@ -9,13 +9,12 @@ cd "$(dirname "$0")/.."
 # sign-off on the RTL 4 and the early run 3, then on the routed layout sign-off 8, the equivalence 3
 # and the scan shift 4 (its own setting). A routed sign-off run needs up to about 30 GB.
 # Release 1.1's checks on its RTL take 3. Its layout takes the flow's 6 once 1.0 is routed, while
-# 1.0's routed sign-off spends most of its time in one long routing check, and its checks then take 4.
+# 1.0's routed sign-off spends most of its time in one long routing check.
 flow_threads=${CI_FLOW_THREADS:-6}
 function_jobs=${CI_FUNCTION_JOBS:-4}
 early_jobs=${CI_EARLY_JOBS:-3}
 routed_jobs=${CI_ROUTED_JOBS:-8}
 eco_function_jobs=${CI_ECO_FUNCTION_JOBS:-3}
-eco_routed_jobs=${CI_ECO_ROUTED_JOBS:-4}
 
 logs=build/ci
 rm -rf "$logs"
@@ -111,9 +110,11 @@ eco_lane() {
     --only lock,design,bench,coverage,mutants
 }
 
-# Release 1.1's layout on 1.0's routed database, then its frozen, slack and equivalence checks, the scan
-# shift and the power-down simulation with the short fall. make is told not to remake 1.0's layout.
-eco_routed_steps="eco_layout eco_signoff_routed eco_equivalence eco_rail_timing eco_scan_walk eco_power_sim"
+# Release 1.1's layout on 1.0's routed database, then its equivalence, the rail bound through the flag's
+# clear and the power-down simulation with the short fall. make is told not to remake 1.0's layout.
+# Its frozen and slack checks and its scan shift run in make signoff: beside 1.0's routed checks they
+# took CI to 2,996 s, over the 45-minute bound.
+eco_routed_steps="eco_layout eco_equivalence eco_rail_timing eco_power_sim"
 eco_routed_lane() {
   while [ ! -f "$logs/eco_synth.result" ]; do
     sleep 5
@@ -126,14 +127,11 @@ eco_routed_lane() {
   fi
   step eco_layout make --no-print-directory -o build/frc/final.done eco THREADS="$flow_threads"
   if ! passed eco_layout; then
-    for name in eco_signoff_routed eco_equivalence eco_rail_timing eco_scan_walk eco_power_sim; do
+    for name in eco_equivalence eco_rail_timing eco_power_sim; do
       not_run "$name" "eco_layout failed"
     done
     return
   fi
-  step eco_signoff_routed config_step signoff/frc_eco.toml build/ci_eco_routed "$eco_routed_jobs" \
-    --only frozen,goals,placement,parasitics,slack &
-  local routed=$!
   {
     step eco_equivalence make --no-print-directory -o build/frc_eco/synth/frc.v -o build/frc_eco/final.v \
       eco-equivalence
@@ -142,9 +140,56 @@ eco_routed_lane() {
   } &
   local equivalence=$!
   step eco_rail_timing make --no-print-directory -o build/frc_eco/final.def eco-rail-timing
-  step eco_scan_walk make --no-print-directory -o build/frc_eco/final.def -o build/frc_eco/scan_chains.txt \
-    eco-scan-walk
-  wait "$routed" "$equivalence"
+  wait "$routed" "$equivalence" "$scan_walk"
+}
+
+# Release 1.1 on its patched RTL: the copy and its synthesis, the always-on unit test, the new tests'
+# catch of release 1.0's RTL, then bench, coverage and mutants
+eco_lane() {
+  step eco_synth make --no-print-directory eco-synth
+  if ! passed eco_synth; then
+    for name in eco_units eco_tests_release eco_function; do
+      not_run "$name" "eco_synth failed"
+    done
+    return
+  fi
+  step eco_units sh build/frc_eco/src/tests/units/run_aon.sh
+  step eco_tests_release make --no-print-directory eco-tests-1.0
+  step eco_function config_step signoff/frc_eco.toml build/ci_eco_function "$eco_function_jobs" \
+    --only lock,design,bench,coverage,mutants
+}
+
+# Release 1.1's layout on 1.0's routed database, then its equivalence, the rail bound through the flag's
+# clear and the power-down simulation with the short fall. make is told not to remake 1.0's layout.
+# Its frozen and slack checks and its scan shift run in make signoff: beside 1.0's routed checks they
+# took CI to 2,996 s, over the 45-minute bound.
+eco_routed_steps="eco_layout eco_equivalence eco_rail_timing eco_power_sim"
+eco_routed_lane() {
+  while [ ! -f "$logs/eco_synth.result" ]; do
+    sleep 5
+  done
+  if ! passed eco_synth; then
+    for name in $eco_routed_steps; do
+      not_run "$name" "eco_synth failed"
+    done
+    return
+  fi
+  step eco_layout make --no-print-directory -o build/frc/final.done eco THREADS="$flow_threads"
+  if ! passed eco_layout; then
+    for name in eco_equivalence eco_rail_timing eco_power_sim; do
+      not_run "$name" "eco_layout failed"
+    done
+    return
+  fi
+  {
+    step eco_equivalence make --no-print-directory -o build/frc_eco/synth/frc.v -o build/frc_eco/final.v \
+      eco-equivalence
+    step eco_power_sim make --no-print-directory -o build/frc_eco/final.v -o build/frc_eco/final.def \
+      -o build/frc_eco/src.done eco-power-sim
+  } &
+  local equivalence=$!
+  step eco_rail_timing make --no-print-directory -o build/frc_eco/final.def eco-rail-timing
+  wait "$equivalence"
 }
 
 # Full-size flow, with the checks of each layout beside the next stage
