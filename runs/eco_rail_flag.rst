@@ -168,3 +168,30 @@ What failed or went unchecked
 * The flag's clear cut from the pin (the first broken copy of the power-down simulation) fails at the
   first power-up, before the short fall is reached, so a second copy, with the flag set again at every
   edge, shows the short fall itself caught.
+
+CI
+--
+
+A clean clone at commit c91c552, run as CI runs it (``.ci/run`` with an empty HOME), took 2,996 s,
+over the 45-minute bound. Every step passed but one: release 1.1's routed sign-off step, which asked
+for ``goals`` without the bench, so the locked goal ``bench_transmit_cycles`` had no figure (its frozen,
+placement, parasitics and slack checks passed). The ECO's steps stretched 1.0's routed sign-off checks
+from 1,423 s to 2,240 s::
+
+   step               result  start_s  seconds
+   flow_route         pass        197      559
+   signoff_routed     pass        756     2240
+   eco_function       pass        117      828
+   eco_layout         pass        756      128
+   eco_signoff_routed FAIL        884     1249
+   eco_equivalence    pass        884     1083
+   eco_rail_timing    pass        884        9
+   eco_scan_walk      pass        893      788
+   eco_power_sim      pass       1967      236
+   wall time 2996 s
+
+CI now leaves 1.1's frozen and slack checks and its scan shift to ``make signoff`` (run H ran them) and
+keeps 1.1's synthesis, unit test, the new tests' catch of 1.0, bench, coverage, mutants, ECO stage,
+equivalence, rail bound and power-down simulation. That trimmed CI has not been run as a whole yet, so
+its time is not known; the steps it dropped took about 2,000 s of four to six threads beside the routing
+check.
