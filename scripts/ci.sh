@@ -140,55 +140,6 @@ eco_routed_lane() {
   } &
   local equivalence=$!
   step eco_rail_timing make --no-print-directory -o build/frc_eco/final.def eco-rail-timing
-  wait "$routed" "$equivalence" "$scan_walk"
-}
-
-# Release 1.1 on its patched RTL: the copy and its synthesis, the always-on unit test, the new tests'
-# catch of release 1.0's RTL, then bench, coverage and mutants
-eco_lane() {
-  step eco_synth make --no-print-directory eco-synth
-  if ! passed eco_synth; then
-    for name in eco_units eco_tests_release eco_function; do
-      not_run "$name" "eco_synth failed"
-    done
-    return
-  fi
-  step eco_units sh build/frc_eco/src/tests/units/run_aon.sh
-  step eco_tests_release make --no-print-directory eco-tests-1.0
-  step eco_function config_step signoff/frc_eco.toml build/ci_eco_function "$eco_function_jobs" \
-    --only lock,design,bench,coverage,mutants
-}
-
-# Release 1.1's layout on 1.0's routed database, then its equivalence, the rail bound through the flag's
-# clear and the power-down simulation with the short fall. make is told not to remake 1.0's layout.
-# Its frozen and slack checks and its scan shift run in make signoff: beside 1.0's routed checks they
-# took CI to 2,996 s, over the 45-minute bound.
-eco_routed_steps="eco_layout eco_equivalence eco_rail_timing eco_power_sim"
-eco_routed_lane() {
-  while [ ! -f "$logs/eco_synth.result" ]; do
-    sleep 5
-  done
-  if ! passed eco_synth; then
-    for name in $eco_routed_steps; do
-      not_run "$name" "eco_synth failed"
-    done
-    return
-  fi
-  step eco_layout make --no-print-directory -o build/frc/final.done eco THREADS="$flow_threads"
-  if ! passed eco_layout; then
-    for name in eco_equivalence eco_rail_timing eco_power_sim; do
-      not_run "$name" "eco_layout failed"
-    done
-    return
-  fi
-  {
-    step eco_equivalence make --no-print-directory -o build/frc_eco/synth/frc.v -o build/frc_eco/final.v \
-      eco-equivalence
-    step eco_power_sim make --no-print-directory -o build/frc_eco/final.v -o build/frc_eco/final.def \
-      -o build/frc_eco/src.done eco-power-sim
-  } &
-  local equivalence=$!
-  step eco_rail_timing make --no-print-directory -o build/frc_eco/final.def eco-rail-timing
   wait "$equivalence"
 }
 
