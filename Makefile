@@ -398,6 +398,14 @@ handoff-pins: $(HANDOFF)/frc.lef $(HANDOFF)/frc.gds scripts/handoff_pins.py
 	  > $(HANDOFF_WORK)/pins.txt || { cat $(HANDOFF_WORK)/pins.txt; exit 1; }
 	cat $(HANDOFF_WORK)/pins.txt
 
+# The abstract's antenna figures as the router reads them
+.PHONY: handoff-antenna
+handoff-antenna: $(HANDOFF)/frc.lef scripts/handoff_antenna.py
+	mkdir -p $(HANDOFF_WORK)
+	openroad -python -no_splash scripts/handoff_antenna.py $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  $(HANDOFF)/frc.lef > $(HANDOFF_WORK)/antenna.txt || { cat $(HANDOFF_WORK)/antenna.txt; exit 1; }
+	cat $(HANDOFF_WORK)/antenna.txt
+
 # The power intent read by the router on the hand-off netlist, with its names resolved there. HANDOFF_UPF
 # may name another file to read in its place.
 HANDOFF_UPF ?= $(HANDOFF)/frc.upf

@@ -31,7 +31,8 @@ Views
 ``make handoff HANDOFF_BUILD=build/frc_eco`` writes the views of release 1.1 into
 ``build/frc_eco/handoff`` from the ECO layout. Without ``HANDOFF_BUILD`` the same targets take release
 1.0's layout in ``build/frc``. ``make handoff-readback`` reads the abstract and the Liberty views back
-in a small wrapper, and ``make handoff-pins`` checks the abstract's pins against the GDS.
+in a small wrapper, ``make handoff-pins`` checks the abstract's pins against the GDS, and
+``make handoff-antenna`` reads its antenna figures as a top's router does.
 
 =========================  ===========================================================================
 File                       Content
@@ -39,7 +40,9 @@ File                       Content
 ``frc.gds``                the final GDS with the SRAMs merged
 ``frc.lef``                abstract: signal pins, Metal1 to Metal5 blocked over the whole block,
                            TopMetal1 and TopMetal2 blocked at the block's own straps, supply pins at
-                           the feed points
+                           the feed points; every signal pin with its antenna figures (gate area on
+                           inputs, diffusion area on outputs, the block's own metal by layer), checked
+                           by ``make handoff-antenna`` (PASS on both releases, run J)
 ``frc_CORNER.lib``         timing view of each corner (slow, typ, fast) in func, one cell ``frc``, for
                            the chip's functional timing (func and bypass)
 ``frc_shift_CORNER.lib``   test view of each corner in shift

@@ -458,6 +458,31 @@ generated UPF reads with every name resolved::
 The five cells of the ECO are the only change on VDD (10,569 in 1.0), and the isolation signal is the
 ECO's clamp enable net.
 
+Antenna figures of the abstract
+-------------------------------
+
+The router's abstract already carries antenna figures on every signal pin, and ``scripts/handoff_lef.py``
+keeps them: on an input the gate area that the pin reaches and the largest cumulative ratios, on an
+output the driver's diffusion area, and on both the block's own metal and cut area by layer
+(``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALCUTAREA``). A top's antenna check and repair therefore
+count the block's side of each net. ``make handoff-antenna`` (``scripts/handoff_antenna.py``) reads the
+abstract into OpenROAD, as a top would, and fails if any signal input has no gate area or any signal
+output no diffusion area.
+
+It was run on the abstracts of both layouts of clean-checkout run J (commit e1985ab: 1.0's final DEF
+sha256 a134fdae..., 1.1's 67e8ccb6...), each written by ``make handoff-antenna HANDOFF_BUILD=...`` on a
+copy of that build's results, and passed on both with the same figures::
+
+   handoff_antenna: 88 signal inputs, gate area 0.1092 to 1.4508 um2; 145 signal outputs, diffusion area 0.7068 to 0.7086 um2
+   handoff_antenna: PASS, every signal input has a gate area and every signal output a diffusion area
+
+``dp_power_good`` reads a gate area of 0.7254 um2 in both releases, since the ECO changed no cell on
+the pin's own net. On a copy of 1.0's abstract with the gate area line of ``dp_power_good`` taken out it
+failed, exit 1::
+
+   handoff_antenna: input dp_power_good has no gate area
+   handoff_antenna: FAIL, 1 pins without their antenna figure
+
 Still open
 ----------
 
