@@ -188,6 +188,25 @@ macro-supplies: $(BUILD)/final.done
 	$(call FLOW_CMD,$(FLOW_WORK)) run RUN_SCRIPT=$(CURDIR)/scripts/check_macro_supplies.tcl \
 	  RUN_LOG_NAME_STEM=6_macro_supplies
 
+# Antenna check of the final GDS with a stricter copy of the kit's antenna deck, written at run time, in
+# which a driver or diode protects a gate only from the layer that joins it on (about 30 minutes on four
+# threads). eco-antenna-strict checks release 1.1's GDS, and antenna-strict-bad passes only if the check
+# fails on a small GDS whose gate the kit's own deck takes as protected by a driver joined on Metal2.
+ANTENNA_THREADS := 4
+.PHONY: antenna-strict eco-antenna-strict antenna-strict-bad
+antenna-strict: $(BUILD)/final.done
+	scripts/antenna_strict.sh $(BUILD)/final.gds frc $(BUILD)/antenna_strict $(ANTENNA_THREADS)
+
+antenna-strict-bad:
+	mkdir -p build/antenna_bad
+	python3 scripts/antenna_bad_gds.py $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	  build/antenna_bad/antenna_bad.gds
+	if scripts/antenna_strict.sh build/antenna_bad/antenna_bad.gds antenna_bad build/antenna_bad 2 \
+	  > build/antenna_bad/check.txt; then cat build/antenna_bad/check.txt; echo "antenna-strict-bad: the check passed a bad GDS"; exit 1; fi
+	cat build/antenna_bad/check.txt
+	grep -q "^antenna_report:   'Ant.b_Metal1': " build/antenna_bad/check.txt
+	@echo "antenna-strict-bad: PASS, the check failed the bad GDS on Ant.b_Metal1"
+
 # Pictures in doc/images: the routed layout, placement density, routing congestion and each rail's IR
 # drop, from the final layout and the voltage maps of the IR solve
 IMAGES := doc/images
@@ -552,6 +571,9 @@ eco-ir: $(ECO)/final.def $(ECO_RESULTS)/6_final.sdc
 eco-macro-supplies: $(ECO)/final.def
 	$(call FLOW_CMD,$(ECO_FLOW)) run RUN_SCRIPT=$(CURDIR)/scripts/check_macro_supplies.tcl \
 	  RUN_LOG_NAME_STEM=6_macro_supplies
+
+eco-antenna-strict: $(ECO)/final.def
+	scripts/antenna_strict.sh $(ECO)/final.gds frc $(ECO)/antenna_strict $(ANTENNA_THREADS)
 
 # Pictures of the area that the ECO changed, in release 1.0's layout and in 1.1's, with the new cells and
 # the rerouted nets highlighted

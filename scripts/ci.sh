@@ -70,6 +70,8 @@ units_lane() {
   step units_aon sh tests/units/run_aon.sh
   # The surviving commit register mutant, proved equivalent under the inputs of ingress
   step coef_commit_proof make --no-print-directory coef-commit-proof
+  # The stricter antenna check fails a small GDS that the kit's own deck passes
+  step antenna_strict_bad make --no-print-directory antenna-strict-bad
 }
 
 # Checks of the routed layout, side by side
@@ -189,7 +191,7 @@ eco=$!
 wait "$units" "$function" "$flow" "$eco"
 
 # Logs, then the table of steps
-steps="units_corr units_dp units_aon coef_commit_proof signoff_function flow_place signoff_early floorplan_check flow_route
+steps="units_corr units_dp units_aon coef_commit_proof antenna_strict_bad signoff_function flow_place signoff_early floorplan_check flow_route
   signoff_routed equivalence power_sim clock_gates scan_walk eco_synth eco_units eco_tests_release eco_function
   $eco_routed_steps"
 for name in $steps; do
