@@ -293,20 +293,20 @@ func and bypass read the func view, shift the shift view, each under the mode's 
 constraints. Worst slack of the clocked ports (every port but the three above) and the largest
 difference of any single port between wrapper and standalone (``readback/MODE_CORNER.txt``):
 
-======  ======  ==========================  ==========================  ====================
-Mode    Corner  Setup, flat / standalone /  Hold, flat / standalone /   Largest wrapper -
-                wrapper                     wrapper                     standalone, setup / hold
-======  ======  ==========================  ==========================  ====================
-func    slow    +0.512 / +0.512 / +0.517    +0.335 / -0.818 / -0.805    -0.160 / +0.131
-func    typ     +1.593 / +1.057 / +1.063    +0.180 / -0.248 / -0.255    -0.115 / +0.081
-func    fast    +2.172 / +1.326 / +1.334    +0.070 / +0.069 / +0.065    -0.074 / +0.051
-bypass  slow    +0.512 / +0.512 / +0.517    +0.335 / -0.818 / -0.805    -0.160 / +0.131
-bypass  typ     +1.593 / +1.057 / +1.063    +0.180 / -0.248 / -0.255    -0.115 / +0.081
-bypass  fast    +2.172 / +1.326 / +1.334    +0.070 / +0.069 / +0.065    -0.074 / +0.051
-shift   slow    +32.731 / +32.731 / +32.736 +0.335 / -0.818 / -0.805    -0.160 / +0.131
-shift   typ     +34.162 / +33.327 / +33.331 +0.180 / -0.248 / -0.255    -0.115 / +0.081
-shift   fast    +34.991 / +33.691 / +33.694 +0.070 / +0.069 / +0.065    -0.074 / +0.051
-======  ======  ==========================  ==========================  ====================
+======  ======  ============================  ==========================  ========================
+Mode    Corner  Setup, flat / standalone /    Hold, flat / standalone /   Largest wrapper -
+                wrapper                       wrapper                     standalone, setup / hold
+======  ======  ============================  ==========================  ========================
+func    slow    +0.512 / +0.512 / +0.517      +0.335 / -0.818 / -0.805    -0.160 / +0.131
+func    typ     +1.593 / +1.057 / +1.063      +0.180 / -0.248 / -0.255    -0.115 / +0.081
+func    fast    +2.172 / +1.326 / +1.334      +0.070 / +0.069 / +0.065    -0.074 / +0.051
+bypass  slow    +0.512 / +0.512 / +0.517      +0.335 / -0.818 / -0.805    -0.160 / +0.131
+bypass  typ     +1.593 / +1.057 / +1.063      +0.180 / -0.248 / -0.255    -0.115 / +0.081
+bypass  fast    +2.172 / +1.326 / +1.334      +0.070 / +0.069 / +0.065    -0.074 / +0.051
+shift   slow    +32.731 / +32.731 / +32.736   +0.335 / -0.818 / -0.805    -0.160 / +0.131
+shift   typ     +34.162 / +33.327 / +33.331   +0.180 / -0.248 / -0.255    -0.115 / +0.081
+shift   fast    +34.991 / +33.691 / +33.694   +0.070 / +0.069 / +0.065    -0.074 / +0.051
+======  ======  ============================  ==========================  ========================
 
 The largest single difference is on ``s_axis_tdata[35]`` in every row. The worst port of each group is
 within 0.033 ns of the standalone figure, as in release 1.0. The standalone constraints are exact only
@@ -315,14 +315,14 @@ by the spread of the tree. No port is timed in the wrapper that the flat block l
 the scan outputs in func and bypass read "none" on both sides, and in shift they agree within 0.029 ns.
 The ports with latency-free bounds read better in the wrapper, by their worst slack:
 
-======  =======================  =======================  =======================
-Mode    dp_power_good,           rst_core_n,              rst_sc_n,
-        slow / typ / fast        slow / typ / fast        slow / typ / fast
-======  =======================  =======================  =======================
-func    +2.015 / +1.251 / +0.816 +1.094 / +0.707 / +0.487 +1.004 / +0.574 / +0.328
-bypass  +0.569 / +0.349 / +0.200 +1.094 / +0.707 / +0.487 +1.004 / +0.574 / +0.328
-shift   +1.985 / +1.218 / +0.793 +0.003 / +0.003 / +0.002 +0.140 / +0.007 / +0.007
-======  =======================  =======================  =======================
+======  =========================  =========================  =========================
+Mode    dp_power_good,             rst_core_n,                rst_sc_n,
+        slow / typ / fast          slow / typ / fast          slow / typ / fast
+======  =========================  =========================  =========================
+func    +2.015 / +1.251 / +0.816   +1.094 / +0.707 / +0.487   +1.004 / +0.574 / +0.328
+bypass  +0.569 / +0.349 / +0.200   +1.094 / +0.707 / +0.487   +1.004 / +0.574 / +0.328
+shift   +1.985 / +1.218 / +0.793   +0.003 / +0.003 / +0.002   +0.140 / +0.007 / +0.007
+======  =========================  =========================  =========================
 
 In shift both resets reach every register of their own domain through the test-mode multiplexers,
 which the shift view holds as the flat block does, and those paths are their worst. In bypass the flat

@@ -68,13 +68,13 @@ comes from the configuration, marker and coefficient banks and from the pipeline
 
 The project's IR solve at 1.25 times the workload (``make ir``, 233.5 mW):
 
-========  ==========  ============  ==================================  =========
-Rail      Power       Worst drop    Where                               Of 1.2 V
-========  ==========  ============  ==================================  =========
+========  ==========  ============  ===================================  =========
+Rail      Power       Worst drop    Where                                Of 1.2 V
+========  ==========  ============  ===================================  =========
 VDD       53.0 mW     14.96 mV      (13, 1,648) um, middle of the strip  1.25%
 VDD_SW    180.5 mW    9.71 mV       (251, 1,603) um, west edge           0.81%
-VSS       233.5 mW    9.98 mV       (47, 2,582) um                      0.83%
-========  ==========  ============  ==================================  =========
+VSS       233.5 mW    9.98 mV       (47, 2,582) um                       0.83%
+========  ==========  ============  ===================================  =========
 
 Sign-off's own solve gave 0.61% (7.3 mV) for the worst rail at the workload's power, against its limit
 of 1.6%.
@@ -245,7 +245,7 @@ The layout, density, congestion and IR pictures in ``doc/images`` were drawn fro
 ``make pictures``.
 
 Run G: the release run (commit b75cc8a, ``--release``)
------------------------------------------------------
+------------------------------------------------------
 
 In the same clone and build as run F, ``signoff run signoff/frc.toml --release --out
 build/signoff/frc_release -j 8`` took 3,012 s and compared its figures with run F's ``runs/signoff.csv``::
