@@ -13,7 +13,8 @@ The chip team integrates release 1.1. It is release 1.0's routed layout with one
 rail flag in the always-on strip (five cells and 18 rerouted nets), and grid vias over lane 3's output
 buffer (run record "Layout of release 1.1"). Outline, pins, feed points, clocks and scan chains are
 those of 1.0, apart from the one register that 1.1 adds to chain 0. Release 1.0 passes sign-off in
-every mode (README, Status). Release 1.1 is not signed off as a whole yet (Open items).
+every mode (README, Status), and so does release 1.1: its clean-checkout sign-off (run J, commit
+e1985ab) and its release run passed (run record "Release 1.1: the rail flag ECO").
 
 Every figure names its run. Run F is the clean-checkout sign-off run of release 1.0, commit b75cc8a
 (run record "Sign-off of the gated block"). Run handoff F wrote release 1.0's views from that layout
@@ -392,11 +393,6 @@ resolved (``make handoff-upf``, run handoff 1.1). Only the router has read it.
 
 These stay open:
 
-* Release 1.1 is not signed off yet. In run H, a clean-checkout ``make signoff`` of both releases,
-  28 of its sign-off checks passed, DRC, LVS, IR, power and gate-level simulation among them, and
-  crossings failed on a configuration entry that matched no crossing. The entry is removed and crossings
-  passes on the same layout, but the whole run and the ``--release`` run with the corrected
-  configuration are still to be made (run record "Release 1.1: the rail flag ECO").
 * The three latency-free bounds read up to 1.74 ns better through the views than in the block, because a
   Liberty arc cannot carry a bound that ignores the clock latency (Port budgets). The standalone
   constraints are exact only at the corner named for each side.

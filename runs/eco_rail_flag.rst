@@ -66,18 +66,27 @@ clock leaf and the two failures of the first sign-off try.
 Before and after
 ----------------
 
-Run H is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 7432e61 with an empty HOME,
-on 8 cores, 8,578 s in all. It built 1.0 to GDS (final DEF sha256 a134fdae..., the same bytes as run F),
-signed it off, ran the ECO stage and signed off 1.1. Both layouts were timed in func, bypass and shift at
-the slow, typical and fast corners. The IR figures of the last row are the project's own solve at 1.25
-times the workload; 1.1's is ``make eco-ir`` on the same layout, since run H stopped it on a missing
-constraints file that the ECO's results lacked (fixed in commit 136025f).
+Two clean-checkout runs of ``make signoff SIGNOFF_ARGS=--record``, each in a clean clone with an empty
+HOME on 8 cores, built 1.0 to GDS, signed it off, ran the ECO stage and signed off 1.1, then ran each
+layout's own checks (scan shift, IR solve, power-down simulation, and for 1.1 the SRAM supply check and
+the rail bound through the flag's clear). Both layouts were timed in func, bypass and shift at the slow,
+typical and fast corners.
+
+* Run H, commit 7432e61, 8,578 s: 1.0 passed; 1.1 failed crossings on a configuration entry (below).
+* Run J, commit e1985ab, with the corrected entry, about 3,480 s (03:21 to 04:19 by the log's times):
+  **SIGNOFF PASS on both**, 28 checks passed for 1.0 and 29 for 1.1 (``frozen`` applies to 1.1 alone),
+  and every own check passed. Run J built the same final DEFs byte for byte as run H (1.0 sha256
+  a134fdae..., 1.1 67e8ccb6...), and its ``--record`` wrote ``runs/signoff.csv`` with the same bytes as
+  run H's, so the committed file is the record of both runs.
+
+The figures below are run J's, and run H's were the same but for the verdict and the IR rows noted.
+The IR figures of the own solve are at 1.25 times the workload.
 
 ==============================  ==========================  ==========================
-Figure                          1.0 (run H)                 1.1 (run H)
+Figure                          1.0 (run J)                 1.1 (run J)
 ==============================  ==========================  ==========================
-sign-off verdict                PASS, 28 passed             FAIL, 28 passed, crossings
-                                                            failed (configuration)
+sign-off verdict                PASS, 28 passed             PASS, 29 passed (run H:
+                                                            FAIL on crossings)
 placed cells                    134,956                     134,961 (5 logic added,
                                                             10 fill out, 11 fill in)
 registers                       15,707                      15,708
@@ -90,16 +99,44 @@ hold, worst                     +0.100 ns (fast)            +0.091 ns (fast, the
 clock skew / port skew          0.278 / 0.142 ns            0.379 / 0.207 ns
 power of the workload           187.69 mW                   187.70 mW
 sign-off IR, worst rail         0.61% (7.27 mV)             0.61% (7.27 mV)
-own IR at 1.25 times, VDD       1.38% (16.53 mV)            1.38% (16.52 mV)
+own IR at 1.25 times, VDD       1.38% (16.53 mV)            1.38% (16.52 mV; in run H by
+                                                            ``make eco-ir`` afterwards)
 VDD_SW / VSS                    0.84% / 0.93%               0.84% / 0.93%
 SRAM supply shapes reached      1,820 of 1,824              1,824 of 1,824
 coverage lines / branches       99.76% / 99.65%             99.76% / 99.66%
 mutants all / control           100% / 100%                 100% / 100%
 router and DRC violations       0 / 0                       0 / 0
+walking-one shift               PASS, 12 chains             PASS, 12 chains
+power-down simulation           PASS, 4 runs                PASS, 5 runs with short_loss
+rail bound through the clear    not applicable              +2.037 ns, 131 endpoints
 ==============================  ==========================  ==========================
 
-The only failure of 1.1's run was a line of its configuration. The second ``dp_power_good`` crossing
-entry, into egress's input registers, matched no crossing::
+Release run of 1.1
+~~~~~~~~~~~~~~~~~~
+
+In run J's clone and build, ``signoff run signoff/frc_eco.toml --release --out
+build/signoff/frc_eco_release -j 8`` took 1,703 s and ended in **SIGNOFF PASS**, with the record check
+holding every recorded figure of ``runs/signoff.csv`` within its bars. The verdict lines of run J and
+of the release run (the clone holds no locked copy, so lock reads not applicable there;
+``signoff run ... --only lock`` in the project's own checkout passed for both configurations)::
+
+   run J, release 1.0:   SIGNOFF PASS frc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   run J, release 1.1:   PASS  crossings    9 of 9 items passed, 228 s
+                         PASS  frozen       7 of 7 items passed, 562 s
+                         PASS  goals        5 of 5 items passed, 0 s
+                         SIGNOFF PASS frc_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   release run of 1.1:   PASS  record       16 of 16 items passed, 0 s
+                         SIGNOFF PASS frc_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+**Release 1.1 is commit e1985ab, and it is signed off.** Its RTL patches, constraints, layout scripts
+and sign-off configurations are those of commit d9cf97a; the commits between them change records,
+documents, CI, and in the Makefile the copy of the ECO's constraints that the IR solve reads (136025f).
+
+Run H's failure
+~~~~~~~~~~~~~~~
+
+The only failure of 1.1's part of run H was a line of its configuration. The second ``dp_power_good``
+crossing entry, into egress's input registers, matched no crossing::
 
    FAIL  crossings    9 of 10 items passed, 473 s
            fail other/dp_power_good#2: dp_power_good, u_egress.egress_valid, ... : matches no crossing
@@ -107,21 +144,19 @@ entry, into egress's input registers, matched no crossing::
    SIGNOFF FAIL frc_eco (not signed off): 28 passed; failed: crossings
 
 Every path from the pin now passes the rail flag, so the first entry takes them all. That entry now
-carries the egress registers in its reason and the second is gone (commit d9cf97a).
-``signoff run signoff/frc_eco.toml --only crossings`` on the same layout then passed, 9 of 9 items.
-A whole clean-checkout run with the corrected configuration, and the ``--release`` run of 1.1, have not
-been made yet.
+carries the egress registers in its reason and the second is gone (commit d9cf97a). In run J,
+crossings passed 9 of 9 items on 1.1 and 10 of 10 on 1.0.
 
 Clock skew rose from 0.278 to 0.379 ns and port skew from 0.142 to 0.207 ns. The flag's clock pin sits
 on ``clknet_leaf_22_clk_core``, a net that also drives clock buffers of the level below, so the flag is
 clocked earlier than the registers around it, and sign-off's clock check passes with it.
 
-The project's own checks of 1.1's layout in run H: the walking-one shift passes on all 12 chains (chain 0
+The project's own checks of 1.1's layout in run J: the walking-one shift passes on all 12 chains (chain 0
 now 1,468 flops, the order file names all 15,708 scan flops), the power-down simulation passes all five
-runs including ``short_loss``, and the SRAM supply check finds every shape reached. The rail status bound
-through the flag's clear, ``make eco-rail-timing``, came later than run H's commit and was run on the
-same layout (final DEF sha256 67e8ccb6...): +2.037 ns. The ECO's netlist is proved equal to the patched
-RTL by ``make eco-equivalence`` (eqcheck exit 0, EQUIVALENT, 824 s with sign-off running beside it).
+runs including ``short_loss``, the SRAM supply check finds all 1,824 shapes reached, and the rail status
+bound through the flag's clear, ``make eco-rail-timing``, has +2.037 ns on 131 endpoints. The ECO's
+netlist is proved equal to the patched RTL by ``make eco-equivalence`` (eqcheck exit 0, EQUIVALENT,
+824 s with sign-off running beside it, on the same layout before run J; CI runs it at every landing).
 
 .. image:: ../doc/images/eco_area_1_0.png
    :width: 260
@@ -190,8 +225,8 @@ from 1,423 s to 2,240 s::
    eco_power_sim      pass       1967      236
    wall time 2996 s
 
-CI now leaves 1.1's frozen and slack checks and its scan shift to ``make signoff`` (run H ran them) and
-keeps 1.1's synthesis, unit test, the new tests' catch of 1.0, bench, coverage, mutants, ECO stage,
-equivalence, rail bound and power-down simulation. That trimmed CI has not been run as a whole yet, so
-its time is not known; the steps it dropped took about 2,000 s of four to six threads beside the routing
-check.
+CI now leaves 1.1's frozen and slack checks and its scan shift to ``make signoff`` (runs H and J ran
+them) and keeps 1.1's synthesis, unit test, the new tests' catch of 1.0, bench, coverage, mutants, ECO
+stage, equivalence, rail bound and power-down simulation. CI's own run of that trimmed set, on the
+landing of commit e1985ab, passed in 2,437 s: inside the 45-minute bound, and 10.6 minutes over the
+30-minute aim. Its step table was not kept, so which steps made up the time is not known from that run.

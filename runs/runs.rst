@@ -466,3 +466,35 @@ that of the placed instances, macros included, and its share of the core.
      - none
      - none
      - as release 1.1
+   * - :doc:`eco_rail_flag`, run J, release 1.0 (clean clone of e1985ab, ``make signoff --record``)
+     - GDS and whole sign-off: SIGNOFF PASS, 28 passed; scan walk, IR solve and power-down simulation pass
+     - +0.141
+     - 0
+     - +0.100
+     - none
+     - router 0, deck 0
+     - 134,956 placed cells, final DEF as runs F and H byte for byte
+   * - :doc:`eco_rail_flag`, run J, release 1.1 (same run)
+     - ECO stage and whole sign-off: SIGNOFF PASS, 29 passed; scan walk, IR solve, power-down simulation, SRAM supply check and rail bound pass
+     - +0.141
+     - 0
+     - +0.091
+     - none
+     - router 0, deck 0
+     - 134,961 placed cells, 5 logic cells added, none moved, 20 nets rerouted, final DEF as run H
+   * - :doc:`eco_rail_flag`, run J release, release 1.1 (run J's build)
+     - ``--release`` of ``signoff/frc_eco.toml``: SIGNOFF PASS, 30 passed, record within its bars
+     - as run J
+     - 0
+     - as run J
+     - none
+     - as run J
+     - as run J
+   * - :doc:`handoff`, antenna figures (run J's layouts)
+     - abstract of each release read into OpenROAD: every signal input has a gate area, every output a diffusion area
+     - none
+     - none
+     - none
+     - none
+     - none
+     - 88 inputs, 145 outputs
