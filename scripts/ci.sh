@@ -21,6 +21,12 @@ rm -rf "$logs"
 mkdir -p "$logs"
 started=$SECONDS
 
+# The layout and 1.0's routed sign-off checks are the longest chain of steps, so every step beside them
+# runs at a lower CPU priority (niceness 10), inherited by everything that it starts
+low_priority() {
+  renice -n 10 -p "$BASHPID" > /dev/null
+}
+
 # One step: its output goes to its own log, its verdict and times to a result file
 step() {
   local name=$1
@@ -83,6 +89,7 @@ routed_lane() {
   local routed=$!
 
   {
+    low_priority
     step equivalence make --no-print-directory -o build/frc/synth/frc.v -o build/frc/final.v equivalence
     # Four-state power-down and power-up of the final netlist, then the clock gate report
     step power_sim make --no-print-directory -o build/frc/final.v -o build/frc/final.def power-sim
@@ -90,7 +97,7 @@ routed_lane() {
   } &
   local equivalence=$!
 
-  step scan_walk make --no-print-directory -o build/frc/final.def scan-walk &
+  { low_priority; step scan_walk make --no-print-directory -o build/frc/final.def scan-walk; } &
   local scan_walk=$!
 
   wait "$routed" "$equivalence" "$scan_walk"
@@ -160,14 +167,14 @@ flow_lane() {
   # which writes into build/frc meanwhile, cannot change what they judge.
   mkdir -p build/ci_placed
   cp build/frc/placed.def build/ci_placed/placed.def
-  step signoff_early signoff_step build/ci_early "$early_jobs" --early build/ci_placed/placed.def &
+  { low_priority; step signoff_early signoff_step build/ci_early "$early_jobs" --early build/ci_placed/placed.def; } &
   local early=$!
-  step floorplan_check env DEF=build/ci_placed/placed.def openroad -no_init -exit scripts/check_floorplan.tcl &
+  { low_priority; step floorplan_check env DEF=build/ci_placed/placed.def openroad -no_init -exit scripts/check_floorplan.tcl; } &
   local floorplan=$!
 
   step flow_route make final THREADS="$flow_threads"
   if passed flow_route; then
-    eco_routed_lane &
+    { low_priority; eco_routed_lane; } &
     local eco_routed=$!
     routed_lane
     wait "$eco_routed"
@@ -179,14 +186,14 @@ flow_lane() {
   wait "$early" "$floorplan"
 }
 
-units_lane &
+{ low_priority; units_lane; } &
 units=$!
 # Bench, coverage and mutants on the RTL, which read no file of the flow
-step signoff_function signoff_step build/ci_function "$function_jobs" --only lock,design,bench,coverage,mutants &
+{ low_priority; step signoff_function signoff_step build/ci_function "$function_jobs" --only lock,design,bench,coverage,mutants; } &
 function=$!
 flow_lane &
 flow=$!
-eco_lane &
+{ low_priority; eco_lane; } &
 eco=$!
 wait "$units" "$function" "$flow" "$eco"
 
