@@ -230,3 +230,26 @@ them) and keeps 1.1's synthesis, unit test, the new tests' catch of 1.0, bench, 
 stage, equivalence, rail bound and power-down simulation. CI's own run of that trimmed set, on the
 landing of commit e1985ab, passed in 2,437 s: inside the 45-minute bound, and 10.6 minutes over the
 30-minute aim. Its step table was not kept, so which steps made up the time is not known from that run.
+
+The longest chain of steps is the layout followed by 1.0's routed sign-off checks, and in the run of
+commit c91c552 the steps beside it had stretched both (placement and routing 756 s, the routed checks
+2,240 s). Since commit b6741d1 every other step runs at niceness 10. A clean clone of b6741d1, run as CI
+runs it (``.ci/run`` with an empty HOME, nothing else running on the machine), then passed all 23 steps
+in 1,193 s (run CI K), with the stricter antenna check's bad-input step among them::
+
+   step               result  start_s  seconds
+   signoff_function   pass          0      567
+   flow_place         pass          0      111
+   flow_route         pass        111      205
+   signoff_routed     pass        316      877
+   equivalence        pass        316      583
+   scan_walk          pass        316      415
+   eco_function       pass         60      679
+   eco_layout         pass        316      121
+   eco_equivalence    pass        437      580
+   eco_power_sim      pass       1017      119
+   wall time 1193 s
+
+The machine that CI runs on may be slower or shared: the landing of e1985ab took 2,437 s there, and how
+much of the difference is the priorities and how much the machine is not known until CI runs this
+commit. 1.1's frozen and slack checks and its scan shift stay in ``make signoff``.
