@@ -498,3 +498,19 @@ that of the placed instances, macros included, and its share of the core.
      - none
      - none
      - 88 inputs, 145 outputs
+   * - :doc:`antenna_strict`, releases 1.0 and 1.1 (run J's GDS files)
+     - antenna rules of the GDS with a stricter copy of the kit's deck: no violation in either release; the bad GDS fails
+     - none
+     - none
+     - none
+     - none
+     - antenna 0 / 0
+     - as run J
+   * - :doc:`eco_rail_flag`, run CI K (clean clone of b6741d1, ``.ci/run``)
+     - all 23 CI steps pass in 1,193 s, the steps beside the longest chain at a lower priority
+     - as run J
+     - 0
+     - as run J
+     - none
+     - as run J
+     - as run J
