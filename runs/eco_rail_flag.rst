@@ -155,8 +155,9 @@ The project's own checks of 1.1's layout in run J: the walking-one shift passes 
 now 1,468 flops, the order file names all 15,708 scan flops), the power-down simulation passes all five
 runs including ``short_loss``, the SRAM supply check finds all 1,824 shapes reached, and the rail status
 bound through the flag's clear, ``make eco-rail-timing``, has +2.037 ns on 131 endpoints. The ECO's
-netlist is proved equal to the patched RTL by ``make eco-equivalence`` (eqcheck exit 0, EQUIVALENT,
-824 s with sign-off running beside it, on the same layout before run J; CI runs it at every landing).
+netlist is proved equal to the patched RTL by ``make eco-equivalence`` (the equivalence checker exited
+0, EQUIVALENT, 824 s with sign-off running beside it, on the same layout before run J; CI runs it at
+every landing, and it passed in run CI K).
 
 .. image:: ../doc/images/eco_area_1_0.png
    :width: 260
