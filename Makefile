@@ -600,3 +600,104 @@ eco-rail-timing: $(ECO)/final.def
 	$(call FLOW_CMD,$(ECO_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/rail_clear_timing.tcl RUN_LOG_NAME_STEM=6_rail_timing \
 	  FRC_REPORT=$(abspath $(ECO))/rail_clear_timing.txt $(if $(FRC_RAIL_BOUND),FRC_RAIL_BOUND=$(FRC_RAIL_BOUND))
 	cat $(ECO)/rail_clear_timing.txt
+
+# Release 2.0: release 1.1's netlist laid out anew on an outline of its own at the target utilization,
+# with spare cells for metal-only changes. Its layout settings in flow/frc_2 include 1.0's and change the
+# floorplan and the step after the first global placement. Releases 1.0 and 1.1 are not touched.
+R2 := build/frc_2
+R2_FLOW := $(R2)/flow
+R2_RESULTS := $(call FLOW_RESULTS,$(R2_FLOW))
+R2_REPORTS := $(call FLOW_REPORTS,$(R2_FLOW))
+FLOW_CMD_2 = $(call FLOW_CMD,$(1)) DESIGN_CONFIG=$(CURDIR)/flow/frc_2/config.mk
+R2_SETTINGS := flow/frc_2/config.mk flow/frc_2/spare_plan.tcl
+
+.PHONY: frc-2 frc-2-synth frc-2-place frc-2-grt
+frc-2: $(R2)/final.def $(R2)/final.v $(R2)/final.gds
+frc-2-synth: $(R2)/synth.v
+frc-2-place: $(R2)/place.done $(R2)/placed.def
+frc-2-grt: $(R2)/grt.done
+
+# Netlist: release 1.1's synthesis, with its inner stages for the equivalence check
+$(R2)/synth/frc.v: $(ECO)/synth/frc.v
+	rm -rf $(R2)/synth
+	mkdir -p $(R2)
+	cp -r $(ECO)/synth $(R2)/synth
+
+$(R2)/synth.v: $(R2)/synth/frc.v
+	cp $< $@
+
+$(R2)/keys/floorplan: $(R2)/synth/frc.v FORCE
+	$(call write_key,$(R2)/synth/frc.v $(FLOORPLAN_INPUTS) $(R2_SETTINGS) flow/frc_2/floorplan.tcl,$(TOOL_VERSIONS))
+
+$(R2)/floorplan.done: $(R2)/keys/floorplan
+	rm -f $@ $(R2)/place.done
+	mkdir -p $(R2_RESULTS)
+	cp $(R2)/synth/frc.v $(R2_RESULTS)/1_2_yosys.v
+	cp constraints/frc.sdc $(R2_RESULTS)/1_2_yosys.sdc
+	$(call FLOW_CMD_2,$(R2_FLOW)) do-1_synth do-floorplan
+	touch $@
+
+$(R2)/keys/place: $(R2)/floorplan.done FORCE
+	$(call write_key,$(R2)/keys/floorplan $(PLACE_INPUTS) $(R2_SETTINGS) flow/frc_2/spares.tcl,$(TOOL_VERSIONS))
+
+$(R2)/place.done: $(R2)/keys/place
+	rm -f $@
+	$(call FLOW_CMD_2,$(R2_FLOW)) do-place
+	cp $(R2_REPORTS)/scan_chains.txt $(R2)/scan_chains.txt
+	$(call FLOW_CMD_2,$(R2_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl RUN_LOG_NAME_STEM=3_timing \
+	  FRC_STAGE=3_place
+	$(call FLOW_CMD_2,$(R2_FLOW)) do-3_6_place_repair_timing
+	$(call FLOW_CMD_2,$(R2_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl RUN_LOG_NAME_STEM=3_6_timing \
+	  FRC_STAGE=3_6_place_repair_timing FRC_STAGE_SDC=3_place.sdc
+	touch $@
+
+$(R2)/placed.def: $(R2)/place.done flow/write_def.tcl
+	$(call FLOW_CMD_2,$(R2_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=3_def \
+	  FRC_STAGE=3_place FRC_DEF=$(abspath $@)
+
+$(R2)/keys/cts: $(R2)/place.done FORCE
+	$(call write_key,$(R2)/keys/place $(CTS_INPUTS) $(R2_SETTINGS),$(TOOL_VERSIONS))
+
+$(R2)/cts.done: $(R2)/keys/cts
+	rm -f $@
+	$(call FLOW_CMD_2,$(R2_FLOW)) do-cts
+	$(call FLOW_CMD_2,$(R2_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl RUN_LOG_NAME_STEM=4_timing \
+	  FRC_STAGE=4_cts FRC_TREE=1
+	$(call FLOW_CMD_2,$(R2_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=4_clock \
+	  FRC_STAGE=4_cts
+	touch $@
+
+$(R2)/keys/grt: $(R2)/cts.done FORCE
+	$(call write_key,$(R2)/keys/cts $(GRT_INPUTS) $(R2_SETTINGS),$(TOOL_VERSIONS))
+
+$(R2)/grt.done: $(R2)/keys/grt
+	rm -f $@
+	$(call FLOW_CMD_2,$(R2_FLOW)) do-grt
+	$(call FLOW_CMD_2,$(R2_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl RUN_LOG_NAME_STEM=5_1_timing \
+	  FRC_STAGE=5_1_grt FRC_TREE=1 FRC_ROUTED=1
+	touch $@
+
+$(R2)/keys/route: $(R2)/grt.done FORCE
+	$(call write_key,$(R2)/keys/grt $(ROUTE_INPUTS) $(R2_SETTINGS),$(TOOL_VERSIONS))
+
+$(R2)/route.done: $(R2)/keys/route
+	rm -f $@ $(R2)/final.done
+	$(call FLOW_CMD_2,$(R2_FLOW)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_THREADS)
+	touch $@
+
+$(R2)/keys/final: $(R2)/route.done FORCE
+	$(call write_key,$(R2)/keys/route $(FINAL_INPUTS) $(R2_SETTINGS),$(TOOL_VERSIONS))
+
+$(R2)/final.done: $(R2)/keys/final
+	rm -f $@
+	$(call FLOW_CMD_2,$(R2_FLOW)) do-finish do-gds
+	$(call FLOW_CMD_2,$(R2_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl RUN_LOG_NAME_STEM=6_timing \
+	  FRC_STAGE=6_1_fill FRC_TREE=1 FRC_EXTRACT=1
+	$(call FLOW_CMD_2,$(R2_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=6_clock \
+	  FRC_STAGE=6_1_fill FRC_EXTRACT=1
+	cp $(R2_RESULTS)/6_final.def $(R2)/final.def
+	cp $(R2_RESULTS)/6_final.v $(R2)/final.v
+	cp $(R2_RESULTS)/6_final.gds $(R2)/final.gds
+	touch $@
+
+$(R2)/final.gds $(R2)/final.def $(R2)/final.v: $(R2)/final.done
