@@ -701,3 +701,46 @@ $(R2)/final.done: $(R2)/keys/final
 	touch $@
 
 $(R2)/final.gds $(R2)/final.def $(R2)/final.v: $(R2)/final.done
+
+# Checks of release 2.0's layout with the scripts of 1.0 and 1.1: equivalence with the patched RTL, the
+# walking-one shift, the IR solve from 2.0's sign-off run, the power-down simulation with 1.1's bench and
+# its five runs, every SRAM supply shape reached, the rail bound through the flag's clear, and the spare map
+R2_SIGNOFF_OUT := build/signoff/frc_2
+
+.PHONY: frc-2-equivalence frc-2-scan-walk frc-2-ir frc-2-power-sim frc-2-macro-supplies frc-2-rail-timing \
+  frc-2-spares frc-2-checks
+frc-2-equivalence: $(R2)/synth/frc.v $(R2)/final.v
+	$(call eq_recipe,$(R2),$(ECO_RTL_FILES))
+
+frc-2-scan-walk: $(R2)/final.def
+	SOURCE=$(R2) WORK=$(R2)/scan_walk scripts/scan_walk.sh
+
+$(R2_RESULTS)/6_final.sdc: $(R2)/final.done
+
+frc-2-ir: $(R2)/final.def
+	$(call ir_solve,$(R2),$(R2_FLOW),$(R2_SIGNOFF_OUT))
+	cat $(R2)/ir_drop.txt
+
+frc-2-power-sim: $(ECO)/src.done $(R2)/final.v $(R2)/final.def
+	NETLIST=$(R2)/final.v DEF=$(R2)/final.def WORK=$(R2)/power SOURCES=$(ECO_SRC) \
+	  TESTS="$(ECO_POWER_RUNS)" scripts/power_sim.sh
+
+frc-2-macro-supplies: $(R2)/final.def
+	$(call FLOW_CMD_2,$(R2_FLOW)) run RUN_SCRIPT=$(CURDIR)/scripts/check_macro_supplies.tcl \
+	  RUN_LOG_NAME_STEM=6_macro_supplies
+
+frc-2-rail-timing: $(R2)/final.def
+	$(call FLOW_CMD_2,$(R2_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/rail_clear_timing.tcl RUN_LOG_NAME_STEM=6_rail_timing \
+	  FRC_REPORT=$(abspath $(R2))/rail_clear_timing.txt $(if $(FRC_RAIL_BOUND),FRC_RAIL_BOUND=$(FRC_RAIL_BOUND))
+	cat $(R2)/rail_clear_timing.txt
+
+frc-2-checks:
+	$(MAKE) --no-print-directory $(LAYOUTS_MADE) -o $(R2)/final.done -k frc-2-scan-walk frc-2-ir frc-2-power-sim \
+	  frc-2-macro-supplies frc-2-rail-timing frc-2-spares
+
+# Every spare of the plan in 2.0's final netlist and DEF, tied and placed in its domain, and the spare map
+# in doc/spare_map.rst. SPARE_NETLIST takes another netlist, such as a copy with a spare rewired.
+SPARE_NETLIST ?= $(R2)/final.v
+SPARE_MAP ?= doc/spare_map.rst
+frc-2-spares: $(SPARE_NETLIST) $(R2)/final.def flow/frc_2/spare_plan.tcl scripts/spare_map.py
+	python3 scripts/spare_map.py flow/frc_2/spare_plan.tcl $(SPARE_NETLIST) $(R2)/final.def $(SPARE_MAP)

@@ -42,7 +42,7 @@ How many and where
    pair_0 to 3   switched     each neighbor pair, one site a pair's band  gated     3 each    3 each
    ============  ===========  ==========================================  ========  ========  =====
 
-   That is 20 gate groups (160 gates) and 22 flops, 96 gates and 9 flops of them in the strip. The
+   That is 20 gate groups (160 gates) and 21 flops, 64 gates and 9 flops of them in the strip. The
    power controller's site is the largest, because the next known change is there (see below).
 
 How they are tied

@@ -86,8 +86,8 @@ workload = "test=workload,seed=1"
 # two taps on the north edge and two on the south edge over the strip, VDD_SW at four pads on the
 # east edge, and VSS beside each. Written by scripts/feed_points.py from the final DEF.
 sources.VDD = [["TopMetal2", 68.76, 68.84], ["TopMetal2", 68.76, 3218.84], ["TopMetal2", 186.12, 68.84], ["TopMetal2", 186.12, 3218.84]]
-sources.VDD_SW = [["TopMetal2", 1626.80, 443.84], ["TopMetal2", 1626.80, 1193.84], ["TopMetal2", 1626.80, 2018.84], ["TopMetal2", 1626.80, 2843.84]]
-sources.VSS = [["TopMetal2", 68.76, 31.34], ["TopMetal2", 68.76, 3256.34], ["TopMetal2", 186.12, 31.34], ["TopMetal2", 186.12, 3256.34], ["TopMetal2", 1626.80, 406.34], ["TopMetal2", 1626.80, 1231.34], ["TopMetal2", 1626.80, 2056.34], ["TopMetal2", 1626.80, 2881.34]]
+sources.VDD_SW = [["TopMetal2", 1612.40, 443.84], ["TopMetal2", 1612.40, 1193.84], ["TopMetal2", 1612.40, 2018.84], ["TopMetal2", 1612.40, 2843.84]]
+sources.VSS = [["TopMetal2", 68.76, 31.34], ["TopMetal2", 68.76, 3181.34], ["TopMetal2", 186.12, 31.34], ["TopMetal2", 186.12, 3181.34], ["TopMetal2", 1612.40, 406.34], ["TopMetal2", 1612.40, 1231.34], ["TopMetal2", 1612.40, 2056.34], ["TopMetal2", 1612.40, 2806.34]]
 
 # The kit's extra DRC rules take over an hour on this die
 [decks]

@@ -1,18 +1,18 @@
 # Spare cells of release 2.0
 
-# Sites: name, domain, cells that anchor it, clock, clusters, flops
+# Sites: name, domain, name prefixes of the cells that anchor it, clock, clusters, flops
 # Clusters of a site spread along the long side of its anchor cells. Each holds one gate group.
 set ::frc_spare_sites {
-  {power_ctrl   always_on {u_ingress.u_power_ctrl.*}                  clk_core 3 4}
-  {ingress      always_on {u_ingress.*}                               clk_core 1 2}
-  {bypass       always_on {u_bypass.*}                                clk_core 1 1}
-  {egress_write always_on {u_egress.pending_* u_egress.u_markers.*}   clk_core 1 1}
-  {egress_read  always_on {u_egress.u_read.*}                         clk_sc   1 1}
-  {clamps       always_on {u_clamp.*}                                 clk_core 1 0}
-  {pair_0       switched  {u_dp.g_pair\[0\].*}                          dp_clk   3 3}
-  {pair_1       switched  {u_dp.g_pair\[1\].*}                          dp_clk   3 3}
-  {pair_2       switched  {u_dp.g_pair\[2\].*}                          dp_clk   3 3}
-  {pair_3       switched  {u_dp.g_pair\[3\].*}                          dp_clk   3 3}
+  {power_ctrl   always_on {u_ingress.u_power_ctrl.}                   clk_core 3 4}
+  {ingress      always_on {u_ingress.}                                clk_core 1 2}
+  {bypass       always_on {u_bypass.}                                 clk_core 1 1}
+  {egress_write always_on {u_egress.pending_ u_egress.u_markers.}     clk_core 1 1}
+  {egress_read  always_on {u_egress.u_read.}                          clk_sc   1 1}
+  {clamps       always_on {u_clamp.}                                  clk_core 1 0}
+  {pair_0       switched  {u_dp.g_pair[0].}                            dp_clk   3 3}
+  {pair_1       switched  {u_dp.g_pair[1].}                            dp_clk   3 3}
+  {pair_2       switched  {u_dp.g_pair[2].}                            dp_clk   3 3}
+  {pair_3       switched  {u_dp.g_pair[3].}                            dp_clk   3 3}
 }
 
 # One gate group

@@ -21,12 +21,12 @@ dict set clock_nets dp_clk [[$dp_gate findITerm GCLK] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Centers of a site's clusters: its anchor cells cut along their long side into equal slices
-proc frc_cluster_centers {patterns clusters} {
+proc frc_cluster_centers {prefixes clusters} {
   set points {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [frc_plain_name [$inst getName]]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
+    foreach prefix $prefixes {
+      if {[string equal -length [string length $prefix] $prefix $name]} {
         set box [$inst getBBox]
         lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         break
@@ -34,7 +34,7 @@ proc frc_cluster_centers {patterns clusters} {
     }
   }
   if {[llength $points] < $clusters} {
-    utl::error FLW 921 "Spares: only [llength $points] cells match $patterns"
+    utl::error FLW 921 "Spares: only [llength $points] cells start with $prefixes"
   }
   set x_values [lsort -integer [lmap point $points {lindex $point 0}]]
   set y_values [lsort -integer [lmap point $points {lindex $point 1}]]
@@ -59,8 +59,6 @@ proc frc_cluster_centers {patterns clusters} {
 }
 
 # Cells
-# Spare gates and tie cells are dont-touch, so that repair neither removes nor sizes them. Spare flops
-# stay free, because a dont-touch flop stops the clock tree builder.
 set sites [dict create]
 foreach site $::frc_spare_sites {
   dict set sites [lindex $site 0] $site
@@ -83,9 +81,6 @@ foreach cell [frc_spare_cells] {
   }
   [$inst findITerm VSS] connect [$block findNet VSS]
   [$inst findITerm VDD] connect [$block findNet [expr {$domain eq "switched" ? "VDD_SW" : "VDD"}]]
-  if {$role ne "flop"} {
-    $inst setDoNotTouch 1
-  }
   dict lappend cluster_cells "$site $cluster" [list $inst $role $clock]
   dict incr created $role
 }
@@ -107,7 +102,6 @@ proc frc_tie_pins {ties pins} {
     }
     if {[$output getNet] eq "NULL"} {
       set net [odb::dbNet_create $block "[frc_plain_name [$tie getName]]_net"]
-      $net setDoNotTouch 1
       $output connect $net
     }
     $pin connect [$output getNet]
@@ -149,6 +143,22 @@ dict for {key members} $cluster_cells {
   }
   frc_tie_pins $low_ties $low_pins
   frc_tie_pins $high_ties $high_pins
+}
+# Spare gates, tie cells and tie nets are dont-touch, so that repair neither removes nor sizes them. Spare
+# flops stay free, because a dont-touch flop stops the clock tree builder.
+dict for {key members} $cluster_cells {
+  foreach member $members {
+    lassign $member inst role
+    if {$role eq "flop"} {
+      continue
+    }
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
 }
 puts "Spares: [dict get $created gate] gates, [dict get $created flop] flops,\
   [dict get $created tie_low] tie-low and [dict get $created tie_high] tie-high cells at [dict size $sites] sites"
