@@ -600,3 +600,9 @@ eco-rail-timing: $(ECO)/final.def
 	$(call FLOW_CMD,$(ECO_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/rail_clear_timing.tcl RUN_LOG_NAME_STEM=6_rail_timing \
 	  FRC_REPORT=$(abspath $(ECO))/rail_clear_timing.txt $(if $(FRC_RAIL_BOUND),FRC_RAIL_BOUND=$(FRC_RAIL_BOUND))
 	cat $(ECO)/rail_clear_timing.txt
+
+# Release 1.0's and 1.1's RTL, patches, constraints, layout scripts and settings and sign-off configurations
+# against the manifest of commit e1985ab. FROZEN_ROOT=DIR checks another tree.
+.PHONY: releases-frozen
+releases-frozen:
+	scripts/releases_frozen.sh
