@@ -73,7 +73,9 @@ fi
 
 if [ "$status" -eq 0 ]; then
   echo "releases-frozen: PASS, $listed files as at commit $commit"
-else
+elif [ "$differ" -gt 0 ]; then
   echo "releases-frozen: FAIL, $differ of $listed files changed, missing or unreadable"
+else
+  echo "releases-frozen: FAIL, the manifest itself is wrong"
 fi
 exit "$status"
