@@ -744,3 +744,9 @@ SPARE_NETLIST ?= $(R2)/final.v
 SPARE_MAP ?= doc/spare_map.rst
 frc-2-spares: $(SPARE_NETLIST) $(R2)/final.def flow/frc_2/spare_plan.tcl scripts/spare_map.py
 	python3 scripts/spare_map.py flow/frc_2/spare_plan.tcl $(SPARE_NETLIST) $(R2)/final.def $(SPARE_MAP)
+
+# Release 1.0's and 1.1's RTL, patches, constraints, layout scripts and settings and sign-off configurations
+# against the manifest of commit e1985ab. FROZEN_ROOT=DIR checks another tree.
+.PHONY: releases-frozen
+releases-frozen:
+	scripts/releases_frozen.sh
