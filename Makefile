@@ -600,3 +600,9 @@ eco-rail-timing: $(ECO)/final.def
 	$(call FLOW_CMD,$(ECO_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/rail_clear_timing.tcl RUN_LOG_NAME_STEM=6_rail_timing \
 	  FRC_REPORT=$(abspath $(ECO))/rail_clear_timing.txt $(if $(FRC_RAIL_BOUND),FRC_RAIL_BOUND=$(FRC_RAIL_BOUND))
 	cat $(ECO)/rail_clear_timing.txt
+
+# Listed miss power_up_restart: the power-up count test on release 1.1's RTL, which must fail in exactly
+# the listed cases while signoff/pending and the README both name the miss, and pass once neither does
+.PHONY: power-up-miss
+power-up-miss: $(ECO)/src.done
+	scripts/power_up_miss.sh $(ECO_SRC)/rtl
