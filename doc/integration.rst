@@ -153,7 +153,8 @@ power-down from FUNCTIONAL, wait for a transmit boundary (no transmit in progres
 #. Once the rail reads 0, ``dp_power_en`` rises. While the switch still reports good, the block waits,
    without a time-out.
 #. When the rail has read 1 for 16 cycles in a row, the clock gate of ``u_dp`` opens, and its reset is
-   released two cycles later. A fall of ``dp_power_good`` in those 16 cycles starts the count again.
+   released two cycles later. A fall of ``dp_power_good`` in those 16 cycles starts the count again,
+   except a short one in the last two cycles (below).
    The state is LOADING, with a POWERED_UP status beat. The flag is set at the first edge after the pin
    rises, so this comes one cycle later than in release 1.0 (cycle 533 against 532 in run record
    "Power-down and power-up simulation of the final netlist", section "Release 1.1: a fall shorter than
@@ -176,8 +177,22 @@ flag's clear closes the clamps with no clock edge, so the switch should report a
 rail leaves regulation by at least the pin's delay through the flag and the clamps, which is held under
 one clk_core period (8 ns, Port budgets). The power-down starts at the third clk_core edge after the
 fall, or the fourth when the synchronizer's first stage resolves late, and the open flop follows one edge
-later. In OFF a fall only clears the flag, and during power-up it restarts the 16-cycle count, so
+later. In OFF a fall only clears the flag, and early in a power-up it restarts the 16-cycle count, so
 neither raises a fault.
+
+Releases 1.1 and 2.0 miss a short fall late in the count (design review, finding F23). Call the edges
+at which the controller counts a good cycle S1 to S16. The clock gate opens at S16, and at the next two
+edges, up to the reset release, the controller does not read the rail. A fall of ``dp_power_good`` inside
+(S14, S15) or (S15, S16), or one across S15 alone, reaches the controller only at those two edges,
+because the flag is set again at the first edge after the pin rises and the synchronizer adds two more.
+Such a fall neither restarts the count nor raises RAIL_FAULT, and ``u_dp`` leaves reset three or four
+cycles after the pin is high again, where 21 are specified. A fall that starts earlier restarts the
+count, and one that lasts past S16 or comes after it is seen in LOADING, raises RAIL_FAULT and powers
+down, so the host has to set FUNCTIONAL again. Only a fall shorter than two cycles (16 ns) can be
+missed. The switch should therefore keep ``dp_power_good`` high once it has risen in a power-up, or hold
+it low for at least 16 ns at every fall, for example with a minimum low time on its power-good output.
+The tables are loaded only after the reset release, so the one effect of a missed fall is a rail that
+has been good for three or four cycles, not 16, when ``u_dp`` starts.
 
 Release 1.0 has no rail flag. Its controller reads the pin through the synchronizer alone and its clamps
 take the raw pin, so a pulse shorter than two clk_core cycles may be missed, and the datapath beats of
@@ -393,6 +408,8 @@ resolved (``make handoff-upf``, run handoff 1.1). Only the router has read it.
 
 These stay open:
 
+* A fall of ``dp_power_good`` shorter than 16 ns in the last two cycles of the power-up count neither
+  restarts the count nor raises RAIL_FAULT (The load switch).
 * The three latency-free bounds read up to 1.74 ns better through the views than in the block, because a
   Liberty arc cannot carry a bound that ignores the clock latency (Port budgets). The standalone
   constraints are exact only at the corner named for each side.
