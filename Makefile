@@ -750,3 +750,9 @@ frc-2-spares: $(SPARE_NETLIST) $(R2)/final.def flow/frc_2/spare_plan.tcl scripts
 .PHONY: releases-frozen
 releases-frozen:
 	scripts/releases_frozen.sh
+
+# Listed miss power_up_restart: the power-up count test on release 1.1's RTL, which must fail in exactly
+# the listed cases while signoff/pending and the README both name the miss, and pass once neither does
+.PHONY: power-up-miss
+power-up-miss: $(ECO)/src.done
+	scripts/power_up_miss.sh $(ECO_SRC)/rtl
