@@ -229,29 +229,36 @@ pictures: $(BUILD)/final.def $(BUILD)/final.gds $(IR_MAPS)
 	done
 	ls -l $(IMAGES)
 
-# Everything from a clean checkout to GDS for both releases, the whole sign-off run of each, and the
+# Everything from a clean checkout to GDS for the three releases, the whole sign-off run of each, and the
 # project's own checks on each layout: the scan shift, the IR drop at 1.25 times the workload and the
-# power-down simulation, and for release 1.1 also the SRAM supply check. 1.0's checks run beside 1.1's
-# sign-off run. Outside CI. SIGNOFF_ARGS passes more options to both sign-off runs, such as --record.
-# The checks' make calls are told not to remake either layout, so that no two of them rewrite a stage
-# key at once.
+# power-down simulation, for releases 1.1 and 2.0 also the SRAM supply check and the rail bound, and for
+# 2.0 the spare map. Each release's checks run beside the next release's sign-off run. Outside CI.
+# SIGNOFF_ARGS passes more options to every sign-off run, such as --record.
+# The checks' make calls are told not to remake any layout, so that no two of them rewrite a stage key at
+# once.
 SIGNOFF_CHECKS := build/signoff/checks
-LAYOUTS_MADE = -o $(BUILD)/final.done -o $(ECO)/layout.done -o $(ECO)/src.done
+LAYOUTS_MADE = -o $(BUILD)/final.done -o $(ECO)/layout.done -o $(ECO)/src.done -o $(R2)/final.done
 
 .PHONY: signoff release-checks eco-checks
-signoff: final eco
-	rm -rf $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT) $(SIGNOFF_CHECKS)
+signoff: final eco frc-2
+	rm -rf $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT) $(R2_SIGNOFF_OUT) $(SIGNOFF_CHECKS)
 	mkdir -p $(SIGNOFF_CHECKS)
 	set -o pipefail; status=0; \
 	signoff run signoff/frc.toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) | tee $(SIGNOFF_OUT).log || status=1; \
 	$(MAKE) --no-print-directory $(LAYOUTS_MADE) release-checks > $(SIGNOFF_CHECKS)/frc.log 2>&1 & release=$$!; \
 	signoff run signoff/frc_eco.toml --out $(ECO_SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) | tee $(ECO_SIGNOFF_OUT).log \
 	  || status=1; \
-	$(MAKE) --no-print-directory $(LAYOUTS_MADE) eco-checks 2>&1 | tee $(SIGNOFF_CHECKS)/frc_eco.log || status=1; \
 	wait $$release || status=1; \
+	$(MAKE) --no-print-directory $(LAYOUTS_MADE) eco-checks > $(SIGNOFF_CHECKS)/frc_eco.log 2>&1 & eco=$$!; \
+	signoff run signoff/frc_2.toml --out $(R2_SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) | tee $(R2_SIGNOFF_OUT).log \
+	  || status=1; \
+	$(MAKE) --no-print-directory $(LAYOUTS_MADE) frc-2-checks 2>&1 | tee $(SIGNOFF_CHECKS)/frc_2.log || status=1; \
+	wait $$eco || status=1; \
 	echo "release 1.0 checks:"; grep -E '^(scan_walk|power_sim|VDD|VSS|make)' $(SIGNOFF_CHECKS)/frc.log; \
+	echo "release 1.1 checks:"; grep -E '^(scan_walk|power_sim|VDD|VSS|macro_supplies|rail_clear_timing|make)' $(SIGNOFF_CHECKS)/frc_eco.log; \
 	tail -1 $(SIGNOFF_OUT).log; \
 	tail -1 $(ECO_SIGNOFF_OUT).log; \
+	tail -1 $(R2_SIGNOFF_OUT).log; \
 	exit $$status
 
 # Each check runs even when one before it fails
@@ -735,8 +742,13 @@ frc-2-rail-timing: $(R2)/final.def
 	cat $(R2)/rail_clear_timing.txt
 
 frc-2-checks:
-	$(MAKE) --no-print-directory $(LAYOUTS_MADE) -o $(R2)/final.done -k frc-2-scan-walk frc-2-ir frc-2-power-sim \
-	  frc-2-macro-supplies frc-2-rail-timing frc-2-spares
+	$(MAKE) --no-print-directory $(LAYOUTS_MADE) -k frc-2-scan-walk frc-2-ir frc-2-power-sim \
+	  frc-2-macro-supplies frc-2-rail-timing frc-2-spares frc-2-power-split
+
+# Clock gates of 2.0's final netlist, and its workload power split by the instance powers of its sign-off run
+.PHONY: frc-2-power-split
+frc-2-power-split: $(R2)/final.v
+	python3 scripts/clock_gates.py $(R2)/final.v --power $(R2_SIGNOFF_OUT)/power/instances.tsv | tee $(R2)/power_split.txt
 
 # Every spare of the plan in 2.0's final netlist and DEF, tied and placed in its domain, and the spare map
 # in doc/spare_map.rst. SPARE_NETLIST takes another netlist, such as a copy with a spare rewired.

@@ -4,12 +4,12 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # Threads
-# The machine has 15 cores and 47 GB. The flow takes 6, as make signoff does, so that both lay out the
-# same database, and the checks beside it share the rest:
-# sign-off on the RTL 4 and the early run 3, then on the routed layout sign-off 8, the equivalence 3
-# and the scan shift 4 (its own setting). A routed sign-off run needs up to about 30 GB.
-# Release 1.1's checks on its RTL take 3. Its layout takes the flow's 6 once 1.0 is routed, while
-# 1.0's routed sign-off spends most of its time in one long routing check.
+# The machine has 15 cores and 47 GB. The layout takes 6, as make signoff does, so that both lay out the
+# same database, and the checks beside it share the rest: sign-off on the RTL 4 and 3, the early run 3,
+# then on the routed layout sign-off 8, the equivalence 3 and the scan shift 4 (its own setting). A routed
+# sign-off run needs up to about 30 GB, so only release 2.0 is laid out here. Releases 1.0 and 1.1 are
+# laid out and signed off by make signoff, and here their sources and settings are held to the released
+# commit (releases_frozen).
 flow_threads=${CI_FLOW_THREADS:-6}
 function_jobs=${CI_FUNCTION_JOBS:-4}
 early_jobs=${CI_EARLY_JOBS:-3}
@@ -21,7 +21,7 @@ rm -rf "$logs"
 mkdir -p "$logs"
 started=$SECONDS
 
-# The layout and 1.0's routed sign-off checks are the longest chain of steps, so every step beside them
+# Release 2.0's layout and routed sign-off checks are the longest chain of steps, so every step beside them
 # runs at a lower CPU priority (niceness 10), inherited by everything that it starts
 low_priority() {
   renice -n 10 -p "$BASHPID" > /dev/null
@@ -59,6 +59,10 @@ signoff_step() {
   config_step signoff/frc.toml "$@"
 }
 
+release_2_step() {
+  config_step signoff/frc_2.toml "$@"
+}
+
 config_step() {
   local config=$1
   local out=$2
@@ -78,108 +82,90 @@ units_lane() {
   step coef_commit_proof make --no-print-directory coef-commit-proof
   # The stricter antenna check fails a small GDS that the kit's own deck passes
   step antenna_strict_bad make --no-print-directory antenna-strict-bad
+  # Release 1.0's and 1.1's sources, settings and sign-off configurations as released
+  step releases_frozen make --no-print-directory releases-frozen
 }
 
-# Checks of the routed layout, side by side
+# Release 1.1's RTL, which release 2.0 keeps: the patched copy and its synthesis, which the layout waits
+# for, then at the lower priority the always-on unit test, the new tests' catch of release 1.0's RTL, the
+# listed power-up miss, and bench, coverage and mutants
+eco_lane() {
+  step eco_synth make --no-print-directory eco-synth
+  if ! passed eco_synth; then
+    for name in eco_units eco_tests_release power_up_miss eco_function; do
+      not_run "$name" "eco_synth failed"
+    done
+    return
+  fi
+  low_priority
+  step eco_units sh build/frc_eco/src/tests/units/run_aon.sh
+  step eco_tests_release make --no-print-directory eco-tests-1.0
+  step power_up_miss make --no-print-directory -o build/frc_eco/src.done power-up-miss
+  step eco_function config_step signoff/frc_eco.toml build/ci_eco_function "$eco_function_jobs" \
+    --only lock,design,bench,coverage,mutants
+}
+
+# Checks of release 2.0's routed layout, side by side
 # Sign-off stays one run, because its routing check alone takes nearly all of the run's time. make is
 # told not to remake the layout here, so that no two make runs rewrite the stage keys at once.
 routed_lane() {
-  step signoff_routed signoff_step build/ci_routed "$routed_jobs" \
+  step signoff_routed release_2_step build/ci_routed "$routed_jobs" \
     --only sdc,constrained,exceptions,placement,macros,grid,routing,parasitics,slack &
   local routed=$!
 
   {
     low_priority
-    step equivalence make --no-print-directory -o build/frc/synth/frc.v -o build/frc/final.v equivalence
-    # Four-state power-down and power-up of the final netlist, then the clock gate report
-    step power_sim make --no-print-directory -o build/frc/final.v -o build/frc/final.def power-sim
-    step clock_gates make --no-print-directory -o build/frc/final.v gating
+    step equivalence make --no-print-directory -o build/frc_eco/synth/frc.v -o build/frc_2/final.v frc-2-equivalence
+    # Four-state power-down and power-up of the final netlist with release 1.1's bench, then the spares
+    step power_sim make --no-print-directory -o build/frc_2/final.v -o build/frc_2/final.def -o build/frc_eco/src.done \
+      frc-2-power-sim
+    step spares make --no-print-directory -o build/frc_2/final.v -o build/frc_2/final.def frc-2-spares \
+      SPARE_MAP=build/ci/spare_map.rst
+    step rail_timing make --no-print-directory -o build/frc_2/final.def frc-2-rail-timing
   } &
   local equivalence=$!
 
-  { low_priority; step scan_walk make --no-print-directory -o build/frc/final.def scan-walk; } &
+  { low_priority; step scan_walk make --no-print-directory -o build/frc_2/final.def frc-2-scan-walk; } &
   local scan_walk=$!
 
   wait "$routed" "$equivalence" "$scan_walk"
 }
 
-# Release 1.1 on its patched RTL: the copy and its synthesis, the always-on unit test, the new tests'
-# catch of release 1.0's RTL, then bench, coverage and mutants
-eco_lane() {
-  step eco_synth make --no-print-directory eco-synth
-  if ! passed eco_synth; then
-    for name in eco_units eco_tests_release eco_function; do
-      not_run "$name" "eco_synth failed"
-    done
-    return
-  fi
-  step eco_units sh build/frc_eco/src/tests/units/run_aon.sh
-  step eco_tests_release make --no-print-directory eco-tests-1.0
-  step eco_function config_step signoff/frc_eco.toml build/ci_eco_function "$eco_function_jobs" \
-    --only lock,design,bench,coverage,mutants
-}
-
-# Release 1.1's layout on 1.0's routed database, then its equivalence, the rail bound through the flag's
-# clear and the power-down simulation with the short fall. make is told not to remake 1.0's layout.
-# Its frozen and slack checks and its scan shift run in make signoff: beside 1.0's routed checks they
-# took CI to 2,996 s, over the 45-minute bound.
-eco_routed_steps="eco_layout eco_equivalence eco_rail_timing eco_power_sim"
-eco_routed_lane() {
+# Release 2.0's full-size layout from release 1.1's synthesis, with the checks of each layout beside the
+# next stage
+routed_steps="signoff_routed equivalence power_sim spares rail_timing scan_walk"
+flow_lane() {
   while [ ! -f "$logs/eco_synth.result" ]; do
     sleep 5
   done
   if ! passed eco_synth; then
-    for name in $eco_routed_steps; do
+    for name in flow_place signoff_early floorplan_check flow_route $routed_steps; do
       not_run "$name" "eco_synth failed"
     done
     return
   fi
-  step eco_layout make --no-print-directory -o build/frc/final.done eco THREADS="$flow_threads"
-  if ! passed eco_layout; then
-    for name in eco_equivalence eco_rail_timing eco_power_sim; do
-      not_run "$name" "eco_layout failed"
-    done
-    return
-  fi
-  {
-    step eco_equivalence make --no-print-directory -o build/frc_eco/synth/frc.v -o build/frc_eco/final.v \
-      eco-equivalence
-    step eco_power_sim make --no-print-directory -o build/frc_eco/final.v -o build/frc_eco/final.def \
-      -o build/frc_eco/src.done eco-power-sim
-  } &
-  local equivalence=$!
-  step eco_rail_timing make --no-print-directory -o build/frc_eco/final.def eco-rail-timing
-  wait "$equivalence"
-}
-
-# Full-size flow, with the checks of each layout beside the next stage
-flow_lane() {
-  step flow_place make place THREADS="$flow_threads"
+  step flow_place make --no-print-directory -o build/frc_eco/synth/frc.v frc-2-place THREADS="$flow_threads"
   if ! passed flow_place; then
-    for name in signoff_early floorplan_check flow_route signoff_routed equivalence power_sim clock_gates scan_walk \
-      $eco_routed_steps; do
+    for name in signoff_early floorplan_check flow_route $routed_steps; do
       not_run "$name" "flow_place failed"
     done
     return
   fi
 
   # The early run and the floorplan check read a copy of the placed layout, so that routing,
-  # which writes into build/frc meanwhile, cannot change what they judge.
+  # which writes into build/frc_2 meanwhile, cannot change what they judge.
   mkdir -p build/ci_placed
-  cp build/frc/placed.def build/ci_placed/placed.def
-  { low_priority; step signoff_early signoff_step build/ci_early "$early_jobs" --early build/ci_placed/placed.def; } &
+  cp build/frc_2/placed.def build/ci_placed/placed.def
+  { low_priority; step signoff_early release_2_step build/ci_early "$early_jobs" --early build/ci_placed/placed.def; } &
   local early=$!
   { low_priority; step floorplan_check env DEF=build/ci_placed/placed.def openroad -no_init -exit scripts/check_floorplan.tcl; } &
   local floorplan=$!
 
-  step flow_route make final THREADS="$flow_threads"
+  step flow_route make --no-print-directory -o build/frc_eco/synth/frc.v frc-2 THREADS="$flow_threads"
   if passed flow_route; then
-    { low_priority; eco_routed_lane; } &
-    local eco_routed=$!
     routed_lane
-    wait "$eco_routed"
   else
-    for name in signoff_routed equivalence power_sim clock_gates scan_walk $eco_routed_steps; do
+    for name in $routed_steps; do
       not_run "$name" "flow_route failed"
     done
   fi
@@ -193,14 +179,14 @@ units=$!
 function=$!
 flow_lane &
 flow=$!
-{ low_priority; eco_lane; } &
+eco_lane &
 eco=$!
 wait "$units" "$function" "$flow" "$eco"
 
 # Logs, then the table of steps
-steps="units_corr units_dp units_aon coef_commit_proof antenna_strict_bad signoff_function flow_place signoff_early floorplan_check flow_route
-  signoff_routed equivalence power_sim clock_gates scan_walk eco_synth eco_units eco_tests_release eco_function
-  $eco_routed_steps"
+steps="units_corr units_dp units_aon coef_commit_proof antenna_strict_bad releases_frozen signoff_function
+  eco_synth eco_units eco_tests_release power_up_miss eco_function flow_place signoff_early floorplan_check flow_route
+  $routed_steps"
 for name in $steps; do
   echo
   echo "=== $name: last lines of $logs/$name.log"

@@ -6,3 +6,11 @@ export FOOTPRINT_TCL = $(FRC_ROOT)/flow/frc_2/floorplan.tcl
 
 # Spare cells by placement, then the scan chains, after the first global placement
 export POST_GLOBAL_PLACE_TCL = $(FRC_ROOT)/flow/frc_2/spares.tcl
+
+# Repair margins
+# With 1.0's margins of 0.15 and 0.1 ns, 2.0's first layout signed off at +0.102 ns of setup on a line
+# buffer SRAM read, whose data crossed about 500 um through one small buffer, and +0.089 ns of hold on a
+# scan hop, both under release 1.1's +0.141 and +0.091 ns. The flow read that setup path 0.033 ns better
+# than sign-off, so repair keeps 0.2 and 0.12 ns here.
+export SETUP_SLACK_MARGIN = 0.2
+export HOLD_SLACK_MARGIN = 0.12
