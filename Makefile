@@ -616,7 +616,7 @@ R2_FLOW := $(R2)/flow
 R2_RESULTS := $(call FLOW_RESULTS,$(R2_FLOW))
 R2_REPORTS := $(call FLOW_REPORTS,$(R2_FLOW))
 FLOW_CMD_2 = $(call FLOW_CMD,$(1)) DESIGN_CONFIG=$(CURDIR)/flow/frc_2/config.mk
-R2_SETTINGS := flow/frc_2/config.mk flow/frc_2/spare_plan.tcl
+R2_SETTINGS := flow/frc_2/config.mk flow/frc_2/spare_plan.tcl flow/frc_2/flow.sdc
 
 .PHONY: frc-2 frc-2-synth frc-2-place frc-2-grt
 frc-2: $(R2)/final.def $(R2)/final.v $(R2)/final.gds
@@ -640,7 +640,7 @@ $(R2)/floorplan.done: $(R2)/keys/floorplan
 	rm -f $@ $(R2)/place.done
 	mkdir -p $(R2_RESULTS)
 	cp $(R2)/synth/frc.v $(R2_RESULTS)/1_2_yosys.v
-	cp constraints/frc.sdc $(R2_RESULTS)/1_2_yosys.sdc
+	cp flow/frc_2/flow.sdc $(R2_RESULTS)/1_2_yosys.sdc
 	$(call FLOW_CMD_2,$(R2_FLOW)) do-1_synth do-floorplan
 	touch $@
 

@@ -14,3 +14,7 @@ export POST_GLOBAL_PLACE_TCL = $(FRC_ROOT)/flow/frc_2/spares.tcl
 # than sign-off, so repair keeps 0.2 and 0.12 ns here.
 export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.12
+
+# Constraints with the rail status bound past the rail flag
+export FRC_FLOW_SDC = $(FRC_ROOT)/flow/frc_2/flow.sdc
+export SDC_FILE = $(FRC_FLOW_SDC)
