@@ -616,10 +616,10 @@ R2_FLOW := $(R2)/flow
 R2_RESULTS := $(call FLOW_RESULTS,$(R2_FLOW))
 R2_REPORTS := $(call FLOW_REPORTS,$(R2_FLOW))
 FLOW_CMD_2 = $(call FLOW_CMD,$(1)) DESIGN_CONFIG=$(CURDIR)/flow/frc_2/config.mk
-R2_SETTINGS := flow/frc_2/config.mk flow/frc_2/spare_plan.tcl flow/frc_2/flow.sdc
+R2_SETTINGS := flow/frc_2/config.mk flow/frc_2/spare_plan.tcl flow/frc_2/flow.sdc flow/frc_2/post_pdn.tcl flow/macro_supply_vias.tcl
 
 .PHONY: frc-2 frc-2-synth frc-2-place frc-2-grt
-frc-2: $(R2)/final.def $(R2)/final.v $(R2)/final.gds
+frc-2: $(R2)/synth.v $(R2)/final.def $(R2)/final.v $(R2)/final.gds
 frc-2-synth: $(R2)/synth.v
 frc-2-place: $(R2)/place.done $(R2)/placed.def
 frc-2-grt: $(R2)/grt.done

@@ -18,3 +18,6 @@ export HOLD_SLACK_MARGIN = 0.12
 # Constraints with the rail status bound past the rail flag
 export FRC_FLOW_SDC = $(FRC_ROOT)/flow/frc_2/flow.sdc
 export SDC_FILE = $(FRC_FLOW_SDC)
+
+# Feed points and the vias onto SRAM supply bars that the grid leaves unreached
+export POST_PDN_TCL = $(FRC_ROOT)/flow/frc_2/post_pdn.tcl
