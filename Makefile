@@ -768,3 +768,25 @@ releases-frozen:
 .PHONY: power-up-miss
 power-up-miss: $(ECO)/src.done
 	scripts/power_up_miss.sh $(ECO_SRC)/rtl
+
+# Pictures of release 2.0 in doc/images beside release 1.1's routed layout: 2.0's routed layout, placement
+# density, routing congestion and each rail's IR drop from the IR solve of its sign-off run
+R2_IMAGES := $(R2)/images
+R2_IR_MAPS := $(foreach rail,$(IR_RAILS),$(R2)/ir/$(rail).csv)
+
+.PHONY: frc-2-pictures
+frc-2-pictures: $(R2)/final.def $(R2)/final.gds $(ECO)/final.gds
+	test -f $(R2)/ir/VDD.csv || { echo "frc-2-pictures: run make frc-2-ir first"; exit 1; }
+	mkdir -p $(R2_IMAGES)
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(ECO)/final.gds -rd out=$(IMAGES)/frc_eco_routed.png -rd height=900
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(R2)/final.gds -rd out=$(IMAGES)/frc_2_routed.png -rd height=900
+	$(call FLOW_CMD_2,$(R2_FLOW)) run OPENROAD_EXE=$(shell command -v openroad) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/layout_pictures.tcl RUN_LOG_NAME_STEM=6_pictures \
+	  FRC_DEF=$(abspath $(R2))/final.def FRC_IMAGES=$(abspath $(R2_IMAGES))
+	cp $(R2_IMAGES)/frc_density.png $(IMAGES)/frc_2_density.png
+	cp $(R2_IMAGES)/frc_congestion.png $(IMAGES)/frc_2_congestion.png
+	for rail in $(IR_RAILS); do \
+	  klayout -zz -r scripts/ir_map.py -rd voltages=$(R2)/ir/$$rail.csv -rd sources=$(R2)/ir/$$rail.sources \
+	    -rd gds=$(R2)/final.gds -rd rail=$$rail -rd out=$(IMAGES)/frc_2_ir_$$rail.png || exit 1; \
+	done
+	ls -l $(IMAGES)/frc_2_*.png $(IMAGES)/frc_eco_routed.png
