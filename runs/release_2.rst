@@ -66,9 +66,8 @@ Names and counting
    their area, 1,254 um2 in the strip and 1,807 um2 in the switched region.
 
 The power-up fix
-   The next functional change is the power-up restart of the design review's newest finding, a
-   metal-only ECO on 2.0's spares near the power controller. The cells that it would use are listed
-   in the section on the power-up miss.
+   The next functional change is the power-up restart of finding F23 of the design review, a metal-only
+   ECO on 2.0's spares near the power controller (section "The power-up miss" below).
 
 Outline
 -------
@@ -85,3 +84,120 @@ smallest 2:1 outline on the 4.8 um step that starts at 62.0% or below.
 
 The die, 1,622.4 x 3,244.8 um = 5,264,364 um2, went into ``signoff/frc_2.toml`` as a goal on
 die_area_um2 before the first placement run.
+
+Layout runs
+-----------
+
+Each run below is ``make frc-2`` from the floorplan on, about four to five minutes on six threads, judged at
+global route and then by sign-off's slack and electrical checks (``signoff run signoff/frc_2.toml --only
+slack,electrical``) and the project's own checks of the routed layout. Every run routed with no router
+violation and no antenna violation left.
+
+Run A, 1.0's settings
+   Global route left 610 gcell edges over their adjusted capacity by 653 tracks, all with free tracks,
+   about as 1.0's global route did (615), and 9.44 m of wire. Sign-off read +0.102 ns of setup and
+   +0.089 ns of hold, both under 1.1's +0.141 and +0.091 ns. The setup path is a line buffer SRAM read
+   whose data crossed about 500 um through one small buffer into its read register:
+
+   .. code-block:: text
+
+      u_dp.u_linebuf.g_bank[1].g_half[0].u_prev.u_mem/B_DOUT[11]   6.7185   8.8564 ^
+      max_cap34549/X (sg13g2_buf_1)              97.55 fF  0.6192  0.5297   9.3861 ^
+      u_dp.u_linebuf.g_bank[1].g_half[0].u_prev.rd_data[11]$_DFF_P_/D       9.4097 ^
+      library setup time                                         -0.4942    9.5113
+      slack (MET)                                                           0.1016
+
+   The flow read that path 0.033 ns better than sign-off. The hold path is a scan hop in egress's
+   read side at the fast corner. The netlist of run A, spares and all, was proved equal to the patched
+   RTL (``make frc-2-equivalence``, EQUIVALENT), and its walking-one shift passed on all 12 chains.
+
+Run B, repair margins of 0.2 and 0.12 ns
+   Sign-off read +0.316 ns of setup and +0.096 ns of hold. Two of the project's checks failed. The rail
+   status bound through the rail flag's clear (``make frc-2-rail-timing``) missed by 1.655 ns, and two
+   VSS bars of the northmost output buffer had no grid via (``make frc-2-macro-supplies``, 1,822 of 1,824
+   shapes reached). The rail path ran from the clamp of the valid bit through four small inverters that
+   repair had strung along the clamped valid's net:
+
+   .. code-block:: text
+
+      u_ingress.u_rail_flag.good_q$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)   0.38   4.14 v
+      u_clamp.g_bit[128].u_gate.u_cell/X (sg13g2_and2_1)              0.24   4.86 v
+      rebuffer38723/Y (sg13g2_inv_1)                                  0.52   5.37 ^
+      rebuffer38718/Y (sg13g2_inv_1)                                  0.94   6.32 v
+      rebuffer38717/Y (sg13g2_inv_1)                                  1.11   7.43 ^
+      rebuffer32587/Y (sg13g2_inv_1)                                  0.68   8.11 v
+      u_egress.egress_data[84]$_DFF_P_/D                                     9.31 v
+      slack (VIOLATED)                                                      -1.65
+
+   The flow's timer leaves clear arcs out, so for the flow the bound ends at the flag's clear pin and
+   nothing past the flag is repaired against it. Release 1.1 met the bound because it kept 1.0's wires,
+   which had been repaired while the clamp enable took the pin directly. 2.0's flow constraints now
+   give the part past the flag a bound of its own, 3.0 ns from the flag's clock pin to egress's input
+   registers, which leaves about 1 ns of the rail status bound in hand. The supply bars are the same
+   fault as 1.0's four VDD bars of that buffer, which release 1.1 mended in its ECO. 2.0 runs the same
+   script (``flow/macro_supply_vias.tcl``) right after the grid is built.
+
+Run C, the bound past the rail flag
+   The rail status bound through the flag's clear passed with +1.491 ns on its 131 endpoints.
+
+Run D, the supply bar vias at the grid step
+   The grid step added two via stacks on each of the two bars, every one of the 1,824 SRAM supply shapes
+   was reached, and the rail bound passed with +1.430 ns. Sign-off read +0.305 ns of setup and +0.106 ns
+   of hold. Run D's settings are those of the release.
+
+.. list-table:: Layout runs of release 2.0
+   :header-rows: 1
+
+   * - Run
+     - Setup (sign-off)
+     - Hold (sign-off)
+     - Rail bound through the flag
+     - SRAM supply shapes reached
+   * - A
+     - +0.102 ns
+     - +0.089 ns
+     - not run
+     - not run
+   * - B
+     - +0.316 ns
+     - +0.096 ns
+     - -1.655 ns
+     - 1,822 of 1,824
+   * - C
+     - not run
+     - not run
+     - +1.491 ns
+     - not run
+   * - D
+     - +0.305 ns
+     - +0.106 ns
+     - +1.430 ns
+     - 1,824 of 1,824
+
+The power-up miss
+-----------------
+
+A reading of 1.1's RTL against the interface specification (section on the power controller) found that
+a fall of dp_power_good late in the power-up's 16-cycle count does not restart it (design review, finding
+F23). 2.0 keeps 1.1's RTL, so the miss stands in both and is listed in ``signoff/pending`` under the
+project's key ``project:power_up_restart`` and in the README. ``make power-up-miss`` runs the power-up
+count test on 1.1's RTL and passes only while the test fails in exactly the three listed cases, so a fix
+has to take the test, the pending row and the README entry together. CI runs it.
+
+The fix is not part of 2.0. A cycle-level model of the synthesized cells, not the team's simulator or
+equivalence check, suggests that it fits in the power controller's spares as one extra term, the rail
+read as 0 in the clock step, which does the following.
+
+* It returns the state from the clock step to the settle step, through a nand2 and an inverter on the
+  state's low bit.
+* It closes the datapath clock gate again, through a nand2 and an inverter on the gate's enable.
+* It holds back the move to LOADING, the reset release and POWERED_UP, through a nand2 and an inverter
+  on the clock-wait term.
+* It opens the settle count's clock gate in that cycle, so that the count clears. The count's clock is
+  gated off through the clock step, so it holds its end value there, and a return to the settle state
+  alone would find the count complete at once.
+
+That is four nand2, one nor2 and three inverters, two of the three clusters at the power controller.
+The net names that the model used come from 1.1's synthesized netlist and must be found again in 2.0's
+routed netlist, where repair may have buffered or renamed them. The datapath clock can run one or two
+edges with its reset held, which is harmless.
