@@ -768,3 +768,12 @@ releases-frozen:
 .PHONY: power-up-miss
 power-up-miss: $(ECO)/src.done
 	scripts/power_up_miss.sh $(ECO_SRC)/rtl
+
+# Pin table of release 2.0 in doc/pins_2_0.rst: every signal pin and supply feed point of its final DEF.
+# It reads the DEF as the layout left it and never rebuilds it. PINS_DEF and PINS_TABLE take other files.
+PINS_DEF ?= $(R2)/final.def
+PINS_TABLE ?= doc/pins_2_0.rst
+
+.PHONY: frc-2-pins-table
+frc-2-pins-table: scripts/pin_table.py scripts/feed_points.py
+	python3 scripts/pin_table.py $(PINS_DEF) $(PINS_TABLE) 2.0 frc-2-pins-table
