@@ -492,3 +492,156 @@ Still open
 * Not done: no DRC or LVS of the abstract in a top, the wrapper routed globally only, and no simulation
   of the netlist with supplies. bypass has no view of its own, since its case analysis sits on inner
   flops, so it was read back with the func view.
+
+Release 2.0
+-----------
+
+The five hand-off targets ran on release 2.0's routed layout in ``build/frc_2``, at commit 3e2e914 with
+the hand-off scripts unchanged, one after the other on two threads (run handoff 2.0). The final DEF
+(``sha256sum build/frc_2/final.def``) was
+``4bcd9fdf2f6eb6f3942d2eaeba851cf9769fe8f94fae23d0f10fe29ed1851569`` before and after the run::
+
+   make -j2 handoff HANDOFF_BUILD=build/frc_2             # 58.5 s
+   make -j2 handoff-readback HANDOFF_BUILD=build/frc_2    # 42.9 s
+   make handoff-pins HANDOFF_BUILD=build/frc_2            # 1.9 s, PASS
+   make handoff-upf HANDOFF_BUILD=build/frc_2             # 1.8 s, PASS
+   make handoff-antenna HANDOFF_BUILD=build/frc_2         # 0.6 s, PASS
+
+All five passed, and no script needed a change. ``HANDOFF_FLOW`` takes release 1.0's flow settings, but
+every session loads the final database and reads one mode's own constraints, so 1.0's outline never
+enters. ``handoff_lef.py`` takes the die and the feed points from 2.0's DEF and found the abstract's
+supply pins exactly there, and the read-back wrapper's die of 1,672.4 by 3,264.8 um is the abstract's
+size with the wrapper's margins. No log line names 1.0's die or feed points.
+
+A first pass of the same commands ran while the build's final DEF had sha256 ``d430560c11fd3dac...``.
+Before this record was written, the DEF in the build had been replaced by the one above, with the same
+size and date, while the GDS, netlist and SPEF stayed as the first pass had copied them. We removed the
+``handoff`` and ``handoff.work`` folders and ran the five targets again. Every view and every report came
+out byte for byte as in the first pass, so the change in the DEF touches nothing that the hand-off reads.
+Note that the hand-off's rules go by file dates, so a layout replaced with its dates kept needs both
+folders removed before ``make handoff``.
+
+Views of release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+========================  =========================================================================
+File                      Content
+========================  =========================================================================
+``frc.lef``               236 pins with 249 port shapes: 233 signal pins, all on Metal3, and the supply
+                          pins VDD (4), VDD_SW (4) and VSS (8) on TopMetal2 at the feed points; the
+                          block's straps as blockages on TopMetal1 (61 shapes) and TopMetal2 (215)
+``frc_CORNER.lib``        func: 86 setup or recovery, 85 hold and 266 clock-to-output arcs, no
+                          combinational arc, as in release 1.0's views from the sign-off modes
+``frc_shift_CORNER.lib``  85 setup, 85 hold and 288 clock-to-output arcs, with no arc on
+                          ``dp_power_good``
+``frc_CORNER.spef``       1,003 pF in all in the flow's extraction (typical), 1,123 and 883 pF with the
+                          ``*C_UNIT`` of 1.12 and 0.88 PF at the slow and fast corners
+``frc_pg.v``              134,756 instances: 123,759 on VDD_SW and 10,997 on VDD, counted by the supply
+                          nets of each instance
+========================  =========================================================================
+
+Release 1.0's shift view from the sign-off modes had 86 setup arcs (section "Views from the sign-off
+modes: trial on the release 1.0 layout"). The arc count of 1.1's shift view was not recorded, so it is
+not known whether 1.1's view already lacked the arc on ``dp_power_good``.
+
+The standalone constraints resolve these mean arrivals (ns), the same in all three modes:
+
+========  ======================  ======================
+Clock     slow, late / early      fast, late / early
+========  ======================  ======================
+clk_core  2.535 / 2.192           1.044 / 0.886
+clk_sc    1.301 / 1.142           0.533 / 0.461
+========  ======================  ======================
+
+Read-back of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst slack of the clocked ports (every port but the three with latency-free bounds) and the largest
+difference of any single port between wrapper and standalone (``readback/MODE_CORNER.txt``):
+
+======  ======  ============================  ==========================  ========================
+Mode    Corner  Setup, flat / standalone /    Hold, flat / standalone /   Largest wrapper -
+                wrapper                       wrapper                     standalone, setup / hold
+======  ======  ============================  ==========================  ========================
+func    slow    +0.302 / +0.301 / +0.308      +0.212 / -1.095 / -1.089    -0.142 / +0.115
+func    typ     +1.594 / +0.946 / +0.952      +0.139 / -0.338 / -0.334    -0.102 / +0.071
+func    fast    +2.166 / +1.298 / +1.305      +0.079 / +0.079 / +0.080    -0.064 / +0.040
+bypass  slow    +0.302 / +0.301 / +0.308      +0.212 / -1.095 / -1.089    -0.142 / +0.115
+bypass  typ     +1.594 / +0.946 / +0.952      +0.139 / -0.338 / -0.334    -0.102 / +0.071
+bypass  fast    +2.166 / +1.298 / +1.305      +0.079 / +0.079 / +0.080    -0.064 / +0.040
+shift   slow    +32.302 / +32.301 / +32.308   +0.212 / -1.095 / -1.089    -0.142 / +0.115
+shift   typ     +33.893 / +32.946 / +32.952   +0.139 / -0.338 / -0.334    -0.102 / +0.071
+shift   fast    +34.789 / +33.297 / +33.305   +0.079 / +0.079 / +0.080    -0.063 / +0.040
+======  ======  ============================  ==========================  ========================
+
+The largest single difference is on ``s_axis_tdata[38]`` in every row, 0.142 ns against 1.1's 0.160 ns
+on ``s_axis_tdata[35]``. The worst port of each group stands within 0.039 ns of the standalone figure
+(``dp_power_en``, setup at the slow corner in func and bypass), against 0.033 ns in 1.1. The worst
+clocked setup port is now ``s_axis_tvalid`` (+0.302 ns flat at the slow corner). No port is timed on
+one side only: the scan outputs are untimed on both sides in func and bypass and agree within 0.040 ns
+in shift. The standalone constraints are exact for setup at the slow corner and hold at the fast one,
+and elsewhere the flat and standalone columns part by the spread of the tree, as in 1.0 and 1.1.
+
+The ports with latency-free bounds read better in the wrapper, by their worst slack:
+
+======  =========================  =========================  =========================
+Mode    dp_power_good,             rst_core_n,                rst_sc_n,
+        slow / typ / fast          slow / typ / fast          slow / typ / fast
+======  =========================  =========================  =========================
+func    +2.247 / +1.372 / +0.890   +1.021 / +0.638 / +0.423   +0.897 / +0.486 / +0.255
+bypass  +2.247 / +1.372 / +0.890   +1.021 / +0.638 / +0.423   +0.897 / +0.486 / +0.255
+shift   +0.251 / +0.147 / +0.088   +0.012 / +0.012 / +0.012   +0.835 / +0.422 / +0.192
+======  =========================  =========================  =========================
+
+In func at the slow corner ``dp_power_good`` has +1.136 ns in the flat block (1.1: +1.848 ns) and
++3.382 ns in the wrapper. The shift view has no arc on the pin, so in shift the wrapper times only the
+top's wire into the block, to the block's pin as an internal path endpoint::
+
+   Startpoint: dp_power_good (input port clocked by clk_core)
+   Endpoint: u_frc/dp_power_good (internal path endpoint)
+
+For that pin in shift the flat block's +1.930 ns is the reference. ``rst_sc_n`` in shift reads 0.835 ns
+better at the slow corner, against 0.139 ns in 1.1. The cause was not traced. Hold on every port,
+resets included, agrees within 0.115 ns at the slow corner and 0.040 ns at the fast one.
+
+Pins, power intent and antenna figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   handoff_pins: 236 LEF pins with 249 port shapes; GDS top cell frc has 249 pin shapes and 249 labels
+   handoff_pins: PASS, every LEF pin has its shape and label in the GDS and every GDS pin a LEF pin
+
+   domain PD_DP: 123759 elements (_04519_ _04520_ _04521_ ...), 123759 cells, 0 module instances, 0 unresolved
+   cells on VDD: 10997
+   cells on VDD_SW: 123759
+   cells on VDD_SW without the name u_dp.* (no RTL path, joined by connection in the layout flow): 16121
+   cells named u_dp.* not on VDD_SW: 0
+   cells whose supply is not their domain's primary supply: 0
+   isolation ISO_DP of PD_DP: signal _02181_, sense low, clamp 0, location parent
+     _02181_: net of the netlist, driven by _05973_ in PD_TOP on VDD, at pin A of the valid bit's clamp u_clamp.g_bit\[128\].u_gate.u_cell
+   handoff_upf: PASS
+
+   handoff_antenna: 88 signal inputs, gate area 0.1092 to 1.4508 um2; 145 signal outputs, diffusion area 0.7068 to 0.7086 um2
+   handoff_antenna: PASS, every signal input has a gate area and every signal output a diffusion area
+
+Release 2.0 lays out 1.1's synthesized netlist, so the isolation signal is the clamp enable's net of
+that netlist, ``_02181_``, where 1.1's ECO named it ``eco_net_05973``. The 156 switched spares are among
+the 107,638 cells named ``u_dp.*`` and the 103 spares of the strip are on VDD. The antenna ranges are those
+of 1.0 and 1.1, but ``dp_power_good`` now reaches a gate area of 0.1807 um2, against 0.7254 um2 in both
+earlier releases.
+
+Pin table
+~~~~~~~~~
+
+``make frc-2-pins-table`` writes ``doc/pins_2_0.rst`` from 2.0's final DEF with ``scripts/pin_table.py``
+(2.4 s): 233 signal pins, every one on the west edge, and 16 feed points. On a copy of the DEF without
+its PINS section it stopped, exit 1, and wrote no table::
+
+   sed '/^PINS /,/^END PINS/d' build/frc_2/final.def > /tmp/frc_2_nopins.def
+   make frc-2-pins-table PINS_DEF=/tmp/frc_2_nopins.def PINS_TABLE=/tmp/pins_nopins.rst
+   pin_table: no PINS section in /tmp/frc_2_nopins.def
+
+Not done for 2.0, as for 1.1: no DRC or LVS of the abstract in a top, the wrapper routed globally only,
+no simulation of the netlist with supplies, and the UPF read by the router alone. The views were not set
+against a sign-off run of 2.0, since no such run is recorded in ``runs/`` yet.
