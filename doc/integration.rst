@@ -1,39 +1,111 @@
 Luapula-FRC integration notes
 =============================
 
-``frc`` is placed as one hard block of 1,636.8 by 3,273.6 um in IHP SG13G2. All 233 signal pins sit on
-its west edge on Metal2 and Metal3, in the order of the specification's Floorplan section, and it routes
-its signals on Metal1 to Metal5. Its supplies enter on TopMetal2 at fixed feed points: the always-on rail
+``frc`` is placed as one hard block of 1,622.4 by 3,244.8 um in IHP SG13G2. All 233 signal pins sit on
+its west edge on Metal3, in the order of the specification's Floorplan section, and it routes its
+signals on Metal1 to Metal5. Its supplies enter on TopMetal2 at fixed feed points: the always-on rail
 VDD at the north and south ends of the always-on strip along the west edge, the switched rail VDD_SW at
 the east edge, and the shared ground VSS beside both. These notes give what the chip team needs to place,
 supply, clock and test the block. The ports and their behaviour are specified in the interface document
 (Luapula-FRC interface).
 
-The chip team integrates release 1.1. It is release 1.0's routed layout with one functional ECO, the
-rail flag in the always-on strip (five cells and 18 rerouted nets), and grid vias over lane 3's output
-buffer (run record "Layout of release 1.1"). Outline, pins, feed points, clocks and scan chains are
-those of 1.0, apart from the one register that 1.1 adds to chain 0. Release 1.0 passes sign-off in
-every mode (README, Status), and so does release 1.1: its clean-checkout sign-off (run J, commit
-e1985ab) and its release run passed (run record "Release 1.1: the rail flag ECO").
+The chip team integrates release 2.0. It is release 1.1's netlist laid out again from the floorplan on,
+on a smaller outline and with spare cells for later metal-only changes (run record "Release 2.0"). The
+RTL and the ports are those of release 1.1, and the same pin script places the pins in the same order.
+Where a figure below belongs to 1.1 or 1.0 and was not measured on 2.0, it says so. Release 1.1, which
+these notes handed over before, is release 1.0's routed layout with one functional ECO, the rail flag in
+the always-on strip, and it passed its clean-checkout sign-off (run J, commit e1985ab, run record
+"Release 1.1: the rail flag ECO"). No sign-off run of release 2.0 is recorded in the run records yet.
 
-Every figure names its run. Run F is the clean-checkout sign-off run of release 1.0, commit b75cc8a
-(run record "Sign-off of the gated block"). Run handoff F wrote release 1.0's views from that layout
-(run record "Hand-off views", section "Refresh on the release layout"). Run handoff 1.1 wrote and read
-back the views of release 1.1 at commit bc1278d, on the ECO layout whose final DEF has sha256
-``67e8ccb61a07eb64...``::
+Every figure names its run. Run handoff 2.0 wrote and read back the views of release 2.0 at commit
+3e2e914, on the layout whose final DEF has sha256 ``4bcd9fdf2f6eb6f3...`` (run record "Hand-off views",
+section "Release 2.0")::
 
-   make -j2 handoff HANDOFF_BUILD=build/frc_eco
-   make -j2 handoff-readback HANDOFF_BUILD=build/frc_eco
-   make handoff-pins HANDOFF_BUILD=build/frc_eco
+   make -j2 handoff HANDOFF_BUILD=build/frc_2
+   make -j2 handoff-readback HANDOFF_BUILD=build/frc_2
+   make handoff-pins HANDOFF_BUILD=build/frc_2
+   make handoff-upf HANDOFF_BUILD=build/frc_2
+   make handoff-antenna HANDOFF_BUILD=build/frc_2
+
+Run F is the clean-checkout sign-off run of release 1.0, commit b75cc8a (run record "Sign-off of the
+gated block"), and run handoff 1.1 wrote and read back the views of release 1.1 at commit bc1278d, on
+the ECO layout whose final DEF has sha256 ``67e8ccb61a07eb64...``.
+
+Release 2.0
+-----------
+
+Outline
+   The die is 1,622.4 by 3,244.8 um (5,264,364 um2), the smallest 2:1 outline on the floorplan's 4.8 um
+   step at which the netlist, its spares and the SRAMs start at 62% or below. They start at 61.67% of the
+   core (run record "Release 2.0", section Outline). The rows of standard cells fill the core from
+   (10.08, 11.34) to (1,612.32, 3,231.90) um, as read from the final DEF by ``make frc-2-pins-table``.
+
+Pin coordinates
+   Every signal pin is listed with its layer and centre in "Pins of release 2.0", which
+   ``make frc-2-pins-table`` generates from the final DEF. All 233 are 0.96 by 0.2 um shapes on Metal3
+   with their centres at x = 0.48 um. They run from ``s_axis_tdata[0]`` at y = 31.50 um in the south to
+   ``m_axis_tdata[127]`` at y = 3,212.16 um in the north, at a pitch of 13.44 or 13.86 um (13.71 um on
+   average). The abstract's pins match the GDS's pin shapes and labels both ways (run handoff 2.0).
+
+Feed points
+   VDD enters at the same four points as in 1.1. VDD_SW and the VSS points beside it moved 14.4 um west
+   with the east edge, to x = 1,612.40 um. Two groups of VSS points changed side: the two on the north
+   edge now sit 37.5 um south of their VDD points (y = 3,181.34 um, 3,256.34 um in 1.1), and the
+   northmost one on the east edge 37.5 um south of its VDD_SW point (y = 2,806.34 um, 2,881.34 um in
+   1.1). The table in Supplies and feed points gives every point, as ``signoff/frc_2.toml`` lists them
+   under ``[power]``, and the abstract carries them.
+
+Spare map
+   Every spare cell is listed with its cell, domain and position in "Spare map of release 2.0". The
+   259 spares are gate groups of two nand2, two nor2, two inverters, one a21oi and one o21ai, scan flops
+   with reset, and their tie cells. Gate outputs are open and every input is tied, so a metal-only
+   change can take them without new cells.
+
+   ============  ===========  ========  =====  =====  ========  =========
+   Site          Domain       Clusters  Gates  Flops  Tie-low   Tie-high
+   ============  ===========  ========  =====  =====  ========  =========
+   power_ctrl    always-on    3         24     4      9         3
+   ingress       always-on    1         8      2      3         1
+   bypass        always-on    1         8      1      3         1
+   egress_write  always-on    1         8      1      3         1
+   egress_read   always-on    1         8      1      3         1
+   clamps        always-on    1         8      0      2         0
+   pair_0        switched     3         24     3      9         3
+   pair_1        switched     3         24     3      9         3
+   pair_2        switched     3         24     3      9         3
+   pair_3        switched     3         24     3      9         3
+   Always-on                  8         64     9      23        7
+   Switched                   12        96     12     36        12
+   ============  ===========  ========  =====  =====  ========  =========
+
+   The strip's flops take clk_sc at egress_read and clk_core elsewhere, the switched flops the
+   datapath's gated clock.
+
+What changed from release 1.1
+   * A new outline, 1,622.4 by 3,244.8 um instead of 1,636.8 by 3,273.6 um, at 61.67% of the core at the
+     start instead of 60.5%. Pins, straps and feed points moved with it.
+   * 259 spare cells, 103 in the strip and 156 in the switched region, set dont-touch where they are
+     gates or ties.
+   * The layout flow's timing repair keeps 0.2 ns of setup and 0.12 ns of hold margin, against 0.15 and
+     0.1 ns in 1.0 and 1.1.
+   * The layout flow bounds the rail status path on past the rail flag, from the flag into egress's input
+     registers, which its timer does not see beyond the flag's clear pin. That bound lives only in the
+     layout's constraints. The sign-off modes and the views are unchanged.
+   * Grid vias reach two VSS supply bars of the northmost output buffer that 2.0's grid left without one,
+     made at the grid stage. 1.1 made its four VDD vias of the same kind in the ECO.
+   * The scan chains carry the spare flops, so chain 0 grows by 8 registers, chain 11 by 1 and the
+     switched chains by 12 in all (Scan test).
+   * The same RTL as 1.1, with the same ports and pin order. The views are written from the same sign-off
+     modes as 1.1's.
 
 Views
 -----
 
-``make handoff HANDOFF_BUILD=build/frc_eco`` writes the views of release 1.1 into
-``build/frc_eco/handoff`` from the ECO layout. Without ``HANDOFF_BUILD`` the same targets take release
-1.0's layout in ``build/frc``. ``make handoff-readback`` reads the abstract and the Liberty views back
-in a small wrapper, ``make handoff-pins`` checks the abstract's pins against the GDS, and
-``make handoff-antenna`` reads its antenna figures as a top's router does.
+``make handoff HANDOFF_BUILD=build/frc_2`` writes the views of release 2.0 into ``build/frc_2/handoff``
+from its routed layout. With ``HANDOFF_BUILD=build/frc_eco`` the same targets take release 1.1's layout,
+and without ``HANDOFF_BUILD`` release 1.0's in ``build/frc``. ``make handoff-readback`` reads the
+abstract and the Liberty views back in a small wrapper, ``make handoff-pins`` checks the abstract's pins
+against the GDS, and ``make handoff-antenna`` reads its antenna figures as a top's router does.
 
 =========================  ===========================================================================
 File                       Content
@@ -43,7 +115,8 @@ File                       Content
                            TopMetal1 and TopMetal2 blocked at the block's own straps, supply pins at
                            the feed points; every signal pin with its antenna figures (gate area on
                            inputs, diffusion area on outputs, the block's own metal by layer), checked
-                           by ``make handoff-antenna`` (PASS on both releases, run J)
+                           by ``make handoff-antenna`` (PASS on 1.0 and 1.1 in run J, and on 2.0 in
+                           run handoff 2.0)
 ``frc_CORNER.lib``         timing view of each corner (slow, typ, fast) in func, one cell ``frc``, for
                            the chip's functional timing (func and bypass)
 ``frc_shift_CORNER.lib``   test view of each corner in shift
@@ -55,7 +128,7 @@ File                       Content
 ``frc.upf``                power intent: domains PD_TOP and PD_DP (the cells on VDD_SW), the isolation
                            in the strip, generated for the flat netlist from ``flow/frc.upf``
 ``pins.txt``               in ``handoff.work``, the check of every abstract pin against the GDS's pin
-                           shapes and labels, both ways (PASS in run handoff 1.1)
+                           shapes and labels, both ways (PASS in runs handoff 1.1 and handoff 2.0)
 =========================  ===========================================================================
 
 ======  ===========================  ==============================  ==============================
@@ -94,27 +167,36 @@ Rail     Voltage     Feed points (TopMetal2 pins of 20 by 12 um)    Serves
 =======  ==========  =============================================  ===================================
 VDD      1.2 V       (68.76, 68.84), (186.12, 68.84),               always-on strip: ingress, bypass,
                      (68.76, 3218.84), (186.12, 3218.84)            egress, output buffers, clamps
-VDD_SW   1.2 V,      (1626.80, 443.84), (1626.80, 1193.84),         switched region ``u_dp`` and its
-         switched    (1626.80, 2018.84), (1626.80, 2843.84)         13 SRAMs
-VSS      0 V         beside each of the eight points above, 37.5    both
-                     um to their south or north
+VDD_SW   1.2 V,      (1612.40, 443.84), (1612.40, 1193.84),         switched region ``u_dp`` and its
+         switched    (1612.40, 2018.84), (1612.40, 2843.84)         13 SRAMs
+VSS      0 V         (68.76, 31.34), (186.12, 31.34),               both
+                     (68.76, 3181.34), (186.12, 3181.34),
+                     (1612.40, 406.34), (1612.40, 1231.34),
+                     (1612.40, 2056.34), (1612.40, 2806.34)
 =======  ==========  =============================================  ===================================
 
-Coordinates (um) are the pins' centres from the block's origin, as ``scripts/feed_points.py`` reads them
-from the final DEF. The chip grid must reach each rail at exactly these points: the block's straps on
-TopMetal1 and TopMetal2 are blockages in the abstract, so the chip's own wires on those layers may only
-pass between them. The straps are listed in the floorplan and power notes, section Power grid.
+Coordinates (um) are the pins' centres from the block's origin in release 2.0, as
+``scripts/feed_points.py`` reads them from the final DEF and "Pins of release 2.0" lists them. Each VSS
+point lies 37.5 um from a VDD or VDD_SW point. In release 1.1 VDD_SW and the east VSS points stood at x
+= 1,626.80 um, and the VSS points at y = 3,181.34 and 2,806.34 um stood at 3,256.34 and 2,881.34 um. The
+chip grid must reach each rail at exactly these points: the block's straps on TopMetal1 and TopMetal2
+are blockages in the abstract, so the chip's own wires on those layers may only pass between them. The
+straps are listed in the floorplan and power notes, section Power grid.
 
 Release 1.1 adds grid vias from Metal4 to TopMetal1 over the four supply bars of lane 3's output buffer
 that release 1.0 left unfed, and extends three VDD straps over them (run record "Supply bars of the north
 output buffer"). The vias lie inside the block's own straps, so nothing changes at the feed points or in
-the abstract.
+the abstract. Release 2.0 makes vias of the same kind at its grid stage, onto two VSS bars of the
+northmost output buffer that its own grid left without one.
 
-The workload draws 187.7 mW (run F), 42.7 mW of it on VDD and 145.0 mW on VDD_SW. The specification
-allows 2% of static drop per rail at 1.25 times that, and in a hierarchy the levels share that limit.
-The block's own drop from its feed points at 1.25 times the workload (``make ir``, run F) leaves the
-chip this much up to the feed points. The same solve with 1.1's vias added, on a copy of 1.0's database,
-gave the same worst drops (run record "Supply bars of the north output buffer", section Runs):
+The figures in the rest of this section are those of releases 1.0 and 1.1. The static drop of release
+2.0 from its own feed points has not been measured for these notes, so the chip team should take the
+margins below as those of 1.1 until it is. The workload draws 187.7 mW (run F), 42.7 mW of it on VDD and
+145.0 mW on VDD_SW. The specification allows 2% of static drop per rail at 1.25 times that, and in a
+hierarchy the levels share that limit. The block's own drop from its feed points at 1.25 times the
+workload (``make ir``, run F) leaves the chip this much up to the feed points. The same solve with 1.1's
+vias added, on a copy of 1.0's database, gave the same worst drops (run record "Supply bars of the north
+output buffer", section Runs):
 
 =======  ====================  ===================
 Rail     Block's own drop      Left for the chip
@@ -229,19 +311,23 @@ Clocks
 ========  ===============  ============  ======================  ==================================
 Clock     Period           Uncertainty   Tree insertion (slow)   Tree insertion (fast)
 ========  ===============  ============  ======================  ==================================
-clk_core  8.0 ns, 125 MHz  0.25 / 0.05   1.71 to 2.23 ns         0.73 to 0.91 ns
-clk_sc    6.667 ns, 150    0.20 / 0.05   1.03 to 1.28 ns         0.44 to 0.52 ns
+clk_core  8.0 ns, 125 MHz  0.25 / 0.05   1.87 to 2.39 ns         0.78 to 1.01 ns
+clk_sc    6.667 ns, 150    0.20 / 0.05   0.94 to 1.15 ns         0.39 to 0.48 ns
           MHz, async
 shift     40 ns on both    0.25 / 0.05
 ========  ===============  ============  ======================  ==================================
 
 Uncertainty is setup / hold. The insertion is the range over the block's registers at a clock pin
-transition of 0 (the views' clock-tree arcs, run handoff 1.1, the same as release 1.0's). The chip's
+transition of 0 (the views' clock-tree arcs, run handoff 2.0). Release 1.1 had 1.71 to 2.23 ns and
+1.03 to 1.28 ns at the slow corner, 0.73 to 0.91 ns and 0.44 to 0.52 ns at the fast one. The chip's
 clock tree must allow for it, and the views carry it in their arcs. The two clocks are asynchronous, and
 no clock is divided or generated inside the block. With the clock gates the clock skew is 0.278 ns over
 all registers and 0.142 ns over the port registers, and the mean arrival at the registers is 2.16 ns on
 clk_core and 1.37 ns on clk_sc at the slow corner, 0.95 and 0.58 ns at the fast one (run F, release
 1.0). Release 1.1 adds only the rail flag to the clock tree, on a clk_core leaf that had room for it.
+Release 2.0 builds its trees anew, with the spare flops as leaves. Its mean arrivals at the port
+registers are 2.54 ns (late) on clk_core and 1.30 ns on clk_sc at the slow corner, 1.04 and 0.53 ns at
+the fast one (run handoff 2.0). Its clock skew has not been taken for these notes.
 
 Port budgets
 ------------
@@ -249,79 +335,91 @@ Port budgets
 Every clocked port has 3.2 ns of input delay and 3.0 ns of output delay (0.0 ns minimum), counted from
 the mean clock arrival at the block's port registers, with an sg13g2_buf_4 driving each input and 10 fF
 on each output. The standalone constraints resolve that mean arrival to plain delays at the clock pin,
-exact for ``-max`` at the slow corner and for ``-min`` at the fast corner (run handoff 1.1):
+exact for ``-max`` at the slow corner and for ``-min`` at the fast corner (run handoff 2.0):
 
 ========  ==============  ===============  ===============  ================  ================
 Clock     Ports           Input -max       Input -min       Output -max       Output -min
                           (slow)           (fast)           (slow)            (fast)
 ========  ==============  ===============  ===============  ================  ================
-clk_core  s_axis,         5.463 ns         0.791 ns         1.051 ns          -0.960 ns
+clk_core  s_axis,         5.736 ns         0.886 ns         0.808 ns          -1.044 ns
           rst_core_n,
           test_mode,
           scan_en,
           dp_power_good,
           dp_power_en,
           scan 0 to 10
-clk_sc    m_axis,         4.609 ns         0.489 ns         1.760 ns          -0.563 ns
+clk_sc    m_axis,         4.501 ns         0.461 ns         1.858 ns          -0.533 ns
           rst_sc_n,
           scan 11
 ========  ==============  ===============  ===============  ================  ================
 
 At the other corner of each check the figures are off by the spread of the tree. Hold at the slow corner
-reads 1.16 ns worse on clk_core inputs than the block's own timing, and setup at the fast corner 1.30 ns
-worse, while hold at the slow corner reads 0.78 ns better on clk_sc outputs (run handoff 1.1, as in
-release 1.0). The header of each file lists the reference registers' arrivals at both corners, so the
+reads 1.31 ns worse on clk_core inputs than the block's own timing, and setup at the fast corner 1.49 ns
+worse, while hold at the slow corner reads 0.71 ns better on clk_sc outputs (run handoff 2.0, against
+1.16, 1.30 and 0.78 ns in 1.1). Release 1.1's figures were 5.463, 0.791, 1.051 and -0.960 ns on clk_core
+and 4.609, 0.489, 1.760 and -0.563 ns on clk_sc, so a top that budgeted 1.1's pins must take 2.0's
+figures again. The header of each file lists the reference registers' arrivals at both corners, so the
 figures can be moved to another corner.
 
 Three inputs carry bounds of their own, from the pin to the register that they reach, without the clock
-tree. ``dp_power_good`` has 8.0 ns to the rail flag's asynchronous clear, with no hold check (+1.848 ns
-at the slow corner in func, flat, run handoff 1.1). The timer stops a path at a clear pin by default, so
-the path on through the flag's clear arc, the clamp enable and the clamps into egress's input registers
-is timed by the project's own check ``make eco-rail-timing`` under the same bound. It gives +2.037 ns on
-131 registers at the slow corner on the same layout (commit bc1278d), and -0.963 ns, a failure, with the
-bound cut to 5.0 ns. ``rst_core_n`` has one clk_core period (8.0 ns) into the clk_sc side, and
-``rst_sc_n`` one clk_sc period (6.667 ns) into the clk_core side, with no removal check there.
+tree. ``dp_power_good`` has 8.0 ns to the rail flag's asynchronous clear, with no hold check. Its worst
+slack in the flat block is +1.136 ns at the slow corner in func (run handoff 2.0), against +1.848 ns in
+1.1 (run handoff 1.1). The timer stops a path at a clear pin by default, so the path on through the
+flag's clear arc, the clamp enable and the clamps into egress's input registers is timed by the
+project's own check under the same bound, ``make frc-2-rail-timing`` for 2.0. In 1.1 that check (``make
+eco-rail-timing``) gave +2.037 ns on 131 registers at the slow corner (commit bc1278d), and -0.963 ns, a
+failure, with the bound cut to 5.0 ns. Its figure on 2.0's handed-off layout is not given in these
+notes, because no run of it is recorded. ``rst_core_n`` has one clk_core period (8.0 ns) into the clk_sc
+side, and ``rst_sc_n`` one clk_sc period (6.667 ns) into the clk_core side, with no removal check there.
 
-Worst slack at the ports, func mode (run handoff 1.1, flat block under the committed constraints, and
+Worst slack at the ports, func mode (run handoff 2.0, flat block under the committed constraints, and
 the Liberty view in its wrapper under the standalone ones):
 
 =====================  ================  ================  ================  ================
 Ports                  Setup, slow,      Setup, slow,      Hold, fast,       Hold, fast,
                        flat              view              flat              view
 =====================  ================  ================  ================  ================
-s_axis (clk_core)      +0.725            +0.729            +0.070            +0.068
-m_axis_tready          +0.512            +0.517            +0.299            +0.290
-m_axis (clk_sc)        +1.641            +1.550            +0.124            +0.084
-dp_power_en            +3.069            +3.041            +0.248            +0.258
-scan_in                +1.919            +1.925            +0.066            +0.061
+s_axis (clk_core)      +0.302            +0.308            +0.079            +0.080
+m_axis_tready          +0.459            +0.465            +0.184            +0.179
+m_axis (clk_sc)        +1.399            +1.316            +0.133            +0.118
+dp_power_en            +2.859            +2.820            +0.306            +0.325
+scan_in                +1.931            +1.936            +0.206            +0.194
 =====================  ================  ================  ================  ================
 
 func holds the scan outputs at 0 through scan_en, so they are untimed on both sides, as are scan_en
 and test_mode. The read-back covered func, bypass and shift at the slow, typical and fast corners, with
 the func view for func and bypass and the shift view for shift. Against the same standalone constraints
-the view stands within 0.033 ns on the worst port of each group, and within 0.160 ns on every single
-port (``s_axis_tdata[35]``, setup at the slow corner), in every mode and corner. Hold differs by at most
-0.131 ns on a single port at the slow corner and 0.051 ns at the fast one. In shift the scan outputs
-agree within 0.029 ns. No port is timed in the wrapper that the flat block leaves untimed.
+the view stands within 0.039 ns on the worst port of each group, and within 0.142 ns on every single
+port (``s_axis_tdata[38]``, setup at the slow corner), in every mode and corner. Hold differs by at most
+0.115 ns on a single port at the slow corner and 0.040 ns at the fast one. In shift the scan outputs
+agree within 0.040 ns. No port is timed in the wrapper that the flat block leaves untimed (run handoff
+2.0). The worst s_axis port at setup is ``s_axis_tvalid``, +0.302 ns, where 1.1 had +0.725 ns.
 
 The three latency-free bounds read better through the views, by this much on the port's worst slack
-against the standalone constraints (ns, run handoff 1.1):
+against the standalone constraints (ns, run handoff 2.0):
 
 ======  ========================  ========================  ========================
 Mode    dp_power_good,            rst_core_n,               rst_sc_n,
         slow / typ / fast         slow / typ / fast         slow / typ / fast
 ======  ========================  ========================  ========================
-func    +1.742 / +1.077 / +0.711  +1.093 / +0.706 / +0.486  +1.003 / +0.574 / +0.327
-bypass  +1.742 / +1.077 / +0.711  +1.093 / +0.706 / +0.486  +1.003 / +0.574 / +0.327
-shift   +0.220 / +0.136 / +0.090  +0.003 / +0.003 / +0.003  +0.139 / +0.007 / +0.007
+func    +2.247 / +1.372 / +0.890  +1.021 / +0.638 / +0.423  +0.897 / +0.486 / +0.255
+bypass  +2.247 / +1.372 / +0.890  +1.021 / +0.638 / +0.423  +0.897 / +0.486 / +0.255
+shift   +0.251 / +0.147 / +0.088  +0.012 / +0.012 / +0.012  +0.835 / +0.422 / +0.192
 ======  ========================  ========================  ========================
+
+Release 1.1 read +1.742, +1.093 and +1.003 ns better at the slow corner in func, and +0.220, +0.003 and
++0.139 ns in shift. The shift view of 2.0 has no arc on ``dp_power_good``, so in shift the wrapper times
+only the top's wire to the block's pin, and for that pin the block's own +1.930 ns at the slow corner is
+the reference. Why ``rst_sc_n`` reads 0.835 ns better in shift at the slow corner, against 0.139 ns in
+1.1, was not traced.
 
 The timing model writes each bound as an arc against the block's clock pin and takes off the clock
 latency of the register at the end of the path, which the bound does not count (run record "Hand-off
 views", section "The reset differences: cause and fix"). For these three bounds the block's own timing
 is the reference, and the top has to check only the arrival at the pin against the input budget of the
 standalone constraints. In shift both resets reach every register of their domain through the
-test-mode multiplexers, and those clocked paths are their worst, so the views read them almost exactly.
+test-mode multiplexers, and those clocked paths are their worst, so the views read ``rst_core_n`` almost
+exactly.
 
 Resets
 ------
@@ -345,32 +443,36 @@ Scan test
 ---------
 
 The block has 12 scan chains of sg13g2_sdfrbpq flops, stitched by placement, each within one power
-domain and one clock, so no chain needs a lockup latch. They were checked by a walking-one shift on the
-final netlist, with each register's place checked against the order file (``make eco-scan-walk`` on
-release 1.1). The figures below are those of the ECO layout, where the rail flag joins chain 0 and the
-other chains are release 1.0's (run record "Layout of release 1.1"):
+domain and one clock, so no chain needs a lockup latch. Release 2.0 stitches them anew on its own
+placement, with the spare flops on the chains of their domain. The lengths below are those of 2.0's
+layout, as its stitch wrote them in ``build/frc_2/scan_chains.txt`` for the layout of run handoff 2.0,
+with release 1.1's beside them:
 
-=====  =============  ========  ======  ===================
-Chain  Domain         Clock     Length  scan_in / scan_out
-=====  =============  ========  ======  ===================
-0      always on      clk_core  1,468   bit 0
-1      u_dp           clk_core  1,351   bit 1
-2      u_dp           clk_core  1,352   bit 2
-3      u_dp           clk_core  1,352   bit 3
-4      u_dp           clk_core  1,352   bit 4
-5      u_dp           clk_core  1,352   bit 5
-6      u_dp           clk_core  1,352   bit 6
-7      u_dp           clk_core  1,352   bit 7
-8      u_dp           clk_core  1,352   bit 8
-9      u_dp           clk_core  1,352   bit 9
-10     u_dp           clk_core  1,352   bit 10
-11     always on      clk_sc    721     bit 11
-=====  =============  ========  ======  ===================
+=====  =============  ========  ======  ======  ===================
+Chain  Domain         Clock     2.0     1.1     scan_in / scan_out
+=====  =============  ========  ======  ======  ===================
+0      always on      clk_core  1,476   1,468   bit 0
+1      u_dp           clk_core  1,353   1,351   bit 1
+2      u_dp           clk_core  1,353   1,352   bit 2
+3      u_dp           clk_core  1,353   1,352   bit 3
+4      u_dp           clk_core  1,353   1,352   bit 4
+5      u_dp           clk_core  1,353   1,352   bit 5
+6      u_dp           clk_core  1,353   1,352   bit 6
+7      u_dp           clk_core  1,353   1,352   bit 7
+8      u_dp           clk_core  1,353   1,352   bit 8
+9      u_dp           clk_core  1,353   1,352   bit 9
+10     u_dp           clk_core  1,354   1,352   bit 10
+11     always on      clk_sc    722     721     bit 11
+=====  =============  ========  ======  ======  ===================
 
-The ECO stage writes the chains to ``build/frc_eco/scan_chains.txt``, and its header lines hold every
-row of this table::
+Chain 0 carries the 8 spare flops of the strip on clk_core, chain 11 the one on clk_sc, and the
+switched chains the 12 switched spares. The header lines of the stitch's file hold every row::
 
-   grep '^# chain' build/frc_eco/scan_chains.txt
+   grep '^# chain' build/frc_2/scan_chains.txt
+
+Release 1.1's chains were checked by a walking-one shift on its final netlist, with each register's
+place checked against the order file (``make eco-scan-walk``). The same shift of 2.0's final netlist is
+``make frc-2-scan-walk``. Its result on the handed-off layout is not recorded in these notes.
 
 The tester works as follows:
 
@@ -387,7 +489,7 @@ The tester works as follows:
   had to be settled 5.8 ns before a clk_core capture edge and 6.0 ns before a clk_sc edge at the
   block's clock pins at the slow corner, and 2.5 and 2.6 ns at the fast corner (the largest entries of
   the setup tables of views from the layout flow's constraints, run handoff F). No such figure was
-  taken on the 1.1 layout.
+  taken on the 1.1 or the 2.0 layout.
 
 Sign-off's three modes hold scan_en and test_mode constant by case analysis (0 in func and bypass, 1 in
 shift), and so do the views, which carry no arc from either. Their trees, and the switch of scan_en
@@ -406,14 +508,22 @@ abstract against the GDS"). The hand-off UPF is now written for the flat netlist
 signal is the clamp enable's net (``eco_net_05973`` in 1.1), and the router reads it with every name
 resolved (``make handoff-upf``, run handoff 1.1). Only the router has read it.
 
+Release 2.0's UPF reads the same way with every name resolved: 123,759 cells on VDD_SW, the 156
+switched spares among them, and the isolation signal ``_02181_``, the clamp enable's net of 1.1's
+synthesized netlist (run handoff 2.0).
+
 These stay open:
 
 * A fall of ``dp_power_good`` shorter than 16 ns in the last two cycles of the power-up count neither
   restarts the count nor raises RAIL_FAULT (The load switch).
-* The three latency-free bounds read up to 1.74 ns better through the views than in the block, because a
-  Liberty arc cannot carry a bound that ignores the clock latency (Port budgets). The standalone
+* The three latency-free bounds read up to 2.25 ns better through 2.0's views than in the block (1.74 ns
+  in 1.1), because a Liberty arc cannot carry a bound that ignores the clock latency (Port budgets). The standalone
   constraints are exact only at the corner named for each side.
 * The four-state power simulation has no delays, so glitches at the clamps and the synchronizer's
   metastability are not simulated.
 * The abstract was not checked against the GDS by a DRC or LVS of a top, and the netlist with supplies
   was not simulated.
+* For release 2.0 these notes do not yet give a sign-off run, the IR drop from its own feed points, the
+  rail bound through the flag's clear, the walking-one shift or the clock skew. The make targets for them
+  are ``make frc-2-ir``, ``frc-2-rail-timing`` and ``frc-2-scan-walk``, and sign-off's configuration is
+  ``signoff/frc_2.toml``.
