@@ -790,3 +790,12 @@ frc-2-pictures: $(R2)/final.def $(R2)/final.gds $(ECO)/final.gds
 	    -rd gds=$(R2)/final.gds -rd rail=$$rail -rd out=$(IMAGES)/frc_2_ir_$$rail.png || exit 1; \
 	done
 	ls -l $(IMAGES)/frc_2_*.png $(IMAGES)/frc_eco_routed.png
+
+# Pin table of release 2.0 in doc/pins_2_0.rst: every signal pin and supply feed point of its final DEF.
+# It reads the DEF as the layout left it and never rebuilds it. PINS_DEF and PINS_TABLE take other files.
+PINS_DEF ?= $(R2)/final.def
+PINS_TABLE ?= doc/pins_2_0.rst
+
+.PHONY: frc-2-pins-table
+frc-2-pins-table: scripts/pin_table.py scripts/feed_points.py
+	python3 scripts/pin_table.py $(PINS_DEF) $(PINS_TABLE) 2.0 frc-2-pins-table
