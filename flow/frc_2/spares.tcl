@@ -163,5 +163,42 @@ dict for {key members} $cluster_cells {
 puts "Spares: [dict get $created gate] gates, [dict get $created flop] flops,\
   [dict get $created tie_low] tie-low and [dict get $created tie_high] tie-high cells at [dict size $sites] sites"
 
+# Clamp enable on the valid bit's B pin
+# The stitch gates the switched chains' scan outputs with the net on B of the valid bit's clamp, which it
+# takes for the clamp enable. Repair may swap the two inputs of that AND gate, and on one of 2.0's layouts
+# it had put the datapath's valid on B, so every switched chain's output was held by that register and
+# the walking-one shift saw no arrival on 10 of the 12 chains. The inputs are put back in place first.
+set clamp_bits 0
+foreach inst [$block getInsts] {
+  if {[string match {u_clamp.g_bit\[*\].u_gate.u_cell} [frc_plain_name [$inst getName]]]} {
+    incr clamp_bits
+  }
+}
+set valid_gate [$block findInst "u_clamp.g_bit\[[expr {$clamp_bits - 3}]\].u_gate.u_cell"]
+if {$valid_gate eq "NULL"} {
+  utl::error FLW 923 "Spares: no clamp of the valid bit among $clamp_bits clamps"
+}
+proc frc_switched_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [frc_switched_name [[$iterm getInst] getName]]
+    }
+  }
+  return 0
+}
+set enable_pin [$valid_gate findITerm B]
+set data_pin [$valid_gate findITerm A]
+set enable_net [$enable_pin getNet]
+set data_net [$data_pin getNet]
+if {[frc_switched_driver $enable_net] && ![frc_switched_driver $data_net]} {
+  $enable_pin disconnect
+  $data_pin disconnect
+  $enable_pin connect $data_net
+  $data_pin connect $enable_net
+  puts "Spares: inputs of [frc_plain_name [$valid_gate getName]] swapped back, clamp enable on B"
+} elseif {[frc_switched_driver $enable_net] || ![frc_switched_driver $data_net]} {
+  utl::error FLW 924 "Spares: neither input of [frc_plain_name [$valid_gate getName]] is the clamp enable alone"
+}
+
 # The stitch takes the spare flops into their domain's chains
 source [file join [file dirname [info script]] .. scan_stitch.tcl]
