@@ -143,7 +143,31 @@ Run C, the bound past the rail flag
 Run D, the supply bar vias at the grid step
    The grid step added two via stacks on each of the two bars, every one of the 1,824 SRAM supply shapes
    was reached, and the rail bound passed with +1.430 ns. Sign-off read +0.305 ns of setup and +0.106 ns
-   of hold. Run D's settings are those of the release.
+   of hold.
+
+Run CI L, CI on run D's settings
+   A clean clone of commit 6c0d200, run as CI runs it, laid out run D's layout again byte for byte
+   (final DEF sha256 4bcd9fdf...) and failed two steps, the walking-one shift and the power-down
+   simulation. The shift saw no arrival on any of the 10 switched chains, and the power-down simulation's
+   netlist check found u_dp's valid register driving an always-on cell other than a clamp:
+
+   .. code-block:: text
+
+      FAIL chain  1  length  1353  one first seen after     0 shift edges (0 is never), 0 other ones
+      u_dp.out_valid$_DFF_PN0_ _00136_ -> scan_stitch.scan_open.A
+
+   The stitch gates the switched chains' scan outputs with the net on B of the valid bit's clamp, which
+   it takes for the clamp enable. In 2.0's netlist that gate's inputs stood the other way round by the
+   time the stitch ran, so the scan outputs were gated by the datapath's valid. Releases 1.0 and 1.1 keep
+   1.0's stitch and are not affected. 2.0's step after the first global placement now puts the clamp
+   enable back on B before the stitch, and fails if neither input is the enable alone.
+
+Run E, the clamp inputs in place
+   The step swapped the valid clamp's inputs back. Sign-off read +0.354 ns of setup and +0.092 ns of
+   hold (a scan hop at the fast corner), the walking-one shift passed on all 12 chains, the power-down
+   simulation passed its five runs, the rail bound passed with +1.535 ns, every SRAM supply shape was
+   reached and every spare passed the spare check. Run E's settings, commit de992fe, are those of the
+   release.
 
 .. list-table:: Layout runs of release 2.0
    :header-rows: 1
@@ -173,6 +197,11 @@ Run D, the supply bar vias at the grid step
      - +0.106 ns
      - +1.430 ns
      - 1,824 of 1,824
+   * - E
+     - +0.354 ns
+     - +0.092 ns
+     - +1.535 ns
+     - 1,824 of 1,824
 
 The power-up miss
 -----------------
@@ -201,3 +230,39 @@ That is four nand2, one nor2 and three inverters, two of the three clusters at t
 The net names that the model used come from 1.1's synthesized netlist and must be found again in 2.0's
 routed netlist, where repair may have buffered or renamed them. The datapath clock can run one or two
 edges with its reset held, which is harmless.
+
+Checks of 2.0, seen to fail
+---------------------------
+
+Each check that 2.0 added was run once on a bad input and failed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``make frc-2-spares``
+     - run E's netlist with one spare flop deleted and one spare gate input moved to scan_en
+     - FAIL, 2 errors: the flop "in the plan, not in the netlist", the gate's input "not driven by a
+       tie_low cell of its cluster"
+   * - ``make releases-frozen``
+     - a copy of the tree without git history, one line of ``rtl/frc_sync.sv`` changed and
+       ``flow/tie_groups.tcl`` deleted
+     - FAIL, "2 of 75 files changed, missing or unreadable", naming both files. A full clone with a
+       manifest line edited to match a changed patch fails on the manifest's own comparison with
+       commit e1985ab
+   * - ``make power-up-miss``
+     - the miss taken out of ``signoff/pending`` and the README; in one file only; an RTL copy that
+       does not compile; an RTL copy with the planned fix while the miss is listed
+     - FAIL in each case ("not listed and 3 of 10 cases fail", "listed in only one", "the test gave no
+       verdict", "all 10 cases pass while the miss is listed")
+   * - ``make frc-2-pins-table``
+     - the final DEF with its PINS section deleted
+     - FAIL, "no PINS section", and no table written
+   * - the clamp input step
+     - none prepared: on run D's layout the same inputs, unchanged, made the walking-one shift and the
+       power-down simulation fail (run CI L), and the step's own error for a gate with no clear enable
+       input was not seen to fire
+     - not run on a bad input
