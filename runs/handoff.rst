@@ -645,3 +645,36 @@ its PINS section it stopped, exit 1, and wrote no table::
 Not done for 2.0, as for 1.1: no DRC or LVS of the abstract in a top, the wrapper routed globally only,
 no simulation of the netlist with supplies, and the UPF read by the router alone. The views were not set
 against a sign-off run of 2.0, since no such run is recorded in ``runs/`` yet.
+
+Release 2.0: the released layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures above belong to the layout of run D of release 2.0 (run record "Release 2.0"). The released
+layout is that of run E, commit de992fe, final DEF sha256 ``aef59307c12f0973...``, which differs from run
+D's only by the step that puts the valid clamp's inputs back in place ahead of the scan stitch. The five
+targets ran again on it from empty ``handoff`` and ``handoff.work`` folders, on two threads, in 1 min 49 s
+in all (run handoff 2.0 E). The pin check, the UPF read and the antenna check passed with the same
+counts as above (236 LEF pins, 249 shapes and labels; 123,759 cells on VDD_SW, isolation signal
+``_02181_``; 88 inputs with a gate area of 0.1092 to 1.2090 um2 and 145 outputs with a diffusion area of
+0.7068 to 0.7086 um2).
+
+The read-back gave the following largest differences between wrapper and standalone over the clocked
+ports, and the latency-free bounds read this much better in the wrapper (ns):
+
+======  ======  ===============  =================  ==============  ==============
+Mode    Corner  Largest setup /  dp_power_good      rst_core_n      rst_sc_n
+                hold difference
+======  ======  ===============  =================  ==============  ==============
+func    slow    0.144 / 0.119    +2.175             +1.216          +1.136
+func    typ     0.104 / 0.076    +1.332             +0.747          +0.618
+func    fast    0.068 / 0.045    +0.861             +0.491          +0.336
+bypass  slow    0.144 / 0.119    +2.175             +1.216          +1.136
+bypass  typ     0.104 / 0.076    +1.332             +0.747          +0.618
+bypass  fast    0.068 / 0.045    +0.861             +0.491          +0.336
+shift   slow    0.144 / 0.119    +0.278             +0.040          +0.886
+shift   typ     0.104 / 0.076    +0.166             +0.006          +0.464
+shift   fast    0.068 / 0.045    +0.099             +0.007          +0.214
+======  ======  ===============  =================  ==============  ==============
+
+In func at the slow corner ``dp_power_good`` has +1.142 ns in the flat block and +3.316 ns in the wrapper.
+The view tables above were not written out again for this layout.
