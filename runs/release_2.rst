@@ -266,3 +266,27 @@ Each check that 2.0 added was run once on a bad input and failed there.
        power-down simulation fail (run CI L), and the step's own error for a gate with no clear enable
        input was not seen to fire
      - not run on a bad input
+
+CI
+--
+
+CI now lays out and checks release 2.0 alone, because two routed sign-off runs side by side would not fit
+the machine's memory. Its flow lane waits for release 1.1's synthesis (about 20 s), lays 2.0 out, and
+runs the early and routed sign-off checks, the floorplan check, the equivalence, the walking-one shift,
+the power-down simulation with its five runs, the spare check and the rail bound. Releases 1.0 and 1.1
+keep their RTL checks in CI (unit tests, bench, coverage and mutants, and 1.1's tests against 1.0's RTL),
+and their layouts, routed checks and whole sign-off runs moved to ``make signoff``. Two short steps are
+new: ``releases_frozen`` and ``power_up_miss``.
+
+================  ==========  ============  ==========================================================
+Run               Commit      Wall time     Result
+================  ==========  ============  ==========================================================
+CI L              6c0d200     1,000 s       20 of 22 steps pass; scan walk and power-down simulation
+                                            fail (run D's clamp input, above)
+CI M              de992fe     1,289 s       all 22 steps pass
+================  ==========  ============  ==========================================================
+
+Both ran in clean clones with an empty HOME, each beside a whole sign-off run on the same machine (the
+frc_2 run of layout B for CI L, run M for CI M), so their times are upper figures for this machine.
+CI's own time on its machine for these commits is not known until it runs. The longest chain is the
+layout (about 4 minutes) followed by the routed sign-off checks (852 s) and the equivalence (906 s).

@@ -514,3 +514,67 @@ that of the placed instances, macros included, and its share of the core.
      - none
      - as run J
      - as run J
+   * - :doc:`release_2`, run A, release 2.0 (1.0's settings on 2.0's outline)
+     - layout to GDS, sign-off slack and electrical checks; equivalence and scan walk pass
+     - +0.102
+     - 0
+     - +0.089
+     - 610 edges over adjusted capacity by 653 tracks, all with free tracks
+     - router 0
+     - die 1,622.4 x 3,244.8 um, 61.67% at the start
+   * - :doc:`release_2`, run B (repair margins 0.2 and 0.12 ns)
+     - as run A; rail bound through the flag -1.655 ns and 2 SRAM supply shapes unreached
+     - +0.316
+     - 0
+     - +0.096
+     - as run A
+     - router 0
+     - as run A
+   * - :doc:`release_2`, run C (bound past the rail flag)
+     - layout to GDS; rail bound +1.491 ns
+     - not run
+     - none
+     - not run
+     - not recorded
+     - router 0
+     - as run A
+   * - :doc:`release_2`, run D (supply bar vias at the grid step)
+     - layout to GDS, sign-off slack and electrical checks; rail bound +1.430 ns, every SRAM supply shape reached
+     - +0.305
+     - 0
+     - +0.106
+     - not recorded
+     - router 0
+     - as run A
+   * - :doc:`release_2`, run CI L (clean clone of 6c0d200, ``.ci/run``)
+     - 20 of 22 CI steps pass in 1,000 s; scan walk and power-down simulation fail on the stitch's clamp input
+     - as run D
+     - 0
+     - as run D
+     - as run D
+     - router 0
+     - layout of run D byte for byte
+   * - :doc:`release_2`, run E (clamp inputs in place before the stitch)
+     - layout to GDS, sign-off slack and electrical checks; scan walk, power-down simulation, rail bound (+1.535 ns), SRAM supplies and spare check pass
+     - +0.354
+     - 0
+     - +0.092
+     - not recorded
+     - router 0
+     - as run A, 259 spares
+   * - :doc:`release_2`, run CI M (clean clone of de992fe, ``.ci/run``)
+     - all 22 CI steps pass in 1,289 s, beside run M's sign-off
+     - as run E
+     - 0
+     - as run E
+     - as run E
+     - router 0
+     - layout of run E byte for byte
+   * - :doc:`handoff`, run handoff 2.0 E (run E's layout)
+     - hand-off views read back in every mode and corner, pin check, UPF read and antenna figures pass
+     - see record
+     - none
+     - see record
+     - none
+     - none
+     - as run E
