@@ -616,7 +616,7 @@ R2_FLOW := $(R2)/flow
 R2_RESULTS := $(call FLOW_RESULTS,$(R2_FLOW))
 R2_REPORTS := $(call FLOW_REPORTS,$(R2_FLOW))
 FLOW_CMD_2 = $(call FLOW_CMD,$(1)) DESIGN_CONFIG=$(CURDIR)/flow/frc_2/config.mk
-R2_SETTINGS := flow/frc_2/config.mk flow/frc_2/spare_plan.tcl flow/frc_2/flow.sdc flow/frc_2/post_pdn.tcl flow/macro_supply_vias.tcl
+R2_SETTINGS := flow/frc_2/config.mk flow/frc_2/spare_plan.tcl flow/frc_2/flow.sdc flow/frc_2/post_pdn.tcl flow/macro_supply_vias.tcl flow/frc_2/pre_global_route.tcl
 
 .PHONY: frc-2 frc-2-synth frc-2-place frc-2-grt
 frc-2: $(R2)/synth.v $(R2)/final.def $(R2)/final.v $(R2)/final.gds

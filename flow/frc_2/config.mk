@@ -21,3 +21,6 @@ export SDC_FILE = $(FRC_FLOW_SDC)
 
 # Feed points and the vias onto SRAM supply bars that the grid leaves unreached
 export POST_PDN_TCL = $(FRC_ROOT)/flow/frc_2/post_pdn.tcl
+
+# Diodes at the SRAMs' signal inputs ahead of global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FRC_ROOT)/flow/frc_2/pre_global_route.tcl
