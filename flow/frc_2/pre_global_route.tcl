@@ -5,7 +5,9 @@ source $::env(FRC_ROOT)/flow/global_route_layers.tcl
 # input pins for no gate at all. On 2.0's first layout to pass every other sign-off check, the kit's deck
 # then found the Metal4 wire into A_ADDR[2] of the first delay line at an antenna ratio of 264.55, over
 # the limit of 200, where the router had reported none. Every SRAM signal input now gets a diode just
-# outside the macro's pin edge, in the SRAM's own domain, set dont-touch so that repair keeps it.
+# outside the macro's pin edge, in the SRAM's own domain, set dont-touch so that repair keeps it. Their
+# names carry no brackets: diodes named after the SRAMs' bracketed instance names left 3,130 nets without
+# parasitics in sign-off's extraction.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -32,7 +34,7 @@ foreach inst [$block getInsts] {
       [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $offset}]] \
       [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $offset}]]]
     lassign [lindex [lsort -integer -index 0 $sides] 0] - diode_x diode_y
-    set name "[frc_plain_name [$inst getName]].diode_$diodes"
+    set name "[expr {$switched ? {u_dp.} : {}}]sram_diode_$diodes"
     set diode [odb::dbInst_create $block $diode_master $name]
     $diode setLocation $diode_x $diode_y
     $diode setPlacementStatus PLACED
