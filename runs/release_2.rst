@@ -166,8 +166,55 @@ Run E, the clamp inputs in place
    The step swapped the valid clamp's inputs back. Sign-off read +0.354 ns of setup and +0.092 ns of
    hold (a scan hop at the fast corner), the walking-one shift passed on all 12 chains, the power-down
    simulation passed its five runs, the rail bound passed with +1.535 ns, every SRAM supply shape was
-   reached and every spare passed the spare check. Run E's settings, commit de992fe, are those of the
-   release.
+   reached and every spare passed the spare check.
+
+Run M, clean-checkout sign-off of the three releases at run E's commit
+   A clean clone of de992fe ran ``make signoff SIGNOFF_ARGS=--record`` with an empty HOME in about
+   100 minutes. Releases 1.0 and 1.1 ended in **SIGNOFF PASS** (28 and 29 checks), with final DEFs byte
+   for byte as in run J (sha256 a134fdae... and 67e8ccb6...) and every own check of both layouts passing.
+   Release 2.0 rebuilt run E's layout byte for byte (sha256 aef59307...) and ended in **SIGNOFF FAIL**:
+   27 checks passed and the antenna check failed on one net, although the router had reported no
+   antenna violation:
+
+   .. code-block:: text
+
+      FAIL  antenna      0 of 1 items passed, 172 s
+              fail nets: 1 nets break an antenna rule: net36987 on Metal4 at
+              u_dp.u_linebuf.g_line[0].u_delay.u_mem/A_ADDR[2] (ratio 264.55, at most 200.00)
+
+   Every own check of 2.0's layout passed in that run: the walking-one shift, the IR solve (VDD 1.14%,
+   VDD_SW 0.82%, VSS 0.88% at 1.25 times the workload), the five power-down runs, all 1,824 SRAM supply
+   shapes, the rail bound (+1.535 ns) and the spare check. The SRAMs' abstracts carry no antenna figures,
+   so the router takes their inputs for no gate and neither checks nor repairs the wires into them.
+   Release 1.0's layout passed this check by its routing alone. 2.0 now puts a diode (``sg13g2_antennanp``)
+   beside every SRAM signal input ahead of global routing, in the SRAM's own domain.
+
+Run F, diodes at the SRAM inputs
+   3,920 diodes were placed. Sign-off's antenna check passed, with +0.328 ns of setup and +0.089 ns of
+   hold. The hold figure is 0.002 ns under 1.1's +0.091 ns, on a scan hop in the second pair's
+   correlator at the fast corner (``u_dp.g_pair[2].u_corr.end_flags[1]`` to ``sums[125]``), and it
+   moved from run E's +0.092 ns with the diodes. A wider hold margin than 0.12 ns was not tried in this
+   session. The walking-one shift, the five power-down runs, the SRAM supply check and the rail bound
+   (+1.323 ns) passed on its layout.
+
+Run N and run CI N, clean clones of run F's commit
+   A clean clone of 5163d70 with an empty HOME laid out run F's layout again byte for byte (final DEF
+   sha256 c2363cf3...) and ran ``signoff run signoff/frc_2.toml --record``. It ended in **SIGNOFF FAIL**:
+   the antenna check passed, but the parasitics check found nets without parasitics, and the power and
+   IR checks, which read them, could not run:
+
+   .. code-block:: text
+
+      FAIL  parasitics   0 of 3 items passed, 560 s
+              fail slow_1p08V_125C: 3130 of 136900 loaded nets have no or partial parasitics
+              (unrouted or open?): _00689_, _00690_, _01053_, _01098_, net1000 and 3125 more
+
+   CI on the same commit (run CI N) failed its routed sign-off step on the same check and passed its
+   other 21 steps in 1,472 s. The nets are routed to their diodes, but each diode was named after its
+   SRAM, and the SRAMs' instance names hold brackets (``u_egress.g_lane[3].u_buffer.u_mem.diode_3892``),
+   which the layout escapes and the diode names did not, so the netlist and the DEF name those cells
+   differently. The diodes are now named ``sram_diode_N`` in the strip and ``u_dp.sram_diode_N`` in the
+   switched region (commit f3f91e6).
 
 .. list-table:: Layout runs of release 2.0
    :header-rows: 1
@@ -201,6 +248,11 @@ Run E, the clamp inputs in place
      - +0.354 ns
      - +0.092 ns
      - +1.535 ns
+     - 1,824 of 1,824
+   * - F
+     - +0.328 ns
+     - +0.089 ns
+     - +1.323 ns
      - 1,824 of 1,824
 
 The power-up miss
@@ -290,3 +342,52 @@ Both ran in clean clones with an empty HOME, each beside a whole sign-off run on
 frc_2 run of layout B for CI L, run M for CI M), so their times are upper figures for this machine.
 CI's own time on its machine for these commits is not known until it runs. The longest chain is the
 layout (about 4 minutes) followed by the routed sign-off checks (852 s) and the equivalence (906 s).
+
+Run N2, the release
+   A clean clone of f3f91e6 with an empty HOME laid the layout out in 289 s (final DEF sha256
+   3ed1444f..., the same as a run in the project's build) and ran ``signoff run signoff/frc_2.toml
+   --record``: **SIGNOFF PASS**, 28 checks passed (lock, frozen, rebuilt, levels, faults and record not
+   applicable), in 1,672 s. ``make frc-2-checks`` then passed on its build: the walking-one shift on all
+   12 chains, the IR solve (VDD 1.13%, VDD_SW 0.82%, VSS 0.82% at 1.25 times the workload), the five
+   power-down runs, 1,824 of 1,824 SRAM supply shapes, the rail bound (+1.323 ns) and the spare check.
+   ``signoff run signoff/frc_2.toml --release`` on the same build ended in **SIGNOFF PASS**, 29 checks,
+   in about 1,360 s. ``runs/signoff.csv`` holds run N2's rows for frc_2 beside run J's for frc and
+   frc_eco. A clean-checkout ``make signoff`` of all three releases at f3f91e6 was not run.
+
+Release 1.1 against release 2.0
+-------------------------------
+
+1.1's figures are run M's, 2.0's run N2's, from sign-off unless the row says otherwise.
+
+================================  ==================================  ==================================
+Figure                            Release 1.1                         Release 2.0
+================================  ==================================  ==================================
+Die                               1,636.8 x 3,273.6 um, 5,358,228 um2  1,622.4 x 3,244.8 um, 5,264,364 um2
+Core                              5,255,373 um2                       5,160,110 um2
+Starting utilization (floorplan)  60.5%                               61.67%, spares counted
+Logic cells, final netlist        118,026                             117,213 and 181 spares
+Registers, clock gates            15,708, 338                         15,708 and 21 spare flops, 338
+Setup, hold (worst)               +0.141, +0.091 ns                   +0.328, +0.089 ns
+Clock skew, port register skew    0.379, 0.207 ns                     0.382, 0.220 ns
+Power (clock, sequential,         187.70 mW (25.50, 77.52, 36.35,     189.26 mW (25.59, 78.35, 36.99,
+combinational, SRAMs)             48.32)                              48.32)
+IR at 1.25 times (own solve)      1.38%, 0.84%, 0.93%                 1.13%, 0.82%, 0.82%
+(VDD, VDD_SW, VSS)
+Routed wire length                6.65 m                              6.66 m
+Global route overflow (flow)      485 edges by 510 tracks (1.0's)     not recorded for run N2
+DRC, router violations            0, 0                                0, 0
+Layout time                       1.0's flow and the ECO stage        289 s (``make frc-2``)
+================================  ==================================  ==================================
+
+The pictures of 2.0 (``make frc-2-pictures``) were not drawn in this session.
+
+What failed or went unchecked
+-----------------------------
+
+* The clean-checkout ``make signoff`` of the three releases at the release commit, f3f91e6, was not run.
+  Run M ran it at de992fe, and 2.0's own clean-clone runs N2 stand for 2.0.
+* CI on f3f91e6 was not run as a whole.
+* 2.0's hold is 0.002 ns under 1.1's, and its skew rise was not traced.
+* The pictures and density and congestion maps of 2.0 were not drawn.
+* The hand-off views were last written on run E's layout (run handoff 2.0 E), before the diodes.
+* The clamp input step's own error was not seen to fire on a bad input.
