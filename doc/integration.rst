@@ -15,7 +15,7 @@ RTL and the ports are those of release 1.1, and the same pin script places the p
 Where a figure below belongs to 1.1 or 1.0 and was not measured on 2.0, it says so. Release 1.1, which
 these notes handed over before, is release 1.0's routed layout with one functional ECO, the rail flag in
 the always-on strip, and it passed its clean-checkout sign-off (run J, commit e1985ab, run record
-"Release 1.1: the rail flag ECO"). No sign-off run of release 2.0 is recorded in the run records yet.
+"Release 1.1: the rail flag ECO"). Release 2.0, commit f3f91e6, passed sign-off and its release run in run N2, a clean clone of that commit (run record "Release 2.0"). Its layout puts a diode at every SRAM signal input, which the hand-off views below, written on the layout before the diodes (run handoff 2.0 E), do not yet show.
 
 Every figure names its run. Run handoff 2.0 wrote and read back the views of release 2.0 at commit
 3e2e914, on the layout whose final DEF has sha256 ``4bcd9fdf2f6eb6f3...`` (run record "Hand-off views",
