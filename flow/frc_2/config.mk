@@ -11,9 +11,11 @@ export POST_GLOBAL_PLACE_TCL = $(FRC_ROOT)/flow/frc_2/spares.tcl
 # With 1.0's margins of 0.15 and 0.1 ns, 2.0's first layout signed off at +0.102 ns of setup on a line
 # buffer SRAM read, whose data crossed about 500 um through one small buffer, and +0.089 ns of hold on a
 # scan hop, both under release 1.1's +0.141 and +0.091 ns. The flow read that setup path 0.033 ns better
-# than sign-off, so repair keeps 0.2 and 0.12 ns here.
+# than sign-off, so repair keeps 0.2 ns of setup. With a hold margin of 0.12 ns the flow left every hold
+# endpoint at 0.12 ns or more by the global route's estimate, and sign-off's extraction took up to 0.031 ns
+# off that (the same scan hop, +0.089 ns), so hold repair keeps 0.15 ns (run record "Release 2.0", run G).
 export SETUP_SLACK_MARGIN = 0.2
-export HOLD_SLACK_MARGIN = 0.12
+export HOLD_SLACK_MARGIN = 0.15
 
 # Constraints with the rail status bound past the rail flag
 export FRC_FLOW_SDC = $(FRC_ROOT)/flow/frc_2/flow.sdc
