@@ -757,6 +757,28 @@ SPARE_MAP ?= doc/spare_map.rst
 frc-2-spares: $(SPARE_NETLIST) $(R2)/final.def flow/frc_2/spare_plan.tcl scripts/spare_map.py
 	python3 scripts/spare_map.py flow/frc_2/spare_plan.tcl $(SPARE_NETLIST) $(R2)/final.def $(SPARE_MAP)
 
+# The clamp input step of 2.0's spare stage on a bad input: the placement stage's input database with pin A
+# of the valid bit's clamp moved onto the net of pin B, so that neither input is the clamp enable alone.
+# Passes only if global placement then stops with the step's error FLW-0924. Reads build/frc_2, writes
+# build/frc_2_clamp_bad.
+R2_CLAMP_BAD := build/frc_2_clamp_bad
+R2_CLAMP_BAD_RESULTS := $(call FLOW_RESULTS,$(R2_CLAMP_BAD)/flow)
+.PHONY: frc-2-clamp-step-bad
+frc-2-clamp-step-bad: $(R2)/place.done scripts/clamp_step_bad.tcl flow/frc_2/spares.tcl
+	rm -rf $(R2_CLAMP_BAD)
+	mkdir -p $(R2_CLAMP_BAD_RESULTS)
+	cp $(R2_RESULTS)/2_floorplan.sdc $(R2_CLAMP_BAD_RESULTS)/
+	$(call FLOW_CMD_2,$(R2_CLAMP_BAD)/flow) run RUN_SCRIPT=$(CURDIR)/scripts/clamp_step_bad.tcl \
+	  RUN_LOG_NAME_STEM=clamp_step_bad FRC_DB_IN=$(abspath $(R2_RESULTS))/3_2_place_iop.odb \
+	  FRC_DB_OUT=$(abspath $(R2_CLAMP_BAD_RESULTS))/3_2_place_iop.odb
+	test -s $(R2_CLAMP_BAD_RESULTS)/3_2_place_iop.odb
+	if $(call FLOW_CMD_2,$(R2_CLAMP_BAD)/flow) do-3_3_place_gp > $(R2_CLAMP_BAD)/place_gp.log 2>&1; then \
+	  echo "clamp step: FAIL, global placement passed with a bad valid clamp"; exit 1; fi
+	grep -q 'FLW-0924' $(R2_CLAMP_BAD)/place_gp.log || { tail -20 $(R2_CLAMP_BAD)/place_gp.log; \
+	  echo "clamp step: FAIL, global placement stopped, but not on the clamp step's error"; exit 1; }
+	grep 'FLW-0924' $(R2_CLAMP_BAD)/place_gp.log
+	@echo "clamp step: PASS, the step stopped on the bad valid clamp"
+
 # Release 1.0's and 1.1's RTL, patches, constraints, layout scripts and settings and sign-off configurations
 # against the manifest of commit e1985ab. FROZEN_ROOT=DIR checks another tree.
 .PHONY: releases-frozen
