@@ -678,3 +678,88 @@ shift   fast    0.068 / 0.045    +0.099             +0.007          +0.214
 
 In func at the slow corner ``dp_power_good`` has +1.142 ns in the flat block and +3.316 ns in the wrapper.
 The view tables above were not written out again for this layout.
+
+Release 2.0: run G's layout, the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run G of release 2.0 widened the flow's hold margin to 0.15 ns, and its layout is the released one
+(commit 6910e8a, final DEF sha256 ``a98c9befd21e63f428b2a2587e60a2f6151c99df69fba67fe234126a1ba256e9``,
+the same before and after the run). The five targets ran on it from empty ``handoff`` and
+``handoff.work`` folders, one after the other on two threads, beside a clean-checkout sign-off run on the
+same machine (run handoff 2.0 G)::
+
+   make -j2 handoff HANDOFF_BUILD=build/frc_2             # 65.0 s
+   make -j2 handoff-readback HANDOFF_BUILD=build/frc_2    # 51.9 s
+   make handoff-pins HANDOFF_BUILD=build/frc_2            # 2.1 s, PASS
+   make handoff-upf HANDOFF_BUILD=build/frc_2             # 2.6 s, PASS
+   make handoff-antenna HANDOFF_BUILD=build/frc_2         # 0.7 s, PASS
+
+Each view is written in a router session of its own, with only that corner's libraries and parasitics
+loaded (``CORNERS`` set to the one corner), from constraints without a driving cell, so the fast views
+carry the fast corner's clock-to-output. The views hold the same arcs as run D's: func 86 setup, 85
+hold and 266 clock-to-output arcs, shift 85, 85 and 288. The typical parasitics total 1,006 pF. The
+abstract has 236 pins with 249 port shapes, and the GDS the same 249 pin shapes and labels. The UPF
+read found 125,535 cells on VDD_SW and 11,090 on VDD, none off its domain's supply, with the isolation
+signal ``_02181_`` at pin A of the valid bit's clamp. The antenna check found 88 inputs with a gate area
+of 0.1092 to 1.4508 um2 and 145 outputs with a diffusion area of 0.7068 to 0.7086 um2.
+
+The standalone constraints resolve these mean arrivals at the port registers (ns), the same in all three
+modes:
+
+========  ======================  ======================
+Clock     slow, late / early      fast, late / early
+========  ======================  ======================
+clk_core  2.438 / 2.130           1.008 / 0.864
+clk_sc    1.429 / 1.232           0.602 / 0.507
+========  ======================  ======================
+
+The views' clock-tree arcs give an insertion, at a clock pin transition of 0, of 1.863 to 2.325 ns on
+clk_core and 1.143 to 1.363 ns on clk_sc at the slow corner, and 0.791 to 0.954 ns and 0.463 to
+0.577 ns at the fast one.
+
+Read-back, largest difference of any single clocked port between wrapper and standalone, and the
+latency-free bounds, by how much better they read in the wrapper (ns):
+
+======  ======  ===============  =================  ==============  ==============
+Mode    Corner  Largest setup /  dp_power_good      rst_core_n      rst_sc_n
+                hold difference
+======  ======  ===============  =================  ==============  ==============
+func    slow    0.167 / 0.137    +2.143             +1.207          +1.031
+func    typ     0.118 / 0.082    +1.307             +0.740          +0.564
+func    fast    0.072 / 0.049    +0.843             +0.485          +0.311
+bypass  slow    0.167 / 0.137    +2.143             +1.207          +1.031
+bypass  typ     0.118 / 0.082    +1.307             +0.740          +0.564
+bypass  fast    0.072 / 0.049    +0.843             +0.485          +0.311
+shift   slow    0.167 / 0.137    +0.283             -0.006          +0.672
+shift   typ     0.118 / 0.082    +0.168             -0.005          +0.330
+shift   fast    0.072 / 0.049    +0.102             -0.004          +0.134
+======  ======  ===============  =================  ==============  ==============
+
+The largest single difference is on ``s_axis_tdata[50]`` in every row, against 0.144 ns on run E's
+layout. The worst port of each group stands within 0.031 ns of the standalone figure in every mode and
+corner (``scan_out`` at setup, shift, slow corner), the scan outputs agree within 0.031 ns in shift, and
+no port is timed on one side only. In shift ``rst_core_n`` reads up to 0.006 ns worse in the wrapper,
+where it read 0.006 to 0.040 ns better on run E's layout. In func at the slow corner ``dp_power_good``
+has +1.116 ns in the flat block and +3.259 ns in the wrapper, and in shift +1.923 ns in the flat block.
+
+Worst slack at the ports in func (flat block under the committed constraints, and the view in its
+wrapper under the standalone ones):
+
+=====================  ================  ================  ================  ================
+Ports                  Setup, slow,      Setup, slow,      Hold, fast,       Hold, fast,
+                       flat              view              flat              view
+=====================  ================  ================  ================  ================
+s_axis (clk_core)      +0.485            +0.493            +0.096            +0.098
+m_axis_tready          +0.200            +0.202            +0.209            +0.207
+m_axis (clk_sc)        +1.458            +1.362            +0.126            +0.093
+dp_power_en            +3.084            +3.055            +0.254            +0.267
+scan_in                +1.987            +1.987            +0.079            +0.072
+=====================  ================  ================  ================  ================
+
+The worst s_axis port at setup is ``s_axis_tvalid``. Hold at the slow corner reads 1.267 ns worse on
+s_axis under the standalone constraints than in the flat block, and 0.751 ns better on m_axis, because
+the standalone figures are exact for setup at the slow corner and hold at the fast one only.
+
+The scan chains of run G's layout have the lengths of run D's (``grep '^# chain'
+build/frc_2/scan_chains.txt``): 1,476 registers on chain 0, 1,353 on chains 1 to 9, 1,354 on chain 10 and
+722 on chain 11.

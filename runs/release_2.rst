@@ -193,8 +193,7 @@ Run F, diodes at the SRAM inputs
    3,920 diodes were placed. Sign-off's antenna check passed, with +0.328 ns of setup and +0.089 ns of
    hold. The hold figure is 0.002 ns under 1.1's +0.091 ns, on a scan hop in the second pair's
    correlator at the fast corner (``u_dp.g_pair[2].u_corr.end_flags[1]`` to ``sums[125]``), and it
-   moved from run E's +0.092 ns with the diodes. A wider hold margin than 0.12 ns was not tried in this
-   session. The walking-one shift, the five power-down runs, the SRAM supply check and the rail bound
+   moved from run E's +0.092 ns with the diodes. Run G widens the hold margin. The walking-one shift, the five power-down runs, the SRAM supply check and the rail bound
    (+1.323 ns) passed on its layout.
 
 Run N and run CI N, clean clones of run F's commit
@@ -215,6 +214,18 @@ Run N and run CI N, clean clones of run F's commit
    which the layout escapes and the diode names did not, so the netlist and the DEF name those cells
    differently. The diodes are now named ``sram_diode_N`` in the strip and ``u_dp.sram_diode_N`` in the
    switched region (commit f3f91e6).
+
+Run G, a hold margin of 0.15 ns
+   Read on run F's layout, the flow had left every hold endpoint at +0.12 ns or more at the fast corner
+   by the global route's estimate (``report_checks -corner fast -path_delay min`` on the flow's
+   ``5_1_grt.odb``, worst +0.12 ns), and sign-off's extraction read the worst of them, the same scan hop,
+   at +0.089 ns: up to 0.031 ns lost between the estimate and the extraction. With the hold margin at
+   0.15 ns the tree stage inserted 3,510 hold buffers (2,384 in run F) and the global route stage 807
+   (860). Global route ended with 356 gcell edges over their adjusted capacity by 372 tracks, all with
+   free tracks, and the router with 0 violations. Sign-off's slack and electrical checks read +0.297 ns
+   of setup and +0.119 ns of hold (``--only slack,electrical``), both above 1.1's. The layout took
+   6 min 23 s in the project's build, beside another run, and came out byte for byte as in a second
+   worktree (final DEF sha256 ``a98c9befd21e63f4...``). This is the released layout (commit 6910e8a).
 
 .. list-table:: Layout runs of release 2.0
    :header-rows: 1
@@ -254,6 +265,11 @@ Run N and run CI N, clean clones of run F's commit
      - +0.089 ns
      - +1.323 ns
      - 1,824 of 1,824
+   * - G
+     - +0.297 ns
+     - +0.119 ns
+     - +1.568 ns (run P)
+     - 1,824 of 1,824 (run P)
 
 The power-up miss
 -----------------
@@ -313,11 +329,12 @@ Each check that 2.0 added was run once on a bad input and failed there.
    * - ``make frc-2-pins-table``
      - the final DEF with its PINS section deleted
      - FAIL, "no PINS section", and no table written
-   * - the clamp input step
-     - none prepared: on run D's layout the same inputs, unchanged, made the walking-one shift and the
-       power-down simulation fail (run CI L), and the step's own error for a gate with no clear enable
-       input was not seen to fire
-     - not run on a bad input
+   * - the clamp input step (``make frc-2-clamp-step-bad``)
+     - run G's input database to global placement with pin A of the valid clamp moved onto pin B's net,
+       the datapath's valid (``_00136_``), so that both inputs carry it (``scripts/clamp_step_bad.tcl``)
+     - global placement stops: "[ERROR FLW-0924] Spares: neither input of
+       u_clamp.g_bit[128].u_gate.u_cell is the clamp enable alone" (46 s). On run D's layout the
+       unchanged inputs had made the walking-one shift and the power-down simulation fail (run CI L)
 
 CI
 --
@@ -336,14 +353,18 @@ Run               Commit      Wall time     Result
 CI L              6c0d200     1,000 s       20 of 22 steps pass; scan walk and power-down simulation
                                             fail (run D's clamp input, above)
 CI M              de992fe     1,289 s       all 22 steps pass
+CI P              6910e8a     1,680 s       all 22 steps pass on run G's layout
 ================  ==========  ============  ==========================================================
 
-Both ran in clean clones with an empty HOME, each beside a whole sign-off run on the same machine (the
-frc_2 run of layout B for CI L, run M for CI M), so their times are upper figures for this machine.
-CI's own time on its machine for these commits is not known until it runs. The longest chain is the
-layout (about 4 minutes) followed by the routed sign-off checks (852 s) and the equivalence (906 s).
+All three ran in clean clones with an empty HOME, each beside a whole sign-off run on the same machine
+(the frc_2 run of layout B for CI L, run M for CI M, run P for CI P, which also shared the machine with
+the hand-off and a timing trace), so their times are upper figures for this machine. In CI P the flow
+lane took 100 s to place and 384 s to route, the routed sign-off checks 993 s and the equivalence
+1,060 s. CI's own run of commit e5a9e10, on its own machine, passed in 921 s.
+On CI M's commit the longest chain was the layout (about 4 minutes) followed by the routed sign-off
+checks (852 s) and the equivalence (906 s).
 
-Run N2, the release
+Run N2, sign-off of f3f91e6 (run F's layout)
    A clean clone of f3f91e6 with an empty HOME laid the layout out in 289 s (final DEF sha256
    3ed1444f..., the same as a run in the project's build) and ran ``signoff run signoff/frc_2.toml
    --record``: **SIGNOFF PASS**, 28 checks passed (lock, frozen, rebuilt, levels, faults and record not
@@ -352,42 +373,115 @@ Run N2, the release
    power-down runs, 1,824 of 1,824 SRAM supply shapes, the rail bound (+1.323 ns) and the spare check.
    ``signoff run signoff/frc_2.toml --release`` on the same build ended in **SIGNOFF PASS**, 29 checks,
    in about 1,360 s. ``runs/signoff.csv`` holds run N2's rows for frc_2 beside run J's for frc and
-   frc_eco. A clean-checkout ``make signoff`` of all three releases at f3f91e6 was not run.
+   frc_eco. A clean-checkout ``make signoff`` of all three releases at f3f91e6 was not run; run G then
+   changed the layout, and run P signed off all three at its commit.
+
+Run P, the clean-checkout sign-off of the three releases
+   A clean clone of 6910e8a (run G's settings) with an empty HOME ran ``make signoff
+   SIGNOFF_ARGS=--record`` in 6,255 s, exit 0: releases 1.0, 1.1 and 2.0 ended in **SIGNOFF PASS**
+   (28, 29 and 28 checks; lock, rebuilt, levels, faults and record not applicable, and frozen for 1.0
+   and 2.0), with final DEFs sha256 ``a134fdae...``, ``67e8ccb6...`` (as in runs J and M) and
+   ``a98c9bef...`` (as run G). Every own check of the three layouts passed. On 2.0's: the walking-one
+   shift on all 12 chains (15,729 scan flops), the IR solve (VDD 1.13%, VDD_SW 0.81%, VSS 0.76% at 1.25
+   times the workload), the five power-down runs, 1,824 of 1,824 SRAM supply shapes, the rail bound
+   (+1.568 ns on 131 endpoints) and the spare check (259 of 259). Sign-off read +0.297 ns of setup and
+   +0.119 ns of hold on 2.0, and 188.92 mW. ``signoff run signoff/frc_2.toml --release`` on the same
+   build then ended in **SIGNOFF PASS** (29 checks, the record within its bars, in 1,429 s).
+   ``runs/signoff.csv`` holds run P's rows; those of frc and frc_eco did not change. The last lines of
+   the three record runs and of the release run:
+
+   .. code-block:: text
+
+      SIGNOFF PASS frc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+      SIGNOFF PASS frc_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+      PASS  goals        3 of 3 items passed, 0 s
+      SIGNOFF PASS frc_2: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+      figures: ... die_area_um2=5.2644e+06 ... power_mw=188.92 period_ns=8 setup_slack_ns=0.29682
+               hold_slack_ns=0.11871 ...
+      SIGNOFF PASS frc_2: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+   In a clean clone sign-off finds no lock to compare; in the project's checkout ``signoff lock``
+   passes (7 locked files unchanged, no pending row off the locked list).
 
 Release 1.1 against release 2.0
 -------------------------------
 
-1.1's figures are run M's, 2.0's run N2's, from sign-off unless the row says otherwise.
+1.1's and 2.0's figures are run P's (both layouts as in their release runs, 1.1's byte for byte as in
+runs J and M), from sign-off unless the row says otherwise.
 
-================================  ==================================  ==================================
-Figure                            Release 1.1                         Release 2.0
-================================  ==================================  ==================================
-Die                               1,636.8 x 3,273.6 um, 5,358,228 um2  1,622.4 x 3,244.8 um, 5,264,364 um2
-Core                              5,255,373 um2                       5,160,110 um2
-Starting utilization (floorplan)  60.5%                               61.67%, spares counted
-Logic cells, final netlist        118,026                             117,213 and 181 spares
-Registers, clock gates            15,708, 338                         15,708 and 21 spare flops, 338
-Setup, hold (worst)               +0.141, +0.091 ns                   +0.328, +0.089 ns
-Clock skew, port register skew    0.379, 0.207 ns                     0.382, 0.220 ns
-Power (clock, sequential,         187.70 mW (25.50, 77.52, 36.35,     189.26 mW (25.59, 78.35, 36.99,
-combinational, SRAMs)             48.32)                              48.32)
-IR at 1.25 times (own solve)      1.38%, 0.84%, 0.93%                 1.13%, 0.82%, 0.82%
-(VDD, VDD_SW, VSS)
-Routed wire length                6.65 m                              6.66 m
-Global route overflow (flow)      485 edges by 510 tracks (1.0's)     not recorded for run N2
-DRC, router violations            0, 0                                0, 0
-Layout time                       1.0's flow and the ECO stage        289 s (``make frc-2``)
-================================  ==================================  ==================================
+================================  ======================================  ======================================
+Figure                            Release 1.1                             Release 2.0
+================================  ======================================  ======================================
+Die                               1,636.8 x 3,273.6 um, 5,358,228 um2     1,622.4 x 3,244.8 um, 5,264,364 um2
+Core                              5,255,373 um2                           5,160,110 um2
+Starting utilization (floorplan)  60.5%                                   61.67%, spares counted
+Logic cells, final netlist        118,026                                 117,776 and 181 spares
+(``scripts/cell_count.sh``)
+Registers, clock gates            15,708, 338                             15,708 and 21 spare flops, 338
+Setup, hold (worst)               +0.141, +0.091 ns                       +0.297, +0.119 ns
+Clock skew, port register skew    0.379, 0.207 ns                         0.351, 0.174 ns
+Power (clock, sequential,         187.70 mW (25.50, 77.52, 36.35, 48.32)  188.92 mW (25.60, 78.19, 36.83, 48.30)
+combinational, SRAMs)
+IR at 1.25 times (own solve,      1.38%, 0.84%, 0.93% (run F's solve)     1.13%, 0.81%, 0.76%
+VDD, VDD_SW, VSS)
+Routed wire length                6.65 m                                  6.67 m
+Global route overflow (flow)      485 edges by 510 tracks (1.0's)         356 edges by 372 tracks (run G)
+DRC, router violations            0, 0                                    0, 0
+Layout time                       1.0's flow and the ECO stage            6 min 23 s, ``make frc-2`` (run G)
+================================  ======================================  ======================================
 
-The pictures of 2.0 (``make frc-2-pictures``) were not drawn in this session.
+Every global route overflow above is of gcell edges over their adjusted capacity with free tracks left,
+so none is short of tracks. 2.0's skew figures fell with run G: in run N2 they were 0.382 and 0.220 ns.
+
+Pictures
+~~~~~~~~
+
+``make frc-2-pictures`` drew these from run G's layout in the project's build (final DEF sha256
+``a98c9bef...``, as in run P), with the IR maps of ``make frc-2-ir`` on run P's sign-off power
+(``R2_SIGNOFF_OUT`` set to run P's sign-off folder). Release 1.1's routed layout beside 2.0's:
+
+.. image:: ../doc/images/frc_eco_routed.png
+   :width: 45%
+.. image:: ../doc/images/frc_2_routed.png
+   :width: 45%
+
+2.0's placement density and routing congestion:
+
+.. image:: ../doc/images/frc_2_density.png
+   :width: 45%
+.. image:: ../doc/images/frc_2_congestion.png
+   :width: 45%
+
+2.0's static IR drop at 1.25 times the workload, VDD, VDD_SW and VSS (``doc/images/frc_2_ir_VDD.png``,
+``frc_2_ir_VDD_SW.png``, ``frc_2_ir_VSS.png``).
+
+Clock skew, traced
+~~~~~~~~~~~~~~~~~~
+
+The rail flag is a leaf of clk_core's tree in 2.0 (``u_ingress.u_rail_flag.good_q`` on
+``clknet_leaf_57_clk_core``). A timing session of the project's own on run G's netlist and sign-off's
+slow extraction (func constraints, propagated clocks, derates taken off; ``report_clock_latency`` and
+``report_checks -format full_clock_expanded``) put the register clock pins of clk_core between
+2.092 ns at ``u_dp.u_linebuf.x_lane[3]`` and 2.540 ns at ``u_egress.dropped_q[6]``. The late end is a
+strip register behind egress's own clock gate at the end of the 13 buffer levels that the clk_core port
+drives along the strip. The early end is a datapath register behind the datapath's gate ``u_cg_dp``,
+which sits at the tree's root, and the line buffer's gate, 12 levels in all. The tree builder builds
+each gate's output as a tree of its own and balances it only coarsely against the ungated tree, so
+the strip's and the datapath's registers end apart. Sign-off's skew figure (0.351 ns) is smaller than
+this spread of 0.448 ns; how sign-off forms its figure was not read.
 
 What failed or went unchecked
 -----------------------------
 
-* The clean-checkout ``make signoff`` of the three releases at the release commit, f3f91e6, was not run.
-  Run M ran it at de992fe, and 2.0's own clean-clone runs N2 stand for 2.0.
-* CI on f3f91e6 was not run as a whole.
-* 2.0's hold is 0.002 ns under 1.1's, and its skew rise was not traced.
-* The pictures and density and congestion maps of 2.0 were not drawn.
-* The hand-off views were last written on run E's layout (run handoff 2.0 E), before the diodes.
-* The clamp input step's own error was not seen to fire on a bad input.
+* Runs M and N failed sign-off (antenna, then parasitics on the diode names), and run CI L failed two
+  CI steps on the clamp input; each is fixed above, and runs P and CI P pass at the release commit.
+* Run N2's hold of +0.089 ns was 0.002 ns under 1.1's. Run G's wider hold margin lifted it to +0.119 ns
+  and took 0.031 ns off the setup slack (+0.297 ns, still above 1.1's +0.141 ns).
+* The clock skew trace above reads the spread of register arrivals in the project's own timing session,
+  not sign-off's figure, whose pairing was not read.
+* The IR maps in the pictures come from run P's sign-off power, read into the project's build, which
+  holds the same layout; they were not drawn in run P's own clone.
+* The clamp input step's error was seen to fire on one bad input only, both inputs on the datapath's
+  valid; a clamp with both inputs on the enable was not tried.
+* 2.0's ``rst_core_n`` reads up to 0.006 ns worse through its shift view than under the standalone
+  constraints (run handoff 2.0 G); the cause was not traced.

@@ -578,3 +578,67 @@ that of the placed instances, macros included, and its share of the core.
      - none
      - none
      - as run E
+   * - :doc:`release_2`, run M (clean clone of de992fe, ``make signoff SIGNOFF_ARGS=--record``)
+     - 1.0 and 1.1 SIGNOFF PASS (28 and 29 checks), DEFs as run J; 2.0 SIGNOFF FAIL on one antenna net into an SRAM address pin
+     - 1.0 and 1.1 as run J; 2.0 as run E
+     - 0
+     - as run J; as run E
+     - as run J; as run E
+     - 0 / 0
+     - as run J; as run E
+   * - :doc:`release_2`, run F (a diode at every SRAM signal input)
+     - layout to GDS, sign-off slack, electrical and antenna checks; scan walk, power-down simulation, rail bound (+1.323 ns), SRAM supplies pass
+     - +0.328
+     - 0
+     - +0.089
+     - not recorded
+     - router 0
+     - as run A, 3,920 diodes
+   * - :doc:`release_2`, runs N and CI N (clean clones of 5163d70)
+     - SIGNOFF FAIL: 3,130 nets without parasitics on bracketed diode names; CI 21 of 22 steps pass in 1,472 s
+     - as run F
+     - 0
+     - as run F
+     - as run F
+     - router 0
+     - layout of run F byte for byte
+   * - :doc:`release_2`, run N2 (clean clone of f3f91e6, ``signoff run signoff/frc_2.toml``)
+     - SIGNOFF PASS with --record (28 checks) and with --release (29); all own checks of the layout pass
+     - +0.328
+     - 0
+     - +0.089
+     - not recorded
+     - 0 / 0
+     - as run F
+   * - :doc:`release_2`, run G (hold margin 0.15 ns), release 2.0
+     - layout to GDS, sign-off slack and electrical checks
+     - +0.297
+     - 0
+     - +0.119
+     - 356 edges over adjusted capacity by 372 tracks, all with free tracks
+     - router 0
+     - as run F, 3,510 + 807 hold buffers
+   * - :doc:`handoff`, run handoff 2.0 G (run G's layout, the release)
+     - hand-off views read back in every mode and corner, pin check, UPF read and antenna figures pass
+     - see record
+     - none
+     - see record
+     - none
+     - none
+     - as run G
+   * - :doc:`release_2`, run P (clean clone of 6910e8a, ``make signoff SIGNOFF_ARGS=--record``)
+     - 1.0, 1.1 and 2.0 SIGNOFF PASS (28, 29 and 28 checks) in 6,255 s, every own check passes; --release on 2.0: SIGNOFF PASS (29 checks)
+     - 1.0 and 1.1 as run J; 2.0 +0.297
+     - 0
+     - as run J; 2.0 +0.119
+     - as run J; as run G
+     - 0 / 0
+     - DEFs as runs J and G byte for byte
+   * - :doc:`release_2`, run CI P (clean clone of 6910e8a, ``.ci/run``)
+     - all 22 CI steps pass in 1,680 s, beside run P's sign-off
+     - as run G
+     - 0
+     - as run G
+     - as run G
+     - router 0
+     - layout of run G byte for byte

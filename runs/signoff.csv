@@ -14,19 +14,19 @@ frc,synth_cells,114995
 frc,timed_endpoints,101178
 frc,wire_length_um,6.65133e+06
 frc_2,bench_transmit_cycles,12365
-frc_2,cell_area_um2,2.16663e+06
+frc_2,cell_area_um2,2.16668e+06
 frc_2,core_area_um2,5.16011e+06
 frc_2,die_area_um2,5.26436e+06
-frc_2,excepted_endpoints,392
+frc_2,excepted_endpoints,398
 frc_2,exceptions,18
-frc_2,hold_slack_ns,0.088997
+frc_2,hold_slack_ns,0.118713
 frc_2,max_delays_ns,60.667
 frc_2,period_ns,8
-frc_2,power_mw,189.255
-frc_2,setup_slack_ns,0.328075
+frc_2,power_mw,188.917
+frc_2,setup_slack_ns,0.296816
 frc_2,synth_cells,114616
-frc_2,timed_endpoints,101248
-frc_2,wire_length_um,6.66253e+06
+frc_2,timed_endpoints,101251
+frc_2,wire_length_um,6.67376e+06
 frc_eco,bench_transmit_cycles,12365
 frc_eco,cell_area_um2,2.13126e+06
 frc_eco,core_area_um2,5.25537e+06
