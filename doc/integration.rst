@@ -15,11 +15,13 @@ RTL and the ports are those of release 1.1, and the same pin script places the p
 Where a figure below belongs to 1.1 or 1.0 and was not measured on 2.0, it says so. Release 1.1, which
 these notes handed over before, is release 1.0's routed layout with one functional ECO, the rail flag in
 the always-on strip, and it passed its clean-checkout sign-off (run J, commit e1985ab, run record
-"Release 1.1: the rail flag ECO"). Release 2.0, commit f3f91e6, passed sign-off and its release run in run N2, a clean clone of that commit (run record "Release 2.0"). Its layout puts a diode at every SRAM signal input, which the hand-off views below, written on the layout before the diodes (run handoff 2.0 E), do not yet show.
+"Release 1.1: the rail flag ECO"). Release 2.0 is commit 6910e8a, the layout of run G (run record
+"Release 2.0"), with a diode at every SRAM signal input and a hold margin of 0.15 ns. Its sign-off is
+given under Sign-off of release 2.0 below.
 
-Every figure names its run. Run handoff 2.0 wrote and read back the views of release 2.0 at commit
-3e2e914, on the layout whose final DEF has sha256 ``4bcd9fdf2f6eb6f3...`` (run record "Hand-off views",
-section "Release 2.0")::
+Every figure names its run. Run handoff 2.0 G wrote and read back the views of release 2.0 on the
+released layout, whose final DEF has sha256 ``a98c9befd21e63f4...`` (run record "Hand-off views",
+section "Release 2.0: run G's layout, the release")::
 
    make -j2 handoff HANDOFF_BUILD=build/frc_2
    make -j2 handoff-readback HANDOFF_BUILD=build/frc_2
@@ -45,7 +47,7 @@ Pin coordinates
    ``make frc-2-pins-table`` generates from the final DEF. All 233 are 0.96 by 0.2 um shapes on Metal3
    with their centres at x = 0.48 um. They run from ``s_axis_tdata[0]`` at y = 31.50 um in the south to
    ``m_axis_tdata[127]`` at y = 3,212.16 um in the north, at a pitch of 13.44 or 13.86 um (13.71 um on
-   average). The abstract's pins match the GDS's pin shapes and labels both ways (run handoff 2.0).
+   average). The abstract's pins match the GDS's pin shapes and labels both ways (run handoff 2.0 G).
 
 Feed points
    VDD enters at the same four points as in 1.1. VDD_SW and the VSS points beside it moved 14.4 um west
@@ -86,8 +88,10 @@ What changed from release 1.1
      start instead of 60.5%. Pins, straps and feed points moved with it.
    * 259 spare cells, 103 in the strip and 156 in the switched region, set dont-touch where they are
      gates or ties.
-   * The layout flow's timing repair keeps 0.2 ns of setup and 0.12 ns of hold margin, against 0.15 and
+   * The layout flow's timing repair keeps 0.2 ns of setup and 0.15 ns of hold margin, against 0.15 and
      0.1 ns in 1.0 and 1.1.
+   * A diode (sg13g2_antennanp) beside each of the 3,920 SRAM signal inputs, in the SRAM's own domain,
+     because the SRAMs' abstracts carry no antenna figures.
    * The layout flow bounds the rail status path on past the rail flag, from the flag into egress's input
      registers, which its timer does not see beyond the flag's clear pin. That bound lives only in the
      layout's constraints. The sign-off modes and the views are unchanged.
@@ -97,6 +101,25 @@ What changed from release 1.1
      switched chains by 12 in all (Scan test).
    * The same RTL as 1.1, with the same ports and pin order. The views are written from the same sign-off
      modes as 1.1's.
+
+Sign-off of release 2.0
+   Run P, a clean clone of 6910e8a with an empty HOME, ran ``make signoff SIGNOFF_ARGS=--record``:
+   releases 1.0, 1.1 and 2.0 each ended in SIGNOFF PASS, and every own check of their layouts passed.
+   ``signoff run signoff/frc_2.toml --release`` on that build ended in **SIGNOFF PASS**, 29 checks (run record
+   "Release 2.0", run P). Release 2.0's figures from run P:
+
+   ================================  ===============================================================
+   Setup, hold (worst)               +0.297 ns, +0.119 ns, over func, bypass and shift at the slow,
+                                     typical and fast corners
+   Clock skew, port register skew    0.351 ns, 0.174 ns
+   Power (workload)                  188.92 mW: clock 25.60, sequential 78.19, combinational
+                                     36.83, SRAMs 48.30 mW
+   Static IR at 1.25 times           VDD 1.13%, VDD_SW 0.81%, VSS 0.76% from the block's own feed
+   (own solve)                       points
+   Rail status bound                 +1.568 ns on 131 egress registers through the flag's clear
+   Walking-one scan shift            all 12 chains, 15,729 scan flops
+   DRC, LVS, antenna                 clean; router violations 0
+   ================================  ===============================================================
 
 Views
 -----
@@ -116,7 +139,7 @@ File                       Content
                            the feed points; every signal pin with its antenna figures (gate area on
                            inputs, diffusion area on outputs, the block's own metal by layer), checked
                            by ``make handoff-antenna`` (PASS on 1.0 and 1.1 in run J, and on 2.0 in
-                           run handoff 2.0)
+                           run handoff 2.0 G)
 ``frc_CORNER.lib``         timing view of each corner (slow, typ, fast) in func, one cell ``frc``, for
                            the chip's functional timing (func and bypass)
 ``frc_shift_CORNER.lib``   test view of each corner in shift
@@ -128,7 +151,7 @@ File                       Content
 ``frc.upf``                power intent: domains PD_TOP and PD_DP (the cells on VDD_SW), the isolation
                            in the strip, generated for the flat netlist from ``flow/frc.upf``
 ``pins.txt``               in ``handoff.work``, the check of every abstract pin against the GDS's pin
-                           shapes and labels, both ways (PASS in runs handoff 1.1 and handoff 2.0)
+                           shapes and labels, both ways (PASS in runs handoff 1.1 and handoff 2.0 G)
 =========================  ===========================================================================
 
 ======  ===========================  ==============================  ==============================
@@ -189,9 +212,18 @@ output buffer"). The vias lie inside the block's own straps, so nothing changes 
 the abstract. Release 2.0 makes vias of the same kind at its grid stage, onto two VSS bars of the
 northmost output buffer that its own grid left without one.
 
-The figures in the rest of this section are those of releases 1.0 and 1.1. The static drop of release
-2.0 from its own feed points has not been measured for these notes, so the chip team should take the
-margins below as those of 1.1 until it is. The workload draws 187.7 mW (run F), 42.7 mW of it on VDD and
+Release 2.0's own solve from its feed points at 1.25 times the workload (``make frc-2-ir`` in run P)
+leaves the chip this much up to the feed points, within the specification's 2% per rail:
+
+=======  ====================  ===================
+Rail     Block's own drop      Left for the chip
+=======  ====================  ===================
+VDD      13.52 mV, 1.13%       10.5 mV, 0.87%
+VDD_SW   9.78 mV, 0.81%        14.2 mV, 1.19%
+VSS      9.07 mV, 0.76%        14.9 mV, 1.24%
+=======  ====================  ===================
+
+The figures in the rest of this section are those of releases 1.0 and 1.1. The workload draws 187.7 mW (run F), 42.7 mW of it on VDD and
 145.0 mW on VDD_SW. The specification allows 2% of static drop per rail at 1.25 times that, and in a
 hierarchy the levels share that limit. The block's own drop from its feed points at 1.25 times the
 workload (``make ir``, run F) leaves the chip this much up to the feed points. The same solve with 1.1's
@@ -311,23 +343,24 @@ Clocks
 ========  ===============  ============  ======================  ==================================
 Clock     Period           Uncertainty   Tree insertion (slow)   Tree insertion (fast)
 ========  ===============  ============  ======================  ==================================
-clk_core  8.0 ns, 125 MHz  0.25 / 0.05   1.87 to 2.39 ns         0.78 to 1.01 ns
-clk_sc    6.667 ns, 150    0.20 / 0.05   0.94 to 1.15 ns         0.39 to 0.48 ns
+clk_core  8.0 ns, 125 MHz  0.25 / 0.05   1.86 to 2.33 ns         0.79 to 0.95 ns
+clk_sc    6.667 ns, 150    0.20 / 0.05   1.14 to 1.36 ns         0.46 to 0.58 ns
           MHz, async
 shift     40 ns on both    0.25 / 0.05
 ========  ===============  ============  ======================  ==================================
 
 Uncertainty is setup / hold. The insertion is the range over the block's registers at a clock pin
-transition of 0 (the views' clock-tree arcs, run handoff 2.0). Release 1.1 had 1.71 to 2.23 ns and
+transition of 0 (the views' clock-tree arcs, run handoff 2.0 G). Release 1.1 had 1.71 to 2.23 ns and
 1.03 to 1.28 ns at the slow corner, 0.73 to 0.91 ns and 0.44 to 0.52 ns at the fast one. The chip's
 clock tree must allow for it, and the views carry it in their arcs. The two clocks are asynchronous, and
 no clock is divided or generated inside the block. With the clock gates the clock skew is 0.278 ns over
 all registers and 0.142 ns over the port registers, and the mean arrival at the registers is 2.16 ns on
 clk_core and 1.37 ns on clk_sc at the slow corner, 0.95 and 0.58 ns at the fast one (run F, release
 1.0). Release 1.1 adds only the rail flag to the clock tree, on a clk_core leaf that had room for it.
-Release 2.0 builds its trees anew, with the spare flops as leaves. Its mean arrivals at the port
-registers are 2.54 ns (late) on clk_core and 1.30 ns on clk_sc at the slow corner, 1.04 and 0.53 ns at
-the fast one (run handoff 2.0). Its clock skew has not been taken for these notes.
+Release 2.0 builds its trees anew, with the spare flops and the rail flag as leaves like any other
+register. Its mean arrivals at the port registers are 2.44 ns (late) on clk_core and 1.43 ns on clk_sc
+at the slow corner, 1.01 and 0.60 ns at the fast one (run handoff 2.0 G). Sign-off's clock skew figures
+for 2.0 are given under Sign-off of release 2.0 above.
 
 Port budgets
 ------------
@@ -335,27 +368,27 @@ Port budgets
 Every clocked port has 3.2 ns of input delay and 3.0 ns of output delay (0.0 ns minimum), counted from
 the mean clock arrival at the block's port registers, with an sg13g2_buf_4 driving each input and 10 fF
 on each output. The standalone constraints resolve that mean arrival to plain delays at the clock pin,
-exact for ``-max`` at the slow corner and for ``-min`` at the fast corner (run handoff 2.0):
+exact for ``-max`` at the slow corner and for ``-min`` at the fast corner (run handoff 2.0 G):
 
 ========  ==============  ===============  ===============  ================  ================
 Clock     Ports           Input -max       Input -min       Output -max       Output -min
                           (slow)           (fast)           (slow)            (fast)
 ========  ==============  ===============  ===============  ================  ================
-clk_core  s_axis,         5.736 ns         0.886 ns         0.808 ns          -1.044 ns
+clk_core  s_axis,         5.638 ns         0.864 ns         0.870 ns          -1.008 ns
           rst_core_n,
           test_mode,
           scan_en,
           dp_power_good,
           dp_power_en,
           scan 0 to 10
-clk_sc    m_axis,         4.501 ns         0.461 ns         1.858 ns          -0.533 ns
+clk_sc    m_axis,         4.629 ns         0.507 ns         1.768 ns          -0.602 ns
           rst_sc_n,
           scan 11
 ========  ==============  ===============  ===============  ================  ================
 
 At the other corner of each check the figures are off by the spread of the tree. Hold at the slow corner
-reads 1.31 ns worse on clk_core inputs than the block's own timing, and setup at the fast corner 1.49 ns
-worse, while hold at the slow corner reads 0.71 ns better on clk_sc outputs (run handoff 2.0, against
+reads 1.27 ns worse on s_axis inputs than the block's own timing, and setup at the fast corner 1.43 ns
+worse, while hold at the slow corner reads 0.75 ns better on m_axis outputs (run handoff 2.0 G, against
 1.16, 1.30 and 0.78 ns in 1.1). Release 1.1's figures were 5.463, 0.791, 1.051 and -0.960 ns on clk_core
 and 4.609, 0.489, 1.760 and -0.563 ns on clk_sc, so a top that budgeted 1.1's pins must take 2.0's
 figures again. The header of each file lists the reference registers' arrivals at both corners, so the
@@ -363,55 +396,56 @@ figures can be moved to another corner.
 
 Three inputs carry bounds of their own, from the pin to the register that they reach, without the clock
 tree. ``dp_power_good`` has 8.0 ns to the rail flag's asynchronous clear, with no hold check. Its worst
-slack in the flat block is +1.136 ns at the slow corner in func (run handoff 2.0), against +1.848 ns in
+slack in the flat block is +1.116 ns at the slow corner in func (run handoff 2.0 G), against +1.848 ns in
 1.1 (run handoff 1.1). The timer stops a path at a clear pin by default, so the path on through the
 flag's clear arc, the clamp enable and the clamps into egress's input registers is timed by the
-project's own check under the same bound, ``make frc-2-rail-timing`` for 2.0. In 1.1 that check (``make
-eco-rail-timing``) gave +2.037 ns on 131 registers at the slow corner (commit bc1278d), and -0.963 ns, a
-failure, with the bound cut to 5.0 ns. Its figure on 2.0's handed-off layout is not given in these
-notes, because no run of it is recorded. ``rst_core_n`` has one clk_core period (8.0 ns) into the clk_sc
+project's own check under the same bound, ``make frc-2-rail-timing`` for 2.0. On 2.0's released layout
+it gave +1.568 ns on 131 registers at the slow corner (run P). In 1.1 that check (``make
+eco-rail-timing``) gave +2.037 ns on 131 registers (commit bc1278d), and -0.963 ns, a failure, with the
+bound cut to 5.0 ns. ``rst_core_n`` has one clk_core period (8.0 ns) into the clk_sc
 side, and ``rst_sc_n`` one clk_sc period (6.667 ns) into the clk_core side, with no removal check there.
 
-Worst slack at the ports, func mode (run handoff 2.0, flat block under the committed constraints, and
+Worst slack at the ports, func mode (run handoff 2.0 G, flat block under the committed constraints, and
 the Liberty view in its wrapper under the standalone ones):
 
 =====================  ================  ================  ================  ================
 Ports                  Setup, slow,      Setup, slow,      Hold, fast,       Hold, fast,
                        flat              view              flat              view
 =====================  ================  ================  ================  ================
-s_axis (clk_core)      +0.302            +0.308            +0.079            +0.080
-m_axis_tready          +0.459            +0.465            +0.184            +0.179
-m_axis (clk_sc)        +1.399            +1.316            +0.133            +0.118
-dp_power_en            +2.859            +2.820            +0.306            +0.325
-scan_in                +1.931            +1.936            +0.206            +0.194
+s_axis (clk_core)      +0.485            +0.493            +0.096            +0.098
+m_axis_tready          +0.200            +0.202            +0.209            +0.207
+m_axis (clk_sc)        +1.458            +1.362            +0.126            +0.093
+dp_power_en            +3.084            +3.055            +0.254            +0.267
+scan_in                +1.987            +1.987            +0.079            +0.072
 =====================  ================  ================  ================  ================
 
 func holds the scan outputs at 0 through scan_en, so they are untimed on both sides, as are scan_en
 and test_mode. The read-back covered func, bypass and shift at the slow, typical and fast corners, with
 the func view for func and bypass and the shift view for shift. Against the same standalone constraints
-the view stands within 0.039 ns on the worst port of each group, and within 0.142 ns on every single
-port (``s_axis_tdata[38]``, setup at the slow corner), in every mode and corner. Hold differs by at most
-0.115 ns on a single port at the slow corner and 0.040 ns at the fast one. In shift the scan outputs
-agree within 0.040 ns. No port is timed in the wrapper that the flat block leaves untimed (run handoff
-2.0). The worst s_axis port at setup is ``s_axis_tvalid``, +0.302 ns, where 1.1 had +0.725 ns.
+the view stands within 0.031 ns on the worst port of each group, and within 0.167 ns on every single
+port (``s_axis_tdata[50]``, setup at the slow corner), in every mode and corner. Hold differs by at most
+0.137 ns on a single port at the slow corner and 0.049 ns at the fast one. In shift the scan outputs
+agree within 0.031 ns. No port is timed in the wrapper that the flat block leaves untimed (run handoff
+2.0 G). The worst s_axis port at setup is ``s_axis_tvalid``, +0.485 ns, where 1.1 had +0.725 ns.
 
 The three latency-free bounds read better through the views, by this much on the port's worst slack
-against the standalone constraints (ns, run handoff 2.0):
+against the standalone constraints (ns, run handoff 2.0 G):
 
 ======  ========================  ========================  ========================
 Mode    dp_power_good,            rst_core_n,               rst_sc_n,
         slow / typ / fast         slow / typ / fast         slow / typ / fast
 ======  ========================  ========================  ========================
-func    +2.247 / +1.372 / +0.890  +1.021 / +0.638 / +0.423  +0.897 / +0.486 / +0.255
-bypass  +2.247 / +1.372 / +0.890  +1.021 / +0.638 / +0.423  +0.897 / +0.486 / +0.255
-shift   +0.251 / +0.147 / +0.088  +0.012 / +0.012 / +0.012  +0.835 / +0.422 / +0.192
+func    +2.143 / +1.307 / +0.843  +1.207 / +0.740 / +0.485  +1.031 / +0.564 / +0.311
+bypass  +2.143 / +1.307 / +0.843  +1.207 / +0.740 / +0.485  +1.031 / +0.564 / +0.311
+shift   +0.283 / +0.168 / +0.102  -0.006 / -0.005 / -0.004  +0.672 / +0.330 / +0.134
 ======  ========================  ========================  ========================
 
 Release 1.1 read +1.742, +1.093 and +1.003 ns better at the slow corner in func, and +0.220, +0.003 and
 +0.139 ns in shift. The shift view of 2.0 has no arc on ``dp_power_good``, so in shift the wrapper times
-only the top's wire to the block's pin, and for that pin the block's own +1.930 ns at the slow corner is
-the reference. Why ``rst_sc_n`` reads 0.835 ns better in shift at the slow corner, against 0.139 ns in
-1.1, was not traced.
+only the top's wire to the block's pin, and for that pin the block's own +1.923 ns at the slow corner is
+the reference. Why ``rst_sc_n`` reads 0.672 ns better in shift at the slow corner, against 0.139 ns in
+1.1, was not traced. In shift ``rst_core_n`` reads up to 0.006 ns worse through the view, so a top
+should keep that much margin on it.
 
 The timing model writes each bound as an arc against the block's clock pin and takes off the clock
 latency of the register at the end of the path, which the bound does not count (run record "Hand-off
@@ -445,7 +479,7 @@ Scan test
 The block has 12 scan chains of sg13g2_sdfrbpq flops, stitched by placement, each within one power
 domain and one clock, so no chain needs a lockup latch. Release 2.0 stitches them anew on its own
 placement, with the spare flops on the chains of their domain. The lengths below are those of 2.0's
-layout, as its stitch wrote them in ``build/frc_2/scan_chains.txt`` for the layout of run handoff 2.0,
+layout, as its stitch wrote them in ``build/frc_2/scan_chains.txt`` for the layout of run handoff 2.0 G,
 with release 1.1's beside them:
 
 =====  =============  ========  ======  ======  ===================
@@ -472,7 +506,8 @@ switched chains the 12 switched spares. The header lines of the stitch's file ho
 
 Release 1.1's chains were checked by a walking-one shift on its final netlist, with each register's
 place checked against the order file (``make eco-scan-walk``). The same shift of 2.0's final netlist is
-``make frc-2-scan-walk``. Its result on the handed-off layout is not recorded in these notes.
+``make frc-2-scan-walk``. On the handed-off layout it passed on all 12 chains, every one of the 15,729
+scan flops in its place (run P).
 
 The tester works as follows:
 
@@ -508,15 +543,15 @@ abstract against the GDS"). The hand-off UPF is now written for the flat netlist
 signal is the clamp enable's net (``eco_net_05973`` in 1.1), and the router reads it with every name
 resolved (``make handoff-upf``, run handoff 1.1). Only the router has read it.
 
-Release 2.0's UPF reads the same way with every name resolved: 123,759 cells on VDD_SW, the 156
-switched spares among them, and the isolation signal ``_02181_``, the clamp enable's net of 1.1's
-synthesized netlist (run handoff 2.0).
+Release 2.0's UPF reads the same way with every name resolved: 125,535 cells on VDD_SW, the 156
+switched spares and the switched diodes among them, and the isolation signal ``_02181_``, the clamp
+enable's net of 1.1's synthesized netlist (run handoff 2.0 G).
 
 These stay open:
 
 * A fall of ``dp_power_good`` shorter than 16 ns in the last two cycles of the power-up count neither
   restarts the count nor raises RAIL_FAULT (The load switch).
-* The three latency-free bounds read up to 2.25 ns better through 2.0's views than in the block (1.74 ns
+* The three latency-free bounds read up to 2.14 ns better through 2.0's views than in the block (1.74 ns
   in 1.1), because a Liberty arc cannot carry a bound that ignores the clock latency (Port budgets). The standalone
   constraints are exact only at the corner named for each side.
 * The four-state power simulation has no delays, so glitches at the clamps and the synchronizer's
