@@ -106,7 +106,8 @@ Sign-off of release 2.0
    Run P, a clean clone of 6910e8a with an empty HOME, ran ``make signoff SIGNOFF_ARGS=--record``:
    releases 1.0, 1.1 and 2.0 each ended in SIGNOFF PASS, and every own check of their layouts passed.
    ``signoff run signoff/frc_2.toml --release`` on that build ended in **SIGNOFF PASS**, 29 checks (run record
-   "Release 2.0", run P). Release 2.0's figures from run P:
+   "Release 2.0", run P). Run Q repeated both at commit 972234d with the same results and layout.
+   Release 2.0's figures from run P:
 
    ================================  ===============================================================
    Setup, hold (worst)               +0.297 ns, +0.119 ns, over func, bypass and shift at the slow,

@@ -354,11 +354,12 @@ CI L              6c0d200     1,000 s       20 of 22 steps pass; scan walk and p
                                             fail (run D's clamp input, above)
 CI M              de992fe     1,289 s       all 22 steps pass
 CI P              6910e8a     1,680 s       all 22 steps pass on run G's layout
+CI Q              972234d     1,338 s       all 22 steps pass
 ================  ==========  ============  ==========================================================
 
-All three ran in clean clones with an empty HOME, each beside a whole sign-off run on the same machine
+All four ran in clean clones with an empty HOME, each beside a whole sign-off run on the same machine
 (the frc_2 run of layout B for CI L, run M for CI M, run P for CI P, which also shared the machine with
-the hand-off and a timing trace), so their times are upper figures for this machine. In CI P the flow
+the hand-off and a timing trace, run Q for CI Q), so their times are upper figures for this machine. In CI P the flow
 lane took 100 s to place and 384 s to route, the routed sign-off checks 993 s and the equivalence
 1,060 s. CI's own run of commit e5a9e10, on its own machine, passed in 921 s.
 On CI M's commit the longest chain was the layout (about 4 minutes) followed by the routed sign-off
@@ -402,6 +403,14 @@ Run P, the clean-checkout sign-off of the three releases
 
    In a clean clone sign-off finds no lock to compare; in the project's checkout ``signoff lock``
    passes (7 locked files unchanged, no pending row off the locked list).
+
+Run Q, the same at the landed commit
+   A clean clone of 972234d, which adds records, pictures and the clamp step's bad-input target to
+   6910e8a, ran ``make signoff SIGNOFF_ARGS=--record`` with an empty HOME in 5,982 s, exit 0:
+   **SIGNOFF PASS** for 1.0 (28 checks), 1.1 (29) and 2.0 (28), every own check passing with run P's
+   figures, the same three final DEFs byte for byte, and ``runs/signoff.csv`` unchanged from run P.
+   ``signoff run signoff/frc_2.toml --release`` on its build ended in **SIGNOFF PASS** (29 checks) in
+   1,571 s. CI on the same commit (run CI Q) passed all 22 steps in 1,338 s beside run Q.
 
 Release 1.1 against release 2.0
 -------------------------------

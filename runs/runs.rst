@@ -642,3 +642,19 @@ that of the placed instances, macros included, and its share of the core.
      - as run G
      - router 0
      - layout of run G byte for byte
+   * - :doc:`release_2`, run Q (clean clone of 972234d, ``make signoff SIGNOFF_ARGS=--record``)
+     - 1.0, 1.1 and 2.0 SIGNOFF PASS (28, 29 and 28 checks) in 5,982 s, every own check passes; --release on 2.0: SIGNOFF PASS (29 checks); signoff.csv as run P
+     - as run P
+     - 0
+     - as run P
+     - as run P
+     - 0 / 0
+     - DEFs as run P byte for byte
+   * - :doc:`release_2`, run CI Q (clean clone of 972234d, ``.ci/run``)
+     - all 22 CI steps pass in 1,338 s, beside run Q's sign-off
+     - as run G
+     - 0
+     - as run G
+     - as run G
+     - router 0
+     - layout of run G byte for byte
