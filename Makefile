@@ -1014,3 +1014,46 @@ frc-2-1-pictures: $(R21)/final.def $(R21)/final.gds $(R2)/final.def
 	  FRC_IMAGE=$(abspath $(IMAGES))/eco_area_2_1.png
 	klayout -zz -r scripts/layout_picture.py -rd gds=$(R21)/final.gds -rd out=$(IMAGES)/frc_2_1_routed.png -rd height=900
 	ls -l $(IMAGES)/eco_area_2_*.png $(IMAGES)/frc_2_1_routed.png
+
+# Release 3.0: release 2.1's function at lower power, as a new netlist and a new layout. Its sources are
+# release 2.1's patched copy with 3.0's own patches applied in order in build/frc_3/src: the RTL patch,
+# which touches only rtl/ and the RTL list of design.json, then the patch of the unit tests. The bench is
+# 2.1's, unchanged. Releases 1.0 to 2.1 are only read.
+R3 := build/frc_3
+R3_SRC := $(R3)/src
+R3_PATCHES := $(wildcard eco/release_3_0.patch eco/release_3_0_units.patch)
+R3_RTL_FILES = $(R3_SRC)/rtl/frc_pkg.sv $(filter-out $(R3_SRC)/rtl/frc_pkg.sv,$(sort $(wildcard $(R3_SRC)/rtl/*.sv)))
+
+.PHONY: frc-3-src frc-3-synth
+frc-3-src: $(R3)/src.done
+frc-3-synth: $(R3)/synth.v
+
+$(R3)/keys/src: $(R21)/src.done FORCE
+	$(call write_key,$(R21)/keys/src $(R3_PATCHES) scripts/eco_design.py,)
+
+$(R3)/src.done: $(R3)/keys/src
+	rm -rf $(R3_SRC) $@
+	mkdir -p $(R3_SRC)
+	cp -r $(R21_SRC)/rtl $(R21_SRC)/tb $(R21_SRC)/tests $(R21_SRC)/design.json $(R3_SRC)/
+	for patch in $(R3_PATCHES); do \
+	  patch -p1 --quiet --no-backup-if-mismatch -d $(R3_SRC) < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py $(R3_SRC)/design.json $(R3_SRC) > $(R3)/design.json
+	touch $@
+
+# Synthesis of 3.0's RTL with 1.0's script and constraints
+$(R3)/keys/synth: $(R3)/src.done FORCE
+	$(call write_key,$(R3)/keys/src constraints/frc.sdc tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS))
+
+$(R3)/synth/frc.v: $(R3)/keys/synth
+	rm -rf $(R3)/synth.new
+	mkdir -p $(R3)/synth.new
+	$(call SYNTH_CMD,$(R3)/synth.new,constraints/frc.sdc,$(R3_RTL_FILES)) > $(R3)/synth.new/synth.log 2>&1 \
+	  || { tail -20 $(R3)/synth.new/synth.log; exit 1; }
+	rm -rf $(R3)/synth
+	mv $(R3)/synth.new $(R3)/synth
+	scripts/cell_count.sh $(R3)/synth/frc.v > $(R3)/synth/cell_count.txt
+	cat $(R3)/synth/cell_count.txt
+
+$(R3)/synth.v: $(R3)/synth/frc.v
+	cp $< $@
