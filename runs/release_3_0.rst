@@ -1,0 +1,125 @@
+Release 3.0
+===========
+
+Release 3.0 is release 2.1's function at lower power on the sustained workload, as a new netlist and a
+new layout. The figure is sign-off's ``power_mw`` on the bench's workload run (``test=workload``, seed 1)
+in mode func, with 2.1's ``[power]`` corner and settings. Release 2.1 signed off at 188.93 mW (run S). The
+target is at most 179.5 mW, 5% under 2.1, and we aim at 170 mW.
+
+Where the power goes in 2.1
+---------------------------
+
+Run 2.1-P is ``signoff run signoff/frc_2_1.toml --only power --out build/signoff/frc_2_1_power`` on 2.1's
+build, at the typical corner. It gave 188.93 mW, as in run S. The tables below are read from its
+``power/instances.tsv`` and from the pin activities that the run annotated.
+
+.. table:: Release 2.1 by class (run 2.1-P)
+
+   ================  ========  =========  =======  ======
+   Class             Internal  Switching  Leakage  Total
+   ================  ========  =========  =======  ======
+   Clock network     8.64      16.69      0.00     25.33
+   Sequential        70.31     7.88       0.01     78.19
+   Combinational     13.41     23.68      0.01     37.11
+   SRAMs             48.16     0.13       0.00     48.30
+   Total                                           188.93
+   ================  ========  =========  =======  ======
+
+Sequential power is nearly all in the 15,729 scan flops, and it is the clock pin that costs. A flop that
+is clocked every cycle and never changes (``u_dp.short_start``) takes 5.25 uW, and the median flop of a
+correlator pair takes 5.63 uW, so the data add little. About 97% of the workload's cycles stream with
+``in_flight`` high, and the bank gates are then open. Power falls only where a flop is clocked less often,
+where the clock network costs less per flop, and where the logic and the cells that layout adds cost less.
+
+.. table:: Release 2.1 by unit, flops and SRAMs (run 2.1-P)
+
+   ==========================================  =====  =========  ========
+   Unit                                        Flops  Flops mW   SRAMs mW
+   ==========================================  =====  =========  ========
+   u_dp, each pair: correlator                 896    6.38       0
+   u_dp, each pair: warp                       1145   6.89       0.03
+   u_dp, each pair: peak fit                   940    1.43       0
+   u_dp.u_linebuf, windows and delay lines     1439   10.79      21.98
+   u_dp, own registers                         87     0.45       0
+   u_egress, lanes and read side               1710   6.17       26.19
+   u_ingress with the power controller         408    1.23       0
+   u_bypass                                    67     0.55       0
+   ==========================================  =====  =========  ========
+
+Combinational cells lose their unit in flat synthesis, so they are not split by unit here. The SRAMs are
+the four output buffers (6.55 mW each, written every cycle and read at 150 MHz), the five delay lines
+(4.09 mW each, read and written every cycle), the four previous-line banks (0.38 mW each) and the four
+coefficient tables (0.03 mW each). Their enables already follow their accesses, so they are not in this
+job.
+
+.. table:: Clock network of 2.1 by level (run 2.1-P)
+
+   ==============================  =====  ========  =========  ======
+   Level                           Cells  Internal  Switching  Total
+   ==============================  =====  ========  =========  ======
+   Trunk and branch buffers        826    3.95      7.22       11.17
+   Leaf drivers                    2239   4.13      9.53       13.66
+   Clock gates                     338    0.72      0.06       0.78
+   ==============================  =====  ========  =========  ======
+
+The switching power of a clock net is booked to its driver, so the leaf drivers' 9.53 mW is mostly the
+flops' clock pins and the leaf wires. Internal power is where the cell choice shows. A leaf ``inv_4``
+takes 0.92 uW of internal power and a leaf ``buf_8`` 7.57 uW, and in the trunk an ``inv_8`` takes 1.99
+uW against 6.87 uW for a ``buf_8``. Buffers carry 5.7 mW of the network's internal power.
+
+Cells that layout adds (run 2.1-P): 9,794 setup repair buffers take 4.12 mW, 4,317 hold cells and
+buffers 1.39 mW, 2,230 fanout, slew and load buffers 0.98 mW, and 185 port buffers 0.18 mW.
+
+Registers that are clocked with their bank but seldom change (run 2.1-P, share of cycles):
+
+.. table:: Candidates for finer enables
+
+   ============================================  =====  =====  =======  =======
+   Registers                                     Flops  mW     Clocked  Changed
+   ============================================  =====  =====  =======  =======
+   u_dp.u_linebuf flag lines (four)              252    1.30   97.8%    0.2%
+   u_dp.short_start                              62     0.33   97.8%    0.0%
+   u_corr flags of the four pairs (seven)        240    1.35   97.8%    0.0-6%
+   u_peakfit.stage_valid                         80     0.32   63.2%    6.0%
+   u_dp stage flags                              12     0.07   97.8%    0.2%
+   output buffer read registers (clk_sc)         128    1.63   100%     39%
+   ============================================  =====  =====  =======  =======
+
+The streaming registers (correlator sums and terms, warp products and taps, histories) change in 25 to
+40% of cycles and load on every beat, so a finer enable cannot help them.
+
+Plan
+----
+
+The plan was written from these figures before the first change. Each estimate is in mW within the
+transmit, which is about 97% of the run.
+
+.. table:: Measures of release 3.0
+
+   ===============================  ========  ======================================  ==============================
+   Measure                          Estimate  Risk                                    Test
+   ===============================  ========  ======================================  ==============================
+   Finer clock enables on the       2.2       A flag line that stops shifting must    The 12 locked bench runs, new
+   flag lines, short_start, the               hold its tokens, and the new enables    unit tests of each enable,
+   correlator and peak fit flags              must meet setup at the gates            equivalence, the gate check
+   Output buffer read register      0.3       None at the ports: the register holds   The workload, overflow and
+   gated from issue_q                         its value while no read is issued       back-pressure runs
+   Clock tree for power: inverters  4.0       Skew between the ungated strip tree     Sign-off's clocks and slack,
+   in place of buffers, registers             and the gated datapath tree (0.367 ns   the run record's skew figure
+   placed by their clock                      in 2.1), hold
+   Power-priced placement and       3.0       Setup margin, the SRAM read paths       Sign-off slack at +0.15 ns
+   repair, slack beyond the                   that bind 2.1                           setup and +0.08 ns hold
+   margins spent on smaller cells
+   SRAM input hold by clock         1.0       SRAM read setup                         Sign-off slack
+   arrival instead of delay cells
+   Total                            10.5
+   ===============================  ========  ======================================  ==============================
+
+The enables save about 85% of their flops' power, since the lines still shift while a token passes, and
+a share of the leaf drivers. The tree's figure is 70% of the buffers' 5.7 mW of internal power, less what
+extra inverter stages cost. The repair figure is a tenth of the combinational and repair buffer power.
+The hold figure is most of the hold cells' power with the delay of their wires.
+
+The estimates add up to 10.5 mW, so 178.4 mW. That is only 1.1 mW under the 9.4 mW that the target asks,
+less than their spread, so the goal on ``power_mw`` in ``signoff/frc_3.toml`` is the target, 179.5 mW.
+Setup stays at +0.15 ns or more and hold at +0.08 ns or more in every mode and corner.
