@@ -1057,3 +1057,95 @@ $(R3)/synth/frc.v: $(R3)/keys/synth
 
 $(R3)/synth.v: $(R3)/synth/frc.v
 	cp $< $@
+
+# Layout of release 3.0 from its own netlist, with 2.0's steps and 3.0's settings in flow/frc_3. R3L takes
+# another folder for a trial of the layout on the same netlist.
+include tools/release_3.mk
+R3L ?= $(R3)
+R3_FLOW = $(R3L)/flow
+R3_RESULTS = $(call FLOW_RESULTS,$(R3_FLOW))
+R3_REPORTS = $(call FLOW_REPORTS,$(R3_FLOW))
+R3_SETTINGS := $(wildcard flow/frc_3/*.tcl flow/frc_3/*.mk flow/frc_3/*.sdc) flow/macro_supply_vias.tcl \
+  tools/release_3.mk tools/power_test.tcl
+
+.PHONY: frc-3 frc-3-place frc-3-cts frc-3-grt
+frc-3: $(R3)/synth.v $(R3L)/final.def $(R3L)/final.v $(R3L)/final.gds
+frc-3-place: $(R3L)/place.done $(R3L)/placed.def
+frc-3-cts: $(R3L)/cts.done
+frc-3-grt: $(R3L)/grt.done
+
+$(R3L)/keys/floorplan: $(R3)/synth/frc.v $(R3)/power_test/workload_ports.vcd FORCE
+	$(call write_key,$(R3)/synth/frc.v $(R3)/power_test/workload_ports.vcd $(FLOORPLAN_INPUTS) $(R3_SETTINGS) flow/frc_3/floorplan.tcl,$(TOOL_VERSIONS) $(R3_TREE_ARGS) $(R3_AREA_PER_POWER))
+
+$(R3L)/floorplan.done: $(R3L)/keys/floorplan
+	rm -f $@ $(R3L)/place.done
+	mkdir -p $(R3_RESULTS)
+	cp $(R3)/synth/frc.v $(R3_RESULTS)/1_2_yosys.v
+	cp flow/frc_3/flow.sdc $(R3_RESULTS)/1_2_yosys.sdc
+	$(call FLOW_CMD_3,$(R3_FLOW)) do-1_synth do-floorplan
+	touch $@
+
+$(R3L)/keys/place: $(R3L)/floorplan.done FORCE
+	$(call write_key,$(R3L)/keys/floorplan $(PLACE_INPUTS) $(R3_SETTINGS) flow/frc_3/spares.tcl,$(TOOL_VERSIONS))
+
+$(R3L)/place.done: $(R3L)/keys/place
+	rm -f $@
+	$(call FLOW_CMD_3,$(R3_FLOW)) do-place
+	cp $(R3_REPORTS)/scan_chains.txt $(R3L)/scan_chains.txt
+	$(call FLOW_CMD_3,$(R3_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl RUN_LOG_NAME_STEM=3_timing \
+	  FRC_STAGE=3_place
+	$(call FLOW_CMD_3,$(R3_FLOW)) do-3_6_place_repair_timing
+	$(call FLOW_CMD_3,$(R3_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl RUN_LOG_NAME_STEM=3_6_timing \
+	  FRC_STAGE=3_6_place_repair_timing FRC_STAGE_SDC=3_place.sdc
+	touch $@
+
+$(R3L)/placed.def: $(R3L)/place.done flow/write_def.tcl
+	$(call FLOW_CMD_3,$(R3_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=3_def \
+	  FRC_STAGE=3_place FRC_DEF=$(abspath $@)
+
+$(R3L)/keys/cts: $(R3L)/place.done FORCE
+	$(call write_key,$(R3L)/keys/place $(CTS_INPUTS) $(R3_SETTINGS),$(TOOL_VERSIONS))
+
+$(R3L)/cts.done: $(R3L)/keys/cts
+	rm -f $@
+	$(call FLOW_CMD_3,$(R3_FLOW)) do-cts
+	$(call FLOW_CMD_3,$(R3_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl RUN_LOG_NAME_STEM=4_timing \
+	  FRC_STAGE=4_cts FRC_TREE=1
+	$(call FLOW_CMD_3,$(R3_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=4_clock \
+	  FRC_STAGE=4_cts
+	touch $@
+
+$(R3L)/keys/grt: $(R3L)/cts.done FORCE
+	$(call write_key,$(R3L)/keys/cts $(GRT_INPUTS) $(R3_SETTINGS),$(TOOL_VERSIONS))
+
+$(R3L)/grt.done: $(R3L)/keys/grt
+	rm -f $@
+	$(call FLOW_CMD_3,$(R3_FLOW)) do-grt
+	$(call FLOW_CMD_3,$(R3_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl RUN_LOG_NAME_STEM=5_1_timing \
+	  FRC_STAGE=5_1_grt FRC_TREE=1 FRC_ROUTED=1
+	touch $@
+
+$(R3L)/keys/route: $(R3L)/grt.done FORCE
+	$(call write_key,$(R3L)/keys/grt $(ROUTE_INPUTS) $(R3_SETTINGS),$(TOOL_VERSIONS))
+
+$(R3L)/route.done: $(R3L)/keys/route
+	rm -f $@ $(R3L)/final.done
+	$(call FLOW_CMD_3,$(R3_FLOW)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_THREADS)
+	touch $@
+
+$(R3L)/keys/final: $(R3L)/route.done FORCE
+	$(call write_key,$(R3L)/keys/route $(FINAL_INPUTS) $(R3_SETTINGS),$(TOOL_VERSIONS))
+
+$(R3L)/final.done: $(R3L)/keys/final
+	rm -f $@
+	$(call FLOW_CMD_3,$(R3_FLOW)) do-finish do-gds
+	$(call FLOW_CMD_3,$(R3_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl RUN_LOG_NAME_STEM=6_timing \
+	  FRC_STAGE=6_1_fill FRC_TREE=1 FRC_EXTRACT=1
+	$(call FLOW_CMD_3,$(R3_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=6_clock \
+	  FRC_STAGE=6_1_fill FRC_EXTRACT=1
+	cp $(R3_RESULTS)/6_final.def $(R3L)/final.def
+	cp $(R3_RESULTS)/6_final.v $(R3L)/final.v
+	cp $(R3_RESULTS)/6_final.gds $(R3L)/final.gds
+	touch $@
+
+$(R3L)/final.gds $(R3L)/final.def $(R3L)/final.v: $(R3L)/final.done

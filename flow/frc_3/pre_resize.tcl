@@ -1,0 +1,3 @@
+# Port buffers as in 1.0, in a session that knows the workload's power
+source $::env(FRC_ROOT)/flow/frc_3/workload_power.tcl
+source $::env(FRC_ROOT)/flow/port_buffers.tcl
