@@ -1075,7 +1075,7 @@ frc-3-cts: $(R3L)/cts.done
 frc-3-grt: $(R3L)/grt.done
 
 $(R3L)/keys/floorplan: $(R3)/synth/frc.v $(R3)/power_test/workload_ports.vcd FORCE
-	$(call write_key,$(R3)/synth/frc.v $(R3)/power_test/workload_ports.vcd $(FLOORPLAN_INPUTS) $(R3_SETTINGS) flow/frc_3/floorplan.tcl,$(TOOL_VERSIONS) $(R3_TREE_ARGS) $(R3_AREA_PER_POWER))
+	$(call write_key,$(R3)/synth/frc.v $(R3)/power_test/workload_ports.vcd $(FLOORPLAN_INPUTS) $(R3_SETTINGS) flow/frc_3/floorplan.tcl,$(TOOL_VERSIONS) $(R3_TREE_ARGS) $(R3_OPT_ARGS) $(R3_POWER_HOOK))
 
 $(R3L)/floorplan.done: $(R3L)/keys/floorplan
 	rm -f $@ $(R3L)/place.done

@@ -3,13 +3,18 @@ include = "signoff/frc.limits.toml"
 # the design description are 2.1's with 3.0's patches, made by make frc-3-src.
 name = "frc_3"
 design = "build/frc_3/design.json"
+
 # A full run at 120,000 cells takes about an hour, so every tool gets three times its time-out
 patience = 3
 
+# Layout folder: a trial layout of the same netlist is read with -D layout=FOLDER
+[vars]
+layout = "build/frc_3"
+
 [files]
 synth = "build/frc_3/synth.v"
-def = "build/frc_3/final.def"
-gds = "build/frc_3/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
