@@ -791,9 +791,10 @@ frc-2-clamp-step-bad: $(R2)/place.done scripts/clamp_step_bad.tcl flow/frc_2/spa
 	grep 'FLW-0924' $(R2_CLAMP_BAD)/place_gp.log
 	@echo "clamp step: PASS, the step stopped on the bad valid clamp"
 
-# The RTL, patches, constraints, layout scripts and settings and sign-off configurations of releases 1.0
-# and 1.1 against commit e1985ab and those of release 2.0 against commit 6910e8a, as their manifest lists
-# them. FROZEN_ROOT=DIR checks another tree.
+# The RTL, patches, design description, bench and tests, constraints, layout scripts and settings and
+# sign-off configurations of releases 1.0 and 1.1 against commit e1985ab, those of release 2.0 against
+# commit 6910e8a and those of release 2.1, with the scripts of its recipes, against commit 746f97b, as
+# their manifest lists them. FROZEN_ROOT=DIR checks another tree.
 .PHONY: releases-frozen
 releases-frozen:
 	scripts/releases_frozen.sh

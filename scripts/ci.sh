@@ -86,7 +86,7 @@ units_lane() {
   step coef_commit_proof make --no-print-directory coef-commit-proof
   # The stricter antenna check fails a small GDS that the kit's own deck passes
   step antenna_strict_bad make --no-print-directory antenna-strict-bad
-  # Release 1.0's, 1.1's and 2.0's sources, settings and sign-off configurations as released
+  # Release 1.0's, 1.1's, 2.0's and 2.1's sources, bench, tests, settings and sign-off configurations as released
   step releases_frozen make --no-print-directory releases-frozen
 }
 

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# Releases 1.0, 1.1 and 2.0's files against their manifest of commits e1985ab and 6910e8a
+# Releases 1.0, 1.1, 2.0 and 2.1's files against their manifest of commits e1985ab, 6910e8a and 746f97b
 # FROZEN_ROOT checks another tree (default: this checkout), FROZEN_MANIFEST another manifest.
 set -uo pipefail
 export LC_ALL=C
-commits=(e1985ab 6910e8a)
+commits=(e1985ab 6910e8a 746f97b)
 generator=$(cd "$(dirname "$0")" && pwd)/releases_frozen_manifest.sh
 root=$(cd "${FROZEN_ROOT:-$(dirname "$0")/..}" && pwd -P) || {
   echo "releases-frozen: FAIL, no tree at ${FROZEN_ROOT:-}"
@@ -56,6 +56,8 @@ hashes=()
 names=()
 listed=()
 differ=()
+closed=()
+declare -A in_section
 section=-1
 while IFS= read -r line || [ -n "$line" ]; do
   case $line in
@@ -67,6 +69,14 @@ while IFS= read -r line || [ -n "$line" ]; do
     names[section]="${BASH_REMATCH[2]} at ${BASH_REMATCH[1]:0:7}"
     listed[section]=0
     differ[section]=0
+    continue
+  fi
+  if [[ $line =~ ^closed\ ([^[:space:]]+/)$ ]]; then
+    if [ "$section" -lt 0 ]; then
+      fail "closed line ahead of any commit line: $line"
+    else
+      closed+=("$section ${BASH_REMATCH[1]}")
+    fi
     continue
   fi
   if [[ ! $line =~ ^([0-9a-f]{64})\ \ (.+)$ ]]; then
@@ -81,6 +91,7 @@ while IFS= read -r line || [ -n "$line" ]; do
   path=${BASH_REMATCH[2]}
   file=$root/$path
   listed[section]=$((listed[section] + 1))
+  in_section["$section $path"]=1
   problem=
   if [ ! -e "$file" ] && [ ! -L "$file" ]; then
     problem=missing
@@ -94,6 +105,31 @@ while IFS= read -r line || [ -n "$line" ]; do
     differ[section]=$((differ[section] + 1))
   fi
 done < "$manifest"
+
+# Closed folders: no file in the tree beyond those that the section lists
+# Files that git ignores are left out where the tree is its own repository.
+for entry in "${closed[@]}"; do
+  index=${entry%% *}
+  folder=${entry#* }
+  if [ ! -d "$root/$folder" ]; then
+    fail "missing closed folder $folder (${names[index]})"
+    differ[index]=$((differ[index] + 1))
+    continue
+  fi
+  mapfile -t found < <(cd "$root" && find "$folder" \( -type f -o -type l \) -print | sort)
+  if [ "$top" = "$root" ] && [ "${#found[@]}" -gt 0 ]; then
+    mapfile -t ignored < <(printf '%s\n' "${found[@]}" | git -C "$root" check-ignore --stdin)
+    if [ "${#ignored[@]}" -gt 0 ]; then
+      mapfile -t found < <(printf '%s\n' "${found[@]}" | grep -vxF -f <(printf '%s\n' "${ignored[@]}"))
+    fi
+  fi
+  for path in "${found[@]}"; do
+    if [ -z "${in_section["$index $path"]:-}" ]; then
+      fail "added $path in closed folder $folder (${names[index]})"
+      differ[index]=$((differ[index] + 1))
+    fi
+  done
+done
 
 # Sections against the frozen commits
 # Without the history the manifest is trusted, but a section dropped or added must still fail.
@@ -128,7 +164,7 @@ joined=${joined%, }
 if [ "$status" -eq 0 ]; then
   echo "releases-frozen: PASS, $joined unchanged"
 elif [ "$changed" -gt 0 ]; then
-  echo "releases-frozen: FAIL, $joined changed, missing or unreadable"
+  echo "releases-frozen: FAIL, $joined changed, missing, unreadable or added"
 else
   echo "releases-frozen: FAIL, the manifest itself is wrong"
 fi
