@@ -1058,3 +1058,33 @@ $(R3)/synth/frc.v: $(R3)/keys/synth
 
 $(R3)/synth.v: $(R3)/synth/frc.v
 	cp $< $@
+
+# Release 3.0's bench held to the locked files: every bench file that 3.0's design description names,
+# byte for byte the one built in a scratch folder from tb/*.sv, eco/tests.patch and
+# eco/release_2_1_bench.patch, and its run list and settings those of 2.1. frc-3-bench-locked-bad builds
+# 3.0's sources in a scratch folder from a copy of 3.0's RTL patch with one more hunk, which sets the
+# bench's DATA_LATENCY to 70, and passes only if the check fails there on tb/frc_tb.sv.
+R3_BENCH_BAD := $(R3)/bench_bad
+
+.PHONY: frc-3-bench-locked frc-3-bench-locked-bad
+frc-3-bench-locked: $(R3)/src.done scripts/bench_locked.py
+	python3 scripts/bench_locked.py $(R3)/design.json $(R3_SRC) $(R21)/design.json $(R21_SRC) $(R3)/bench_locked
+
+frc-3-bench-locked-bad: $(R21)/src.done scripts/bench_locked.py scripts/eco_design.py
+	rm -rf $(R3_BENCH_BAD)
+	mkdir -p $(R3_BENCH_BAD)/src
+	sed 's/^\(  localparam int DATA_LATENCY = \)72;$$/\170;/' $(R21_SRC)/tb/frc_tb.sv > $(R3_BENCH_BAD)/frc_tb.sv
+	{ cat /dev/null $(filter eco/release_3_0.patch,$(R3_PATCHES)); \
+	  diff -u --label a/tb/frc_tb.sv --label b/tb/frc_tb.sv $(R21_SRC)/tb/frc_tb.sv $(R3_BENCH_BAD)/frc_tb.sv; \
+	  test $$? -eq 1; } > $(R3_BENCH_BAD)/release_3_0.patch
+	cp -r $(R21_SRC)/rtl $(R21_SRC)/tb $(R21_SRC)/tests $(R21_SRC)/design.json $(R3_BENCH_BAD)/src/
+	for patch in $(R3_BENCH_BAD)/release_3_0.patch $(filter-out eco/release_3_0.patch,$(R3_PATCHES)); do \
+	  patch -p1 --quiet --no-backup-if-mismatch -d $(R3_BENCH_BAD)/src < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py $(R3_BENCH_BAD)/src/design.json $(R3_BENCH_BAD)/src > $(R3_BENCH_BAD)/design.json
+	if python3 scripts/bench_locked.py $(R3_BENCH_BAD)/design.json $(R3_BENCH_BAD)/src $(R21)/design.json $(R21_SRC) \
+	  $(R3_BENCH_BAD)/locked > $(R3_BENCH_BAD)/check.txt 2>&1; then \
+	  cat $(R3_BENCH_BAD)/check.txt; echo "frc-3-bench-locked-bad: FAIL, the check passed a bench line changed by 3.0's patch"; exit 1; fi
+	cat $(R3_BENCH_BAD)/check.txt
+	grep -q '^bench_locked: bench file tb/frc_tb.sv differs from the locked bench' $(R3_BENCH_BAD)/check.txt
+	@echo "frc-3-bench-locked-bad: PASS, the check failed the copy whose patch changes a line of tb/frc_tb.sv"
