@@ -1088,3 +1088,29 @@ frc-3-bench-locked-bad: $(R21)/src.done scripts/bench_locked.py scripts/eco_desi
 	cat $(R3_BENCH_BAD)/check.txt
 	grep -q '^bench_locked: bench file tb/frc_tb.sv differs from the locked bench' $(R3_BENCH_BAD)/check.txt
 	@echo "frc-3-bench-locked-bad: PASS, the check failed the copy whose patch changes a line of tb/frc_tb.sv"
+
+# Clock gate enables of 3.0's final netlist: every gate's enable traced back through logic cells to flops,
+# latches and SRAMs, failing where a port reaches it, the test enable held to scan_en alone, and at least
+# 95.2% of registers behind a bank gate. 2.1's share is 95.18%, so the floor is compared with the share as
+# the gating report prints it, to one decimal. R3_GATE_NETLIST takes another netlist, such as 2.1's final
+# one or 3.0's synthesized one. frc-3-gate-enables-bad passes only if the check fails on a copy of that
+# netlist in which the marker read gate of egress is enabled by m_axis_tready.
+R3_GATE_NETLIST ?= $(R3)/final.v
+R3_GATE_BAD := $(R3)/gate_enables_bad
+
+.PHONY: frc-3-gate-enables frc-3-gate-enables-bad
+frc-3-gate-enables: $(R3_GATE_NETLIST) scripts/gate_enables.py scripts/clock_gates.py
+	python3 scripts/gate_enables.py $(R3_GATE_NETLIST)
+
+frc-3-gate-enables-bad: $(R3_GATE_NETLIST) scripts/gate_enables.py scripts/clock_gates.py
+	rm -rf $(R3_GATE_BAD)
+	mkdir -p $(R3_GATE_BAD)
+	perl -0pe 's/(sg13g2_slgcp_1\s+\\u_egress\.u_markers\.u_cg_read\.u_cell\s*\([^;]*?\.GATE\()[^)]*\)/$${1}m_axis_tready)/' \
+	  $(R3_GATE_NETLIST) > $(R3_GATE_BAD)/frc.v
+	! cmp -s $(R3_GATE_NETLIST) $(R3_GATE_BAD)/frc.v
+	if python3 scripts/gate_enables.py $(R3_GATE_BAD)/frc.v > $(R3_GATE_BAD)/check.txt 2>&1; then \
+	  cat $(R3_GATE_BAD)/check.txt; echo "frc-3-gate-enables-bad: FAIL, the check passed a gate enabled from a port"; exit 1; fi
+	cat $(R3_GATE_BAD)/check.txt
+	grep -q '^gate_enables: u_egress.u_markers.u_cg_read.u_cell: port m_axis_tready reaches enable GATE' \
+	  $(R3_GATE_BAD)/check.txt
+	@echo "frc-3-gate-enables-bad: PASS, the check failed the copy whose marker read gate is enabled by m_axis_tready"
