@@ -791,9 +791,10 @@ frc-2-clamp-step-bad: $(R2)/place.done scripts/clamp_step_bad.tcl flow/frc_2/spa
 	grep 'FLW-0924' $(R2_CLAMP_BAD)/place_gp.log
 	@echo "clamp step: PASS, the step stopped on the bad valid clamp"
 
-# The RTL, patches, constraints, layout scripts and settings and sign-off configurations of releases 1.0
-# and 1.1 against commit e1985ab and those of release 2.0 against commit 6910e8a, as their manifest lists
-# them. FROZEN_ROOT=DIR checks another tree.
+# The RTL, patches, design description, bench and tests, constraints, layout scripts and settings and
+# sign-off configurations of releases 1.0 and 1.1 against commit e1985ab, those of release 2.0 against
+# commit 6910e8a and those of release 2.1, with the scripts of its recipes, against commit 746f97b, as
+# their manifest lists them. FROZEN_ROOT=DIR checks another tree.
 .PHONY: releases-frozen
 releases-frozen:
 	scripts/releases_frozen.sh
@@ -1149,3 +1150,59 @@ $(R3L)/final.done: $(R3L)/keys/final
 	touch $@
 
 $(R3L)/final.gds $(R3L)/final.def $(R3L)/final.v: $(R3L)/final.done
+
+# Release 3.0's bench held to the locked files: every bench file that 3.0's design description names,
+# byte for byte the one built in a scratch folder from tb/*.sv, eco/tests.patch and
+# eco/release_2_1_bench.patch, and its run list and settings those of 2.1. frc-3-bench-locked-bad builds
+# 3.0's sources in a scratch folder from a copy of 3.0's RTL patch with one more hunk, which sets the
+# bench's DATA_LATENCY to 70, and passes only if the check fails there on tb/frc_tb.sv.
+R3_BENCH_BAD := $(R3)/bench_bad
+
+.PHONY: frc-3-bench-locked frc-3-bench-locked-bad
+frc-3-bench-locked: $(R3)/src.done scripts/bench_locked.py
+	python3 scripts/bench_locked.py $(R3)/design.json $(R3_SRC) $(R21)/design.json $(R21_SRC) $(R3)/bench_locked
+
+frc-3-bench-locked-bad: $(R21)/src.done scripts/bench_locked.py scripts/eco_design.py
+	rm -rf $(R3_BENCH_BAD)
+	mkdir -p $(R3_BENCH_BAD)/src
+	sed 's/^\(  localparam int DATA_LATENCY = \)72;$$/\170;/' $(R21_SRC)/tb/frc_tb.sv > $(R3_BENCH_BAD)/frc_tb.sv
+	{ cat /dev/null $(filter eco/release_3_0.patch,$(R3_PATCHES)); \
+	  diff -u --label a/tb/frc_tb.sv --label b/tb/frc_tb.sv $(R21_SRC)/tb/frc_tb.sv $(R3_BENCH_BAD)/frc_tb.sv; \
+	  test $$? -eq 1; } > $(R3_BENCH_BAD)/release_3_0.patch
+	cp -r $(R21_SRC)/rtl $(R21_SRC)/tb $(R21_SRC)/tests $(R21_SRC)/design.json $(R3_BENCH_BAD)/src/
+	for patch in $(R3_BENCH_BAD)/release_3_0.patch $(filter-out eco/release_3_0.patch,$(R3_PATCHES)); do \
+	  patch -p1 --quiet --no-backup-if-mismatch -d $(R3_BENCH_BAD)/src < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py $(R3_BENCH_BAD)/src/design.json $(R3_BENCH_BAD)/src > $(R3_BENCH_BAD)/design.json
+	if python3 scripts/bench_locked.py $(R3_BENCH_BAD)/design.json $(R3_BENCH_BAD)/src $(R21)/design.json $(R21_SRC) \
+	  $(R3_BENCH_BAD)/locked > $(R3_BENCH_BAD)/check.txt 2>&1; then \
+	  cat $(R3_BENCH_BAD)/check.txt; echo "frc-3-bench-locked-bad: FAIL, the check passed a bench line changed by 3.0's patch"; exit 1; fi
+	cat $(R3_BENCH_BAD)/check.txt
+	grep -q '^bench_locked: bench file tb/frc_tb.sv differs from the locked bench' $(R3_BENCH_BAD)/check.txt
+	@echo "frc-3-bench-locked-bad: PASS, the check failed the copy whose patch changes a line of tb/frc_tb.sv"
+
+# Clock gate enables of 3.0's final netlist: every gate's enable traced back through logic cells to flops,
+# latches and SRAMs, failing where a port reaches it, the test enable held to scan_en alone, and at least
+# 95.2% of registers behind a bank gate. 2.1's share is 95.18%, so the floor is compared with the share as
+# the gating report prints it, to one decimal. R3_GATE_NETLIST takes another netlist, such as 2.1's final
+# one or 3.0's synthesized one. frc-3-gate-enables-bad passes only if the check fails on a copy of that
+# netlist in which the marker read gate of egress is enabled by m_axis_tready.
+R3_GATE_NETLIST ?= $(R3)/final.v
+R3_GATE_BAD := $(R3)/gate_enables_bad
+
+.PHONY: frc-3-gate-enables frc-3-gate-enables-bad
+frc-3-gate-enables: $(R3_GATE_NETLIST) scripts/gate_enables.py scripts/clock_gates.py
+	python3 scripts/gate_enables.py $(R3_GATE_NETLIST)
+
+frc-3-gate-enables-bad: $(R3_GATE_NETLIST) scripts/gate_enables.py scripts/clock_gates.py
+	rm -rf $(R3_GATE_BAD)
+	mkdir -p $(R3_GATE_BAD)
+	perl -0pe 's/(sg13g2_slgcp_1\s+\\u_egress\.u_markers\.u_cg_read\.u_cell\s*\([^;]*?\.GATE\()[^)]*\)/$${1}m_axis_tready)/' \
+	  $(R3_GATE_NETLIST) > $(R3_GATE_BAD)/frc.v
+	! cmp -s $(R3_GATE_NETLIST) $(R3_GATE_BAD)/frc.v
+	if python3 scripts/gate_enables.py $(R3_GATE_BAD)/frc.v > $(R3_GATE_BAD)/check.txt 2>&1; then \
+	  cat $(R3_GATE_BAD)/check.txt; echo "frc-3-gate-enables-bad: FAIL, the check passed a gate enabled from a port"; exit 1; fi
+	cat $(R3_GATE_BAD)/check.txt
+	grep -q '^gate_enables: u_egress.u_markers.u_cg_read.u_cell: port m_axis_tready reaches enable GATE' \
+	  $(R3_GATE_BAD)/check.txt
+	@echo "frc-3-gate-enables-bad: PASS, the check failed the copy whose marker read gate is enabled by m_axis_tready"
