@@ -1206,3 +1206,16 @@ frc-3-gate-enables-bad: $(R3_GATE_NETLIST) scripts/gate_enables.py scripts/clock
 	grep -q '^gate_enables: u_egress.u_markers.u_cg_read.u_cell: port m_axis_tready reaches enable GATE' \
 	  $(R3_GATE_BAD)/check.txt
 	@echo "frc-3-gate-enables-bad: PASS, the check failed the copy whose marker read gate is enabled by m_axis_tready"
+
+# Power of release 2.1 split by unit, class, clock gate, tree level, buffer kind and register, from its
+# sign-off power runs over the whole workload (2.1-P) and over the transmit alone (2.1-T), into the run
+# record's generated tables. The runs are made with signoff run signoff/frc_2_1.toml --only power --out
+# build/signoff/frc_2_1_power and signoff run signoff/frc_2_1_transmit.toml --only power --out
+# build/signoff/frc_2_1_transmit.
+.PHONY: power-analysis-2-1
+power-analysis-2-1: scripts/power_analysis.py
+	mkdir -p build/power_analysis
+	python3 scripts/power_analysis.py build/signoff/frc_2_1_power --name 2.1-P --output runs/power_2_1_whole.rst \
+	  --summary build/power_analysis/power_2_1_P.json
+	python3 scripts/power_analysis.py build/signoff/frc_2_1_transmit --name 2.1-T --output runs/power_2_1_transmit.rst \
+	  --summary build/power_analysis/power_2_1_T.json --beside build/power_analysis/power_2_1_P.json
