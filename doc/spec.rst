@@ -278,6 +278,7 @@ end_delay                 ingress         a transmit end entering or still insid
 status                    ingress         status beat written, or a reason, RAIL_FAULT, FRAME_ERROR or        7
                                           LENGTH_ERROR event
 transmits                 ingress         transmit end reaching the buffer write (TRANSMITS)                  8
+quiet                     ingress         a beat while quiet_q is not 0, or none below 96 (release 3.0)       7
 settle                    power control   the two power-up states that clear or count the settle cycles       4
 loaded                    power control   coefficient commit, or the clear at power-up (TABLE_FULL)            64
 pending_push              egress          line end queued (its mark and the tail)                             20
@@ -290,9 +291,12 @@ read                      egress markers  marker read (clk_sc)                  
 pointer                   egress read     buffer read: read pointer, its Gray copy, marker address (clk_sc)   26
 entry (one per entry)     egress read     beat arriving for that queue entry (clk_sc)                         3 x 131
 output                    egress read     beat waiting in the queue or arriving (clk_sc)                      131
+read (one per buffer)     SRAM wrapper    issue_q, a buffer read at the edge before (clk_sc, release 3.0)     4 x 32
 ========================  ==============  ==================================================================  ===========
 
 The output register (m_axis_tdata, m_axis_tlast and m_axis_tuser) still loads only when the port is free (m_axis_tvalid low or m_axis_tready high), because that term comes from a port and must not reach the gate.
+The quiet count and the read registers of the output buffers are gated from release 3.0 on (section "Finer enables of release 3.0").
+Up to release 2.1 both load in every cycle of their clock.
 
 Ungated registers of the always-on strip:
 
@@ -301,7 +305,6 @@ Registers                                       Unit            Reason
 ==============================================  ==============  ===========================================================
 in_data                                         ingress         loads on every beat of a transmit, and its condition is the s_axis_tvalid port
 in_index, in_next_index, in_last, in_txfirst    ingress         load on every data beat, a condition taken from the ports
-quiet_q                                         ingress         cleared on every beat of a transmit
 by_data                                         bypass          loads on every beat of a transmit
 egress_data                                     egress          takes a beat in every cycle of a transmit
 wr_ptr_q, wr_gray_q, rd_bin_q, room flags       egress          move with every beat written during a transmit
@@ -309,7 +312,6 @@ wr_bin_q                                        egress read     takes the synchr
 state_q                                         power control   each state sets it under its own condition
 CONTROL and every one- or two-bit register      all             below the three-bit minimum
 synchronizers and reset synchronizers           all             stay on the free-running clock
-read registers of the output buffers            SRAM wrapper    SRAM wrappers are not gated
 ==============================================  ==============  ===========================================================
 
 Behind ``u_cg_dp`` every register bank of ``u_dp`` that loads under a shared enable has a clock gate of its own, so the bank is clocked only in the cycles in which it loads and synthesis builds no hold multiplexer for it.
@@ -344,9 +346,14 @@ There is one ``u_linebuf`` and one ``u_commit``, one window gate for each of the
      - Bits
    * - ``u_cg_flags``
      - frc_dp
-     - ``in_flight``
-     - ``flight_count``, ``short_start``, output flags and ``out_valid``
-     - 84
+     - ``in_flight`` and a change of ``flight_count`` or of an output flag (release 3.0)
+     - ``flight_count``, output flags and ``out_valid``
+     - 22
+   * - ``u_cg_short``
+     - frc_dp
+     - ``in_flight`` and ``short_end`` or any ``short_start`` bit (release 3.0)
+     - ``short_start``
+     - 62
    * - ``u_linebuf.u_cg_crossing``
      - linebuf
      - ``in_valid``
@@ -364,14 +371,24 @@ There is one ``u_linebuf`` and one ``u_commit``, one window gate for each of the
      - 42
    * - ``u_linebuf.u_cg_flags``
      - linebuf
-     - ``in_flight``
-     - flags beside the delay lines, ``win_last``, ``win_txfirst``, ``win_lead``, ``win_trail``
-     - 260
+     - ``in_flight`` and a flag entering that differs from stage 1 of its line, or ``change_count`` not 0 (release 3.0)
+     - ``flag_valid``, ``flag_last``, ``flag_txfirst``, ``flag_first``, ``change_count``
+     - 258
+   * - ``u_linebuf.u_cg_edges``
+     - linebuf
+     - ``in_flight`` and a change of any of its registers (release 3.0)
+     - ``win_last``, ``win_txfirst``, ``win_lead``, ``win_trail``
+     - 8
    * - ``u_linebuf.u_cg_index``
      - linebuf
      - ``flag_valid[63]``
      - ``win_index``
      - 10
+   * - ``u_linebuf.g_bank[b].g_half[h].u_prev.u_cg_read``
+     - linebuf
+     - ``select_address`` equal to {b, h} (release 3.0)
+     - read register of that ping-pong memory
+     - 16
    * - ``u_linebuf.g_line[l].u_cg_window``
      - linebuf
      - ``in_flight``
@@ -380,8 +397,18 @@ There is one ``u_linebuf`` and one ``u_commit``, one window gate for each of the
    * - ``u_corr.u_cg_pipeline``
      - corr
      - ``in_flight``
-     - code histories, sample flags, edge masks and codes, ``terms``
-     - 542
+     - code histories, ``first_code``, ``last_code``, ``terms``
+     - 480
+   * - ``u_corr.u_cg_line``
+     - corr
+     - ``in_flight`` and a change of ``x_valid``, a line's first or last sample or a mask bit inside or entering (release 3.0)
+     - ``valid_flags``, ``last_flags``, ``first_flags``, edge masks ``past_end`` and ``before_start``
+     - 46
+   * - ``u_corr.u_cg_segment``
+     - corr
+     - ``in_flight`` and a segment's first or last sample inside or entering (release 3.0)
+     - ``start_flags``, ``end_flags``
+     - 16
    * - ``u_corr.u_cg_sums``
      - corr
      - ``product_valid``
@@ -389,9 +416,9 @@ There is one ``u_linebuf`` and one ``u_commit``, one window gate for each of the
      - 352
    * - ``u_peakfit.u_cg_stages``
      - peakfit
-     - ``sums_valid`` or any ``stage_valid``
-     - ``stage_valid``
-     - 20
+     - ``sums_valid`` or any of ``stage_valid[6:0]`` (release 3.0)
+     - ``stage_valid[6:0]`` (``fit_valid``)
+     - 7
    * - ``u_peakfit.u_cg_hold``
      - peakfit
      - ``sums_valid``
@@ -405,8 +432,13 @@ There is one ``u_linebuf`` and one ``u_commit``, one window gate for each of the
    * - ``u_peakfit.u_cg_divide``
      - peakfit
      - any of ``stage_valid[11:6]``
-     - ``remainder``, ``quotient``
-     - 30
+     - ``remainder``, ``quotient``, and from release 3.0 ``stage_valid[11:7]`` (``divide_valid``)
+     - 35
+   * - ``u_peakfit.u_cg_wait``
+     - peakfit
+     - any of ``stage_valid[19:11]`` (release 3.0)
+     - ``stage_valid[19:12]`` (``wait_valid``)
+     - 8
    * - ``u_peakfit.u_cg_code``
      - peakfit
      - ``stage_valid[19]``
@@ -443,10 +475,10 @@ There is one ``u_linebuf`` and one ``u_commit``, one window gate for each of the
      - ``table_phase``, ``table_entry``
      - 70
 
-At four lanes that is 60 gates and 13,336 gated register bits in ``u_dp``.
-Synthesis removes 3 bits a pair that nothing reads (the oldest bits of ``first_flags`` and ``last_flags`` and the top bit of ``remainder``), so the netlist has 13,324 registers behind the 60 gates and 195 on the region clock itself, out of 13,519 in ``u_dp``.
-Against the netlist without these gates, synthesis gives 7,262 fewer logic cells (113,078 against 120,340) and 8 more registers, ``flight_count`` and ``running``.
-Every enable is a register output or a small OR of register outputs, and ``in_valid`` and ``coef_valid`` come from the input register in ingress, never from a port.
+At four lanes that is 78 gates and 13,406 gated register bits in ``u_dp`` in release 3.0, and 60 gates and 13,336 bits in release 2.1.
+Synthesis removes 3 bits a pair that nothing reads (the oldest bits of ``first_flags`` and ``last_flags`` and the top bit of ``remainder``), so the netlist has 13,394 registers behind the 78 gates and 131 on the region clock itself, out of 13,525 in ``u_dp`` (13,324, 195 and 13,519 in release 2.1).
+Against the netlist without these gates, release 2.1's synthesis gives 7,262 fewer logic cells (113,078 against 120,340) and 8 more registers, ``flight_count`` and ``running``.
+Every enable is a function of register outputs alone (an OR, a comparison of registers, or the change count of the flag lines), and ``in_valid`` and ``coef_valid`` come from the input register in ingress, never from a port.
 
 The peak fit stages from the compare tree to the denominator share one gate.
 Their inputs stand still behind the sum hold, so each stage reloads the same value until the chain has settled, and then keeps it until the half offset code is registered.
@@ -490,10 +522,10 @@ Ungated registers of the switched region:
      - commit
      - 1
      - one-bit commit request
-   * - read registers of the delay line and ping-pong wrappers
+   * - read registers of the delay line wrappers
      - SRAM wrappers
      - 16 each
-     - each loads in every cycle of a transmit right behind its memory, and the SRAM wrappers keep their own chip enables and are not gated
+     - each loads a new sample in every cycle of a transmit right behind its memory (the ping-pong read registers are gated from release 3.0 on)
 
 Every beat with out_valid at 1 leaves ``u_dp`` as before, in the same cycle and with the same data.
 While out_valid is 0, out_data now holds the value of the cycle after the last beat instead of following the idle pipeline.
@@ -501,6 +533,56 @@ The registers that drive out_data (the synthesized and acquired halves in each w
 The reset pin costs no area, because every flop of the kit has one.
 Note that a group passing in LOADING before the table is full can leave a value computed from an entry not yet loaded, which a four-state simulation shows as unknown until the next group has passed.
 Egress writes the output buffer only with valid beats, status words and line ends, so nothing of this reaches m_axis_tdata or any other port of ``frc``.
+
+Finer enables of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 has release 2.1's function at lower power.
+Its registers, edges and latencies are release 2.1's, so the edge table holds unchanged, and it only narrows the enables of banks that release 2.1 clocks in nearly every cycle of a transmit although their value hardly changes.
+Each new enable is high in every cycle in which its bank would change under release 2.1's enable, so every register that other logic reads holds release 2.1's value in every cycle.
+The enables follow three rules:
+
+- A shift line whose stages all equal its input keeps its value when it is shifted. A line that carries a sparse mark (a line end, a line start, a segment end) is therefore clocked only while a mark is in it or entering, and a line that is mostly one (the valid flags) only while a zero is in it or entering.
+- A register whose input stands still through a transmit is loaded only when its input differs from it. ``flight_count`` stands at 70 while beats stream, ``quiet_q`` stands at 0, and the line edge flags of the window change only near a line's ends.
+- A read register behind an SRAM is clocked only in the cycle after its memory was addressed.
+
+The four flag lines beside the delay lines have 63 stages each, too many for an OR of every stage.
+A 6-bit count (``change_count``) is loaded with 62 at every shift in which a flag entering differs from stage 1 of its line, and counts down at every other shift.
+The gate opens while a change is entering or the count is not 0, because after 62 shifts without a new change every stage equals stage 1 in all four lines.
+For example, a group boundary in the sustained workload enters three changes on consecutive cycles (the line end, then the next line's first sample, then the sample after it), so the gate opens in 65 of the group's 1,024 cycles.
+The correlator's line gate opens in 17 of them, its segment gate in 10 of every 32, and the output flags of ``frc_dp`` in 6 for the line end.
+
+Every enable that replaces ``in_flight`` keeps it as a factor, so the lines stand with the delay line pointers between transmits, as before.
+The enables in ``frc_dp`` and ``u_linebuf`` also open while ``running`` is 0, as ``in_flight`` does, so that their banks see a clock edge in reset.
+The enables in corr, peak fit and ingress contain an OR of their own bank or compare the bank with its next value, so a bank that powers up with a 1 opens its gate until the reset clears it.
+The oldest bits of ``last_flags`` and ``first_flags`` in each correlator are read by nothing, so they stay out of the enable and may keep a stale mark, and synthesis removes them as before.
+Synthesis of release 3.0's RTL (make frc-3-synth, with release 1.0's script and constraints) gives 110,702 logic cells, 15,714 registers and 361 clock gates, against 111,399, 15,708 and 338 from the same step on release 2.1's RTL.
+The six new registers are ``change_count``, and the 23 new gates are the 18 in ``u_dp``, the four output buffer read gates and the quiet gate.
+
+``flag_last``, ``flag_txfirst``, ``flag_first``, ``win_last``, ``win_txfirst``, ``win_lead`` and ``win_trail`` now have an asynchronous reset to 0, because an unknown stage would make an enable unknown.
+Their values with every data beat are unchanged, and after a reset they read 0 where release 2.1 left unknown values or what the reset cycles shifted in.
+
+The read register of each ping-pong memory (``g_bank[b].g_half[h].u_prev``) is clocked when ``select_address`` equals {b, h}, which is the cycle after that memory's bank and half were addressed.
+It is clocked even when the read was skipped for a write of the same address, so ``x_line[0]`` sees the same data as before in every cycle, and the other three read registers hold.
+The read register of each output buffer is clocked by ``issue_q``, which is high in exactly the cycle after a read was issued.
+Between reads it keeps the last word read, which nothing uses, because the queue and the output register take the read data only with ``arrive_q``.
+
+Release 3.0 leaves these banks as they were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Registers
+     - Reason
+   * - ``back_index``, ``lane_back``
+     - ``lane_back`` follows the last lane in every cycle, and a one-sample group after a one-cycle gap reads it two cycles after the last beat, so an enable keyed to ``x_valid`` would lose that sample
+   * - window and code histories, ``first_code``, ``last_code``, ``terms``, the warp pipeline
+     - change with the data in every cycle of a transmit
+   * - read registers of the delay line wrappers
+     - load a new sample in every cycle of a transmit, and stand only between transmits
+   * - ``by_data``
+     - loads with every beat of a transmit, and a gate that also keys it to bypass mode would need the mode change at a transmit boundary to be proven against the bypass latency first
 
 Power
 -----
