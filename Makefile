@@ -1219,3 +1219,62 @@ power-analysis-2-1: scripts/power_analysis.py
 	  --summary build/power_analysis/power_2_1_P.json
 	python3 scripts/power_analysis.py build/signoff/frc_2_1_transmit --name 2.1-T --output runs/power_2_1_transmit.rst \
 	  --summary build/power_analysis/power_2_1_T.json --beside build/power_analysis/power_2_1_P.json
+
+# Checks of release 3.0's layout with 2.1's scripts: equivalence of the final netlist with 3.0's RTL, the
+# walking-one shift, the IR solve at 1.25 times the power of 3.0's sign-off run, the power-down and
+# power-up simulation with 2.1's bench (1.1's five runs and the six late falls), the SRAM supply shapes,
+# the rail bound, 2.0's spare check with no spare used, the clock gate enables and the feed points of
+# signoff/frc_3.toml against the final DEF
+R3_SIGNOFF_OUT := build/signoff/frc_3
+
+.PHONY: frc-3-equivalence frc-3-scan-walk frc-3-ir frc-3-power-sim frc-3-macro-supplies frc-3-rail-timing \
+  frc-3-spares frc-3-feed-points frc-3-power-split frc-3-checks frc-3-checks-layout
+frc-3-equivalence: $(R3)/synth/frc.v $(R3)/final.v
+	$(call eq_recipe,$(R3),$(R3_RTL_FILES))
+
+frc-3-scan-walk: $(R3L)/final.def $(R3L)/scan_chains.txt
+	SOURCE=$(R3L) WORK=$(R3L)/scan_walk scripts/scan_walk.sh
+
+frc-3-ir: $(R3L)/final.def
+	$(call ir_solve,$(R3L),$(R3_FLOW),$(R3_SIGNOFF_OUT))
+	cat $(R3L)/ir_drop.txt
+
+frc-3-power-sim: $(R3)/src.done $(R3L)/final.v $(R3L)/final.def
+	NETLIST=$(R3L)/final.v DEF=$(R3L)/final.def WORK=$(R3L)/power SOURCES=$(R3_SRC) \
+	  TESTS="$(ECO_POWER_RUNS) $(R21_LATE_FALL_RUNS) $(R21_LATE_FALL_FAULT)" scripts/power_sim.sh
+
+frc-3-macro-supplies: $(R3L)/final.def
+	$(call FLOW_CMD_3,$(R3_FLOW)) run RUN_SCRIPT=$(CURDIR)/scripts/check_macro_supplies.tcl \
+	  RUN_LOG_NAME_STEM=6_macro_supplies
+
+frc-3-rail-timing: $(R3L)/final.def
+	$(call FLOW_CMD_3,$(R3_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/rail_clear_timing.tcl RUN_LOG_NAME_STEM=6_rail_timing \
+	  FRC_REPORT=$(abspath $(R3L))/rail_clear_timing.txt $(if $(FRC_RAIL_BOUND),FRC_RAIL_BOUND=$(FRC_RAIL_BOUND))
+	cat $(R3L)/rail_clear_timing.txt
+
+# Spare map of release 3.0 in doc/spare_map_3_0.rst: 2.0's plan, every spare on its ties
+R3_SPARE_MAP ?= doc/spare_map_3_0.rst
+frc-3-spares: $(R3L)/final.v $(R3L)/final.def flow/frc_3/spare_plan.tcl scripts/spare_map.py
+	python3 scripts/spare_map.py flow/frc_3/spare_plan.tcl $(R3L)/final.v $(R3L)/final.def $(R3_SPARE_MAP)
+
+# The [power] sources of signoff/frc_3.toml are the supply pins of 3.0's final DEF, as feed_points.py prints them
+R3_FEED_CONFIG ?= signoff/frc_3.toml
+frc-3-feed-points: $(R3L)/final.def scripts/feed_points.py
+	mkdir -p $(R3L)/feed_points
+	python3 scripts/feed_points.py $(R3L)/final.def > $(R3L)/feed_points/def.txt
+	grep '^sources\.' $(R3_FEED_CONFIG) > $(R3L)/feed_points/config.txt
+	diff $(R3L)/feed_points/def.txt $(R3L)/feed_points/config.txt \
+	  && echo "feed_points: PASS, the sources of $(R3_FEED_CONFIG) are the supply pins of $(R3L)/final.def" \
+	  || { echo "feed_points: FAIL, the sources of $(R3_FEED_CONFIG) differ from the supply pins of $(R3L)/final.def"; exit 1; }
+
+frc-3-power-split: $(R3L)/final.v
+	python3 scripts/clock_gates.py $(R3L)/final.v --power $(R3_SIGNOFF_OUT)/power/instances.tsv | tee $(R3L)/power_split.txt
+
+# Those that need no sign-off output run beside sign-off; the IR solve and power split read its instance powers
+frc-3-checks-layout:
+	$(MAKE) --no-print-directory $(LAYOUTS_MADE) -k frc-3-bench-locked frc-3-bench-locked-bad frc-3-gate-enables \
+	  frc-3-gate-enables-bad frc-3-equivalence frc-3-scan-walk frc-3-power-sim frc-3-macro-supplies frc-3-rail-timing \
+	  frc-3-spares frc-3-feed-points
+
+frc-3-checks: frc-3-checks-layout
+	$(MAKE) --no-print-directory $(LAYOUTS_MADE) frc-3-ir frc-3-power-split
