@@ -238,11 +238,11 @@ pictures: $(BUILD)/final.def $(BUILD)/final.gds $(IR_MAPS)
 # once.
 SIGNOFF_CHECKS := build/signoff/checks
 LAYOUTS_MADE = -o $(BUILD)/final.done -o $(ECO)/layout.done -o $(ECO)/src.done -o $(R2)/final.done \
-  -o $(R21)/layout.done -o $(R21)/src.done
+  -o $(R21)/layout.done -o $(R21)/src.done -o $(R3)/final.done -o $(R3)/src.done
 
 .PHONY: signoff release-checks eco-checks
-signoff: final eco frc-2 frc-2-1
-	rm -rf $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT) $(R2_SIGNOFF_OUT) $(R21_SIGNOFF_OUT) $(SIGNOFF_CHECKS)
+signoff: final eco frc-2 frc-2-1 frc-3
+	rm -rf $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT) $(R2_SIGNOFF_OUT) $(R21_SIGNOFF_OUT) $(R3_SIGNOFF_OUT) $(SIGNOFF_CHECKS)
 	mkdir -p $(SIGNOFF_CHECKS)
 	set -o pipefail; status=0; \
 	signoff run signoff/frc.toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) | tee $(SIGNOFF_OUT).log || status=1; \
@@ -262,15 +262,24 @@ signoff: final eco frc-2 frc-2-1
 	wait $$r21 || status=1; \
 	$(MAKE) --no-print-directory $(LAYOUTS_MADE) frc-2-1-ir 2>&1 | tee -a $(SIGNOFF_CHECKS)/frc_2_1.log || status=1; \
 	$(MAKE) --no-print-directory $(LAYOUTS_MADE) frc-2-1-power-split 2>&1 | tee -a $(SIGNOFF_CHECKS)/frc_2_1.log || status=1; \
+	$(MAKE) --no-print-directory $(LAYOUTS_MADE) frc-3-checks-layout > $(SIGNOFF_CHECKS)/frc_3.log 2>&1 & r3=$$!; \
+	signoff run signoff/frc_3.toml --out $(R3_SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) | tee $(R3_SIGNOFF_OUT).log \
+	  || status=1; \
+	wait $$r3 || status=1; \
+	$(MAKE) --no-print-directory $(LAYOUTS_MADE) frc-3-ir 2>&1 | tee -a $(SIGNOFF_CHECKS)/frc_3.log || status=1; \
+	$(MAKE) --no-print-directory $(LAYOUTS_MADE) frc-3-power-split 2>&1 | tee -a $(SIGNOFF_CHECKS)/frc_3.log || status=1; \
 	echo "release 1.0 checks:"; grep -E '^(scan_walk|power_sim|VDD|VSS|make)' $(SIGNOFF_CHECKS)/frc.log; \
 	echo "release 1.1 checks:"; grep -E '^(scan_walk|power_sim|VDD|VSS|macro_supplies|rail_clear_timing|make)' $(SIGNOFF_CHECKS)/frc_eco.log; \
 	echo "release 2.0 checks:"; grep -E '^(scan_walk|power_sim|VDD|VSS|macro_supplies|rail_clear_timing|spare_map|make)' $(SIGNOFF_CHECKS)/frc_2.log; \
 	echo "release 2.1 checks:"; grep -E '^(\[.*Verdict|scan_walk|power_sim|late fall|VDD|VSS|macro_supplies|rail_clear_timing|spare_map|frc-2-1-spares-bad|power-up-miss|make)' \
 	  $(SIGNOFF_CHECKS)/frc_2_1.log; \
+	echo "release 3.0 checks:"; grep -E '^(\[.*Verdict|bench_locked|gate_enables|feed_points|scan_walk|power_sim|late fall|VDD|VSS|macro_supplies|rail_clear_timing|spare_map|frc-3-.*-bad|units|make)' \
+	  $(SIGNOFF_CHECKS)/frc_3.log; \
 	tail -1 $(SIGNOFF_OUT).log; \
 	tail -1 $(ECO_SIGNOFF_OUT).log; \
 	tail -1 $(R2_SIGNOFF_OUT).log; \
 	tail -1 $(R21_SIGNOFF_OUT).log; \
+	tail -1 $(R3_SIGNOFF_OUT).log; \
 	exit $$status
 
 # Each check runs even when one before it fails

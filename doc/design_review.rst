@@ -129,3 +129,28 @@ Findings F11 to F13 came up while the specification was written from the plan, F
      - medium
      - Fixed in release 2.1, a metal-only ECO on 2.0's layout with eight spare gates at the power controller (run record "Release 2.1"). A 0 read in the clock step returns the state to the settle step, closes the clock gate again, holds back LOADING, the reset release and POWERED_UP, and opens the settle count's gate so that the count clears. The count's clock is gated off through the clock step, so it holds its end value there, and a return to the settle state alone would find the count already complete. A fall that starts before S16 now restarts the count, and one from S16 on is read in LOADING and raises RAIL_FAULT. Releases 1.1 and 2.0 keep it as the listed miss power_up_restart.
      - power-up count test (``make power-up-miss``): 2.1's eleven cases pass on 2.1's RTL, and on 1.1's RTL exactly the five listed fail; the bench's late_fall case (in the run cases of 2.1's bench); the four-state power simulation of 2.1's final netlist with five late falls and a fault case, which counts one POWERED_UP request per power-up in the release cycle, and whose late falls fail on 2.0's netlist; the equivalence of 2.1's final netlist with its RTL, by the project's step and by sign-off's
+   * - P1
+     - Release 3.0's power plan could drop a pipeline register, but the edge table has spare edges only at the output buffer write (t0 + 72 against the 74 limit), and 72 is fixed in the interface specification, in ingress's transmit-end delay, in the datapath unit test and in the bench. Without the tap-sum register egress takes beat c at c + 70, and in the bench's rail-fault case, with the pin falling 0.1 ns after edge E, the last datapath beat is taken at E − 70 and the bench counts it at E + 1.
+     - high
+     - Release 3.0 keeps every register and edge of 2.1. Its measures narrow clock enables only, and a new enable is high in every cycle in which 2.1's would change its bank (specification, section "Finer enables of release 3.0").
+     - the 12 bench runs, unchanged, on 3.0's RTL and netlists, the datapath unit test and the RTL's latency assertions
+   * - P2
+     - The floorplan takes the smallest 2:1 die on the 4.8 um step that starts at 62% or below, and 2.0 starts at 61.67%, so a netlist about 3,800 um2 smaller takes the 1,617.6 um die and one about 17,000 um2 larger the 1,627.2 um die. Pins and east pads follow the outline, so 2.1's feed points would then miss the straps, and the die goal is only a maximum.
+     - high
+     - 3.0's die follows 2.0's rule from 3.0's netlist with nothing added to hold a die. The feed points of signoff/frc_3.toml are written from 3.0's final DEF by scripts/feed_points.py, and the integration notes table the outline, pin and feed point changes against 2.1.
+     - make frc-3-feed-points, which fails where the configuration's sources differ from the final DEF's supply pins, and the floorplan check on 3.0's placement in CI
+   * - P3
+     - The power target was set before any estimate. The workload streams in about 97% of its cycles with every operand used, the SRAMs' 48.3 mW cannot move, and a 10% cut needs 18.9 mW from the other 140.6 mW within the transmit.
+     - high
+     - The analysis comes first, with a run over the transmit alone beside the whole run (runs 2.1-P and 2.1-T), and the goal on power_mw is set from the plan's estimates before the first layout, at no more than 179.5 mW (run record "Release 3.0").
+     - sign-off's power on 2.1's build for the whole run and the transmit window, then on each layout of 3.0
+   * - P4
+     - An output buffer read issued only after a take allows one beat in three clk_sc cycles, the buffer overflows in the workload's first group, and a take term in the read enable puts m_axis_tready into a clock gate enable.
+     - medium
+     - The read schedule is out of release 3.0. Only the wrapper's read register is gated, from issue_q, and the gating check fails a gate enable with a port in its fan-in.
+     - the workload, overflow and random back-pressure runs, and make frc-3-gate-enables (seen to fail with m_axis_tready on the marker read gate's enable)
+   * - P5
+     - 2.1's bench is built by applying eco/tests.patch and eco/release_2_1_bench.patch to a copy, and the lock check compares only files at their own paths, so a 3.0 patch that also edits the copy's bench or its run list would pass every check.
+     - medium
+     - 3.0's patches touch rtl/, design.json's RTL list and tests/ only. A make step in CI and in make signoff holds 3.0's built bench byte for byte to the bench built from the locked files, and its run list and settings to 2.1's.
+     - make frc-3-bench-locked, and make frc-3-bench-locked-bad, which passes only when the check fails on a copy whose patch changes one bench line

@@ -7,9 +7,9 @@ cd "$(dirname "$0")/.."
 # The machine has 15 cores and 47 GB. The layout takes 6, as make signoff does, so that both lay out the
 # same database, and the checks beside it share the rest: sign-off on the RTL 4 and 3, the early run 3,
 # then on the routed layout sign-off 8, the equivalence 3 and the scan shift 4 (its own setting). A routed
-# sign-off run needs up to about 30 GB, so only the latest release is judged routed here: release 2.0 is
-# laid out and release 2.1's ECO is run on it. Releases 1.0, 1.1 and 2.0 are signed off by make signoff,
-# and here their sources and settings are held to the released commits (releases_frozen).
+# sign-off run needs up to about 30 GB, so only the latest release is judged routed here: release 3.0 is
+# laid out from its own netlist. Releases 1.0 to 2.1 are signed off by make signoff, and here their
+# sources and settings are held to the released commits (releases_frozen).
 flow_threads=${CI_FLOW_THREADS:-6}
 function_jobs=${CI_FUNCTION_JOBS:-4}
 early_jobs=${CI_EARLY_JOBS:-3}
@@ -59,12 +59,8 @@ signoff_step() {
   config_step signoff/frc.toml "$@"
 }
 
-release_2_step() {
-  config_step signoff/frc_2.toml "$@"
-}
-
-release_2_1_step() {
-  config_step signoff/frc_2_1.toml "$@"
+release_3_step() {
+  config_step signoff/frc_3.toml "$@"
 }
 
 config_step() {
@@ -90,107 +86,106 @@ units_lane() {
   step releases_frozen make --no-print-directory releases-frozen
 }
 
-# Release 1.1's RTL, which release 2.0 keeps, and release 2.1's: the patched copies and their synthesis,
-# which the layout waits for, then at the lower priority the always-on unit test, the new tests' catch of
-# release 1.0's RTL, the listed power-up miss on 1.1's and 2.1's RTL, and bench, coverage and mutants of 2.1
+# Release 1.1's RTL, which later releases build on, and release 3.0's: the patched copies and their
+# synthesis, which the layout waits for, then at the lower priority the always-on unit test, the new tests'
+# catch of release 1.0's RTL, the listed power-up miss on 1.1's and 2.1's RTL, 3.0's unit tests, its bench
+# held to the locked files, and bench, coverage and mutants of 3.0
 eco_lane() {
   step eco_synth make --no-print-directory eco-synth
   if ! passed eco_synth; then
-    for name in r21_synth eco_units eco_tests_release power_up_miss r21_function; do
+    for name in r3_synth eco_units eco_tests_release power_up_miss r3_units bench_locked bench_locked_bad r3_function; do
       not_run "$name" "eco_synth failed"
     done
     return
   fi
-  step r21_synth make --no-print-directory -o build/frc_eco/src.done frc-2-1-synth
+  step r3_synth make --no-print-directory -o build/frc_eco/src.done frc-3-synth build/frc_3/power_test/workload_ports.vcd
   low_priority
   step eco_units sh build/frc_eco/src/tests/units/run_aon.sh
   step eco_tests_release make --no-print-directory eco-tests-1.0
-  if ! passed r21_synth; then
-    for name in power_up_miss r21_function; do
-      not_run "$name" "r21_synth failed"
+  if ! passed r3_synth; then
+    for name in power_up_miss r3_units bench_locked bench_locked_bad r3_function; do
+      not_run "$name" "r3_synth failed"
     done
     return
   fi
   step power_up_miss make --no-print-directory -o build/frc_eco/src.done -o build/frc_2_1/src.done power-up-miss
-  step r21_function config_step signoff/frc_2_1.toml build/ci_r21_function "$eco_function_jobs" \
+  step r3_units make --no-print-directory -o build/frc_3/src.done frc-3-units
+  step bench_locked make --no-print-directory -o build/frc_3/src.done frc-3-bench-locked
+  step bench_locked_bad make --no-print-directory -o build/frc_2_1/src.done frc-3-bench-locked-bad
+  step r3_function config_step signoff/frc_3.toml build/ci_r3_function "$eco_function_jobs" \
     --only lock,design,bench,coverage,mutants
 }
 
-# Checks of release 2.1's routed layout, side by side
+# Checks of release 3.0's routed layout, side by side
 # Sign-off stays one run, because its routing check alone takes nearly all of the run's time. make is
 # told not to remake the layouts here, so that no two make runs rewrite the stage keys at once.
-r21_made="-o build/frc_2/final.done -o build/frc_2/final.v -o build/frc_2/final.def -o build/frc_2_1/layout.done \
-  -o build/frc_2_1/final.v -o build/frc_2_1/final.def -o build/frc_2_1/synth/frc.v -o build/frc_2_1/src.done \
-  -o build/frc_eco/src.done"
+r3_made="-o build/frc_3/final.done -o build/frc_3/final.v -o build/frc_3/final.def -o build/frc_3/synth/frc.v \
+  -o build/frc_3/src.done -o build/frc_2_1/src.done -o build/frc_eco/src.done"
 routed_lane() {
-  step signoff_routed release_2_1_step build/ci_routed "$routed_jobs" \
-    --only sdc,constrained,exceptions,placement,macros,grid,routing,parasitics,slack,frozen &
+  step signoff_routed release_3_step build/ci_routed "$routed_jobs" \
+    --only sdc,constrained,exceptions,placement,macros,grid,routing,parasitics,slack &
   local routed=$!
 
   {
     low_priority
-    step equivalence make --no-print-directory $r21_made frc-2-1-equivalence
-    # Four-state power-down and power-up of the final netlist with 2.1's bench, its late falls on 2.0's
-    # netlist, which must fail, then the spares
-    step power_sim make --no-print-directory $r21_made frc-2-1-power-sim
-    step power_sim_2_0 make --no-print-directory $r21_made frc-2-1-power-sim-2-0
-    step spares make --no-print-directory $r21_made frc-2-1-spares R21_SPARE_MAP=build/ci/spare_map_2_1.rst
-    step spares_bad make --no-print-directory $r21_made frc-2-1-spares-bad
-    step rail_timing make --no-print-directory $r21_made frc-2-1-rail-timing
+    step equivalence make --no-print-directory $r3_made frc-3-equivalence
+    # Four-state power-down and power-up of the final netlist with 2.1's bench and its late falls, then
+    # the spares, the clock gate enables and the feed points
+    step power_sim make --no-print-directory $r3_made frc-3-power-sim
+    step spares make --no-print-directory $r3_made frc-3-spares R3_SPARE_MAP=build/ci/spare_map_3_0.rst
+    step gate_enables make --no-print-directory $r3_made frc-3-gate-enables
+    step gate_enables_bad make --no-print-directory $r3_made frc-3-gate-enables-bad
+    step feed_points make --no-print-directory $r3_made frc-3-feed-points
+    step rail_timing make --no-print-directory $r3_made frc-3-rail-timing
   } &
   local equivalence=$!
 
-  { low_priority; step scan_walk make --no-print-directory $r21_made frc-2-1-scan-walk; } &
+  { low_priority; step scan_walk make --no-print-directory $r3_made frc-3-scan-walk; } &
   local scan_walk=$!
 
   wait "$routed" "$equivalence" "$scan_walk"
 }
 
-# Release 2.0's full-size layout from release 1.1's synthesis and release 2.1's ECO on it, with the checks
-# of each layout beside the next stage
-routed_steps="signoff_routed equivalence power_sim power_sim_2_0 spares spares_bad rail_timing scan_walk"
+# Release 3.0's full-size layout from its own synthesis, with the checks of the placement beside routing
+routed_steps="signoff_routed equivalence power_sim spares gate_enables gate_enables_bad feed_points rail_timing scan_walk"
 flow_lane() {
   while [ ! -f "$logs/eco_synth.result" ]; do
     sleep 5
   done
-  if ! passed eco_synth; then
-    for name in flow_place signoff_early floorplan_check flow_route flow_eco $routed_steps; do
-      not_run "$name" "eco_synth failed"
+  while passed eco_synth && [ ! -f "$logs/r3_synth.result" ]; do
+    sleep 5
+  done
+  if ! passed r3_synth; then
+    for name in flow_place signoff_early floorplan_check flow_route $routed_steps; do
+      not_run "$name" "r3_synth failed"
     done
     return
   fi
-  step flow_place make --no-print-directory -o build/frc_eco/synth/frc.v frc-2-place THREADS="$flow_threads"
+  step flow_place make --no-print-directory -o build/frc_3/synth/frc.v -o build/frc_3/src.done \
+    -o build/frc_3/power_test/workload_ports.vcd frc-3-place THREADS="$flow_threads"
   if ! passed flow_place; then
-    for name in signoff_early floorplan_check flow_route flow_eco $routed_steps; do
+    for name in signoff_early floorplan_check flow_route $routed_steps; do
       not_run "$name" "flow_place failed"
     done
     return
   fi
 
   # The early run and the floorplan check read a copy of the placed layout, so that routing,
-  # which writes into build/frc_2 meanwhile, cannot change what they judge.
+  # which writes into build/frc_3 meanwhile, cannot change what they judge.
   mkdir -p build/ci_placed
-  cp build/frc_2/placed.def build/ci_placed/placed.def
-  { low_priority; step signoff_early release_2_step build/ci_early "$early_jobs" --early build/ci_placed/placed.def; } &
+  cp build/frc_3/placed.def build/ci_placed/placed.def
+  { low_priority; step signoff_early release_3_step build/ci_early "$early_jobs" --early build/ci_placed/placed.def; } &
   local early=$!
   { low_priority; step floorplan_check env DEF=build/ci_placed/placed.def openroad -no_init -exit scripts/check_floorplan.tcl; } &
   local floorplan=$!
 
-  step flow_route make --no-print-directory -o build/frc_eco/synth/frc.v frc-2 THREADS="$flow_threads"
+  step flow_route make --no-print-directory -o build/frc_3/synth/frc.v -o build/frc_3/src.done \
+    -o build/frc_3/power_test/workload_ports.vcd frc-3 THREADS="$flow_threads"
   if passed flow_route; then
-    while [ ! -f "$logs/r21_synth.result" ]; do
-      sleep 5
-    done
-    step flow_eco make --no-print-directory -o build/frc_eco/synth/frc.v -o build/frc_2/final.done \
-      -o build/frc_2_1/synth/frc.v -o build/frc_2_1/src.done frc-2-1 THREADS="$flow_threads"
-  else
-    not_run flow_eco "flow_route failed"
-  fi
-  if passed flow_eco; then
     routed_lane
   else
     for name in $routed_steps; do
-      not_run "$name" "flow_route or flow_eco failed"
+      not_run "$name" "flow_route failed"
     done
   fi
   wait "$early" "$floorplan"
@@ -209,8 +204,8 @@ wait "$units" "$function" "$flow" "$eco"
 
 # Logs, then the table of steps
 steps="units_corr units_dp units_aon coef_commit_proof antenna_strict_bad releases_frozen signoff_function
-  eco_synth r21_synth eco_units eco_tests_release power_up_miss r21_function flow_place signoff_early floorplan_check
-  flow_route flow_eco $routed_steps"
+  eco_synth r3_synth eco_units eco_tests_release power_up_miss r3_units bench_locked bench_locked_bad r3_function
+  flow_place signoff_early floorplan_check flow_route $routed_steps"
 for name in $steps; do
   echo
   echo "=== $name: last lines of $logs/$name.log"
