@@ -424,11 +424,41 @@ There is one ``u_linebuf`` and one ``u_commit``, one window gate for each of the
      - ``sums_valid``
      - ``held_sums``
      - 352
-   * - ``u_peakfit.u_cg_fit``
+   * - ``u_peakfit.u_cg_level_1``
      - peakfit
-     - any of ``stage_valid[6:0]``
-     - compare tree, neighbors, numerator and denominator
-     - 529
+     - ``stage_valid[0]`` (release 3.0)
+     - ``level_1_value``, ``level_1_index``
+     - 208
+   * - ``u_peakfit.u_cg_level_2``
+     - peakfit
+     - ``stage_valid[1]`` (release 3.0)
+     - ``level_2_value``, ``level_2_index``
+     - 104
+   * - ``u_peakfit.u_cg_level_3``
+     - peakfit
+     - ``stage_valid[2]`` (release 3.0)
+     - ``level_3_value``, ``level_3_index``
+     - 52
+   * - ``u_peakfit.u_cg_peak``
+     - peakfit
+     - ``stage_valid[3]`` (release 3.0)
+     - ``peak_value``, ``peak_index``
+     - 26
+   * - ``u_peakfit.u_cg_neighbors``
+     - peakfit
+     - ``stage_valid[4]`` (release 3.0)
+     - ``minus_value``, ``zero_value``, ``plus_value``, ``at_edge``
+     - 67
+   * - ``u_peakfit.u_cg_difference``
+     - peakfit
+     - ``stage_valid[5]`` (release 3.0)
+     - ``numerator``, ``partial``
+     - 47
+   * - ``u_peakfit.u_cg_denominator``
+     - peakfit
+     - ``stage_valid[6]`` (release 3.0)
+     - ``half_denominator``, ``negative``
+     - 25
    * - ``u_peakfit.u_cg_divide``
      - peakfit
      - any of ``stage_valid[11:6]``
@@ -475,13 +505,15 @@ There is one ``u_linebuf`` and one ``u_commit``, one window gate for each of the
      - ``table_phase``, ``table_entry``
      - 70
 
-At four lanes that is 78 gates and 13,406 gated register bits in ``u_dp`` in release 3.0, and 60 gates and 13,336 bits in release 2.1.
-Synthesis removes 3 bits a pair that nothing reads (the oldest bits of ``first_flags`` and ``last_flags`` and the top bit of ``remainder``), so the netlist has 13,394 registers behind the 78 gates and 131 on the region clock itself, out of 13,525 in ``u_dp`` (13,324, 195 and 13,519 in release 2.1).
+At four lanes that is 102 gates and 13,406 gated register bits in ``u_dp`` in release 3.0, and 60 gates and 13,336 bits in release 2.1.
+Release 2.1 has one peak fit gate (``u_cg_fit``, open while any of ``stage_valid[6:0]`` is set) where release 3.0 has the seven from ``u_cg_level_1`` to ``u_cg_denominator``.
+Synthesis removes 3 bits a pair that nothing reads (the oldest bits of ``first_flags`` and ``last_flags`` and the top bit of ``remainder``), so the netlist has 13,394 registers behind the 102 gates and 131 on the region clock itself, out of 13,525 in ``u_dp`` (13,324, 195 and 13,519 in release 2.1).
 Against the netlist without these gates, release 2.1's synthesis gives 7,262 fewer logic cells (113,078 against 120,340) and 8 more registers, ``flight_count`` and ``running``.
 Every enable is a function of register outputs alone (an OR, a comparison of registers, or the change count of the flag lines), and ``in_valid`` and ``coef_valid`` come from the input register in ingress, never from a port.
 
-The peak fit stages from the compare tree to the denominator share one gate.
+In release 2.1 the peak fit stages from the compare tree to the denominator share one gate.
 Their inputs stand still behind the sum hold, so each stage reloads the same value until the chain has settled, and then keeps it until the half offset code is registered.
+Release 3.0 clocks each of these stages only in its own load cycle (section "Finer enables of release 3.0").
 The division gate covers the load cycle and the five quotient cycles, so the division no longer tests for its own enable.
 
 Ungated registers of the switched region:
@@ -556,8 +588,18 @@ Every enable that replaces ``in_flight`` keeps it as a factor, so the lines stan
 The enables in ``frc_dp`` and ``u_linebuf`` also open while ``running`` is 0, as ``in_flight`` does, so that their banks see a clock edge in reset.
 The enables in corr, peak fit and ingress contain an OR of their own bank or compare the bank with its next value, so a bank that powers up with a 1 opens its gate until the reset clears it.
 The oldest bits of ``last_flags`` and ``first_flags`` in each correlator are read by nothing, so they stay out of the enable and may keep a stale mark, and synthesis removes them as before.
-Synthesis of release 3.0's RTL (make frc-3-synth, with release 1.0's script and constraints) gives 110,702 logic cells, 15,714 registers and 361 clock gates, against 111,399, 15,708 and 338 from the same step on release 2.1's RTL.
-The six new registers are ``change_count``, and the 23 new gates are the 18 in ``u_dp``, the four output buffer read gates and the quiet gate.
+Synthesis of release 3.0's RTL (make frc-3-synth, with release 1.0's script and constraints) gives 111,254 logic cells, 15,714 registers and 385 clock gates, against 111,399, 15,708 and 338 from the same step on release 2.1's RTL.
+The six new registers are ``change_count``, and the 47 new gates are the 42 in ``u_dp``, the four output buffer read gates and the quiet gate.
+The separate peak fit stage gates alone add 24 gates and 552 logic cells (110,702 logic cells and 361 gates with one shared fit gate), and the cells are spread over the design's mapping rather than in peak fit, for 359 um2 more cell area in the step's report.
+
+Each peak fit stage from the compare tree to the denominator is clocked only in the cycle of its own stage valid bit, which is the one cycle in which its input first holds the segment's value.
+The three levels of the compare tree load at t0 + 44 to t0 + 46, the peak at t0 + 47, the neighbors at t0 + 48, the numerator and ``partial`` at t0 + 49, and the half denominator and ``negative`` at t0 + 50.
+The sums stand still from the hold until the next segment, so under release 2.1's shared gate the compare tree levels and the peak changed only in these cycles and keep release 2.1's values in every cycle.
+The neighbors, the differences and the denominator are the exception to the rule above, because release 2.1 also loaded them with passing values from a tree that had not settled.
+For example, at t0 + 44 release 2.1 loads ``minus_value`` and ``plus_value`` with the new sums at the previous segment's ``peak_index``, and ``numerator`` and ``half_denominator`` follow at t0 + 45.
+Release 3.0 keeps the previous segment's values in these registers until their own load.
+Nothing reads them in that time: each is read only by the stage after it, by the division from t0 + 50 to t0 + 55 and by the half offset code at t0 + 63, always after its own load and before the next sums are held, so every value that is read is release 2.1's.
+The same holds for every stage after a reset that stopped a segment inside the tree.
 
 ``flag_last``, ``flag_txfirst``, ``flag_first``, ``win_last``, ``win_txfirst``, ``win_lead`` and ``win_trail`` now have an asynchronous reset to 0, because an unknown stage would make an enable unknown.
 Their values with every data beat are unchanged, and after a reset they read 0 where release 2.1 left unknown values or what the reset cycles shifted in.
@@ -582,7 +624,12 @@ Release 3.0 leaves these banks as they were:
    * - read registers of the delay line wrappers
      - load a new sample in every cycle of a transmit, and stand only between transmits
    * - ``by_data``
-     - loads with every beat of a transmit, and a gate that also keys it to bypass mode would need the mode change at a transmit boundary to be proven against the bypass latency first
+     - loads with every beat of a transmit, see below
+
+Egress takes ``by_data`` only in a cycle with ``func_select`` low, and writes it only when ``by_valid`` is set, which means that ``by_data`` was loaded at the edge before.
+Apart from a reset, ``func_select`` falls only at an edge that ends a cycle in which the synchronized ``dp_power_good`` or the FUNCTIONAL request was low.
+An enable of ``in_valid`` and (``func_select`` low, or the synchronized ``dp_power_good`` low, or the request low) is therefore high for every beat that egress uses, at both mode changes, at a rail fault and after a reset, and it is taken from registers of ingress alone.
+It is not in release 3.0, because ``frc_bypass`` would need ``scan_en`` and that enable as new inputs, and the unit test of the always-on strip instantiates it without them.
 
 Power
 -----
