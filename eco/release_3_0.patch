@@ -375,7 +375,19 @@ diff -ruN a/rtl/frc_linebuf.sv b/rtl/frc_linebuf.sv
 diff -ruN a/rtl/frc_peakfit.sv b/rtl/frc_peakfit.sv
 --- a/rtl/frc_peakfit.sv
 +++ b/rtl/frc_peakfit.sv
-@@ -41,6 +41,11 @@
+@@ -20,9 +20,8 @@
+ );
+ 
+   // Sums arrive at least 32 cycles apart (one full segment each) and are held
+-  // until the next. The stages from the hold to the division load are clocked
+-  // together while a segment passes them, so each reloads the same value
+-  // until it stands, and keeps it until the output.
++  // until the next. Each stage from the compare tree to the division load is
++  // clocked only in its own load cycle and keeps its value until the output.
+   localparam int LATENCY = 21;
+   localparam int LAG_INDEX_W = 4;
+   localparam int NUMERATOR_W = SUM_W + 1;
+@@ -41,6 +40,11 @@
    localparam int STAGE_OUTPUT = LATENCY - 2;
  
    logic [STAGE_OUTPUT:0] stage_valid;
@@ -387,9 +399,18 @@ diff -ruN a/rtl/frc_peakfit.sv b/rtl/frc_peakfit.sv
  
    logic signed [SUM_W-1:0] held_sums [LAGS];
    logic signed [SUM_W-1:0] level_1_value [8];
-@@ -76,11 +81,15 @@
+@@ -74,13 +78,23 @@
+   // Clock gates
+   logic clk_stages;
    logic clk_hold;
-   logic clk_fit;
+-  logic clk_fit;
++  logic clk_level_1;
++  logic clk_level_2;
++  logic clk_level_3;
++  logic clk_peak;
++  logic clk_neighbors;
++  logic clk_difference;
++  logic clk_denominator;
    logic clk_divide;
 +  logic clk_wait;
    logic clk_code;
@@ -404,7 +425,67 @@ diff -ruN a/rtl/frc_peakfit.sv b/rtl/frc_peakfit.sv
      .test_enable (scan_en),
      .gclk        (clk_stages)
    );
-@@ -106,6 +115,13 @@
+@@ -92,11 +106,56 @@
+     .gclk        (clk_hold)
+   );
+ 
+-  frc_clock_gate u_cg_fit (
++  // One gate a fit stage, open only in its load cycle. Until then the later
++  // stages keep the previous segment's values, which nothing reads, where a
++  // shared gate would have reloaded them from a half-settled tree.
++  frc_clock_gate u_cg_level_1 (
++    .clk         (clk),
++    .enable      (stage_valid[0]),
++    .test_enable (scan_en),
++    .gclk        (clk_level_1)
++  );
++
++  frc_clock_gate u_cg_level_2 (
++    .clk         (clk),
++    .enable      (stage_valid[1]),
++    .test_enable (scan_en),
++    .gclk        (clk_level_2)
++  );
++
++  frc_clock_gate u_cg_level_3 (
++    .clk         (clk),
++    .enable      (stage_valid[2]),
++    .test_enable (scan_en),
++    .gclk        (clk_level_3)
++  );
++
++  frc_clock_gate u_cg_peak (
++    .clk         (clk),
++    .enable      (stage_valid[3]),
++    .test_enable (scan_en),
++    .gclk        (clk_peak)
++  );
++
++  frc_clock_gate u_cg_neighbors (
+     .clk         (clk),
+-    .enable      (|stage_valid[STAGE_DIVIDE_LOAD:0]),
++    .enable      (stage_valid[4]),
+     .test_enable (scan_en),
+-    .gclk        (clk_fit)
++    .gclk        (clk_neighbors)
++  );
++
++  frc_clock_gate u_cg_difference (
++    .clk         (clk),
++    .enable      (stage_valid[5]),
++    .test_enable (scan_en),
++    .gclk        (clk_difference)
++  );
++
++  frc_clock_gate u_cg_denominator (
++    .clk         (clk),
++    .enable      (stage_valid[STAGE_DIVIDE_LOAD]),
++    .test_enable (scan_en),
++    .gclk        (clk_denominator)
+   );
+ 
+   frc_clock_gate u_cg_divide (
+@@ -106,6 +165,13 @@
      .gclk        (clk_divide)
    );
  
@@ -418,7 +499,7 @@ diff -ruN a/rtl/frc_peakfit.sv b/rtl/frc_peakfit.sv
    frc_clock_gate u_cg_code (
      .clk         (clk),
      .enable      (stage_valid[STAGE_OUTPUT]),
-@@ -116,9 +132,25 @@
+@@ -116,9 +182,25 @@
    // Stage valid chain
    always_ff @(posedge clk_stages or negedge rst_n) begin
      if (!rst_n) begin
@@ -446,6 +527,69 @@ diff -ruN a/rtl/frc_peakfit.sv b/rtl/frc_peakfit.sv
      end
    end
  
+@@ -138,7 +220,7 @@
+   end
+ 
+   // Compare tree, one level a stage, the upper entry wins only when strictly larger
+-  always_ff @(posedge clk_fit) begin
++  always_ff @(posedge clk_level_1) begin
+     for (int node = 0; node < 8; node++) begin
+       if (held_sums[2 * node + 1] > held_sums[2 * node]) begin
+         level_1_value[node] <= held_sums[2 * node + 1];
+@@ -150,7 +232,7 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk_fit) begin
++  always_ff @(posedge clk_level_2) begin
+     for (int node = 0; node < 4; node++) begin
+       if (level_1_value[2 * node + 1] > level_1_value[2 * node]) begin
+         level_2_value[node] <= level_1_value[2 * node + 1];
+@@ -162,7 +244,7 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk_fit) begin
++  always_ff @(posedge clk_level_3) begin
+     for (int node = 0; node < 2; node++) begin
+       if (level_2_value[2 * node + 1] > level_2_value[2 * node]) begin
+         level_3_value[node] <= level_2_value[2 * node + 1];
+@@ -174,7 +256,7 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk_fit) begin
++  always_ff @(posedge clk_peak) begin
+     if (level_3_value[1] > level_3_value[0]) begin
+       peak_value <= level_3_value[1];
+       peak_index <= level_3_index[1];
+@@ -185,7 +267,7 @@
+   end
+ 
+   // Neighbor select
+-  always_ff @(posedge clk_fit) begin
++  always_ff @(posedge clk_neighbors) begin
+     minus_value <= held_sums[peak_index - 1'b1];
+     zero_value <= peak_value;
+     plus_value <= held_sums[peak_index + 1'b1];
+@@ -193,7 +275,7 @@
+   end
+ 
+   // Numerator and half denominator
+-  always_ff @(posedge clk_fit) begin
++  always_ff @(posedge clk_difference) begin
+     numerator <= NUMERATOR_W'(minus_value) - NUMERATOR_W'(plus_value);
+     partial <= (OPERAND_W'(zero_value) <<< 1) - OPERAND_W'(minus_value);
+   end
+@@ -206,7 +288,7 @@
+   assign remainder_doubled = remainder << 1;
+   assign trial = {1'b0, remainder_doubled} - {1'b0, divisor};
+ 
+-  always_ff @(posedge clk_fit) begin
++  always_ff @(posedge clk_denominator) begin
+     half_denominator <= partial - OPERAND_W'(plus_value);
+     negative <= numerator < 0;
+   end
 diff -ruN a/rtl/frc_sram_outbuf.sv b/rtl/frc_sram_outbuf.sv
 --- a/rtl/frc_sram_outbuf.sv
 +++ b/rtl/frc_sram_outbuf.sv
