@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the customer's requirements before design work started, by reviewers who had no part in writing it.
 Each finding below comes with the case that fails, and each fix names the test or run that covers it.
-Findings F11 to F13 came up while the specification was written from the plan, F14 at the first global route, F15 to F19 in a second review of the plan against the requirements, F20 in a review of the frozen netlist against the requirements, F21 in the power-down and power-up simulation of the final netlist, and F22 in a review of release 1.0 against the requirements after its sign-off. F22 is fixed in release 1.1 by an ECO on 1.0's layout. F23 came from a reading of release 1.1's RTL against the specification and is fixed in release 2.1 by a metal-only ECO on 2.0's layout.
+Findings F11 to F13 came up while the specification was written from the plan, F14 at the first global route, F15 to F19 in a second review of the plan against the requirements, F20 in a review of the frozen netlist against the requirements, F21 in the power-down and power-up simulation of the final netlist, and F22 in a review of release 1.0 against the requirements after its sign-off. F22 is fixed in release 1.1 by an ECO on 1.0's layout. F23 came from a reading of release 1.1's RTL against the specification and is fixed in release 2.1 by a metal-only ECO on 2.0's layout. P1 to P5 came from a review of the plan of release 3.0, the power recovery on the sustained workload.
 
 .. list-table::
    :header-rows: 1
