@@ -123,3 +123,49 @@ The hold figure is most of the hold cells' power with the delay of their wires.
 The estimates add up to 10.5 mW, so 178.4 mW. That is only 1.1 mW under the 9.4 mW that the target asks,
 less than their spread, so the goal on ``power_mw`` in ``signoff/frc_3.toml`` is the target, 179.5 mW.
 Setup stays at +0.15 ns or more and hold at +0.08 ns or more in every mode and corner.
+
+Trial layouts
+-------------
+
+Each trial is a full layout of one netlist in its own folder (``make frc-3 R3L=build/frc_3_tN`` with the
+settings below), judged by ``signoff run signoff/frc_3.toml -D layout=build/frc_3_tN --only power``. Slack
+is the flow's own reading after extraction, with both corners in one session, which reads hold at the
+fast corner about 0.06 ns lower than sign-off (2.0: 0.059 ns in the flow, +0.119 ns at sign-off). Power is
+in mW.
+
+.. table:: Trials of release 3.0
+
+   =====  =================  ==========================================  =======  =======  ======  =====  =====  =====
+   Trial  RTL                Settings                                    Setup    Hold     Power   Clock  Seq    Comb
+                                                                         slow     fast
+   =====  =================  ==========================================  =======  =======  ======  =====  =====  =====
+   t0     2.1                2.0's                                       +0.373   +0.037   189.92  25.52  78.64  37.45
+   t1     2.1                power test, spend slack                     -0.018   +0.018   188.48  24.72  77.89  37.56
+   t2     2.1                tree of inverters alone                     -0.098   -0.040   194.12
+   t3     2.1                power test, tree of inverters alone         stopped
+   t4     3.0, first patch   2.0's                                       +0.300   +0.065   185.63  23.82  74.98  38.51
+   t5     3.0, first patch   power test, tree of inverters alone         stopped
+   t6     3.0, first patch   power test                                  +0.247   +0.096   185.16  23.82  75.03  38.04
+   t7     3.0, first patch   power test, gate copies allowed             +0.247   +0.096   185.16  23.82  75.03  38.04
+   t8     3.0, first patch   leaf slew aim 0.25 ns                       +0.070   +0.072   182.13  21.46  74.44  37.92
+   t9     3.0, first patch   power test, leaf slew aim 0.4 ns            -0.335   +0.099   181.65  21.31  74.45  37.57
+   t10    3.0, first patch   leaf slew aim 0.35 ns, skew limit 0.4 ns    +0.479   +0.027   182.60  22.21  74.50  37.61
+   =====  =================  ==========================================  =======  =======  ======  =====  =====  =====
+
+The first RTL patch, the finer enables of the flag lines, correlator flags, ``short_start``, the output
+flags, the peak fit's valid chain and the wrappers' read registers, took 4.29 mW off (t0 against t4):
+3.66 mW of flops and 1.70 mW of clock tree, less 1.06 mW of new enable logic. The power test (laypnr's
+workload-priced placement and repair, tools/release_3.mk) took 1.44 mW off on 2.1's RTL, with the slack
+spent, and 0.47 mW on 3.0's without. A tree built of inverters alone took 4,479 cells on clk_core against t0's 3,267, and 4.2 mW more
+(t2), and with the power test the tree builder stopped on both netlists (t3, t5: CTS-0900, the tree of
+clk_sc does not reach its root). Gate copies gave a layout identical to
+t6, so the tree builder made none.
+
+The lever in the tree is the slew that its leaves aim at. With 92.5 ps, as the libraries' pace gives it,
+the leaves of t4 took 2,193 buffers; with 0.25 ns, t8 took 2,073 and the network 2.36 mW less. The flop
+clock pin's internal energy grows by only 1% between edges of 0.1 and 0.33 ns (Liberty, typical corner),
+so the flops gave nothing back. Slower edges cost time at the SRAMs, though: t8's worst clk_sc path was an
+output buffer read, 5.647 ns from B_CLK at a 0.246 ns edge, 0.070 ns in hand. The cell that drives each
+SRAM clock pin is now sized to the eightfold drive after the tree (flow/frc_3/post_cts.tcl). At a 0.4 ns
+aim (t9), hold repair put delay cells on input port paths whose clock came late, and setup failed by
+0.335 ns on ``s_axis_tuser[0]`` to ``u_ingress.in_next_index[9]``. So the aim stays at 0.25 ns.
