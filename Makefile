@@ -1085,7 +1085,7 @@ frc-3-cts: $(R3L)/cts.done
 frc-3-grt: $(R3L)/grt.done
 
 $(R3L)/keys/floorplan: $(R3)/synth/frc.v $(R3)/power_test/workload_ports.vcd FORCE
-	$(call write_key,$(R3)/synth/frc.v $(R3)/power_test/workload_ports.vcd $(FLOORPLAN_INPUTS) $(R3_SETTINGS) flow/frc_3/floorplan.tcl,$(TOOL_VERSIONS) $(R3_TREE_ARGS) $(R3_OPT_ARGS) $(R3_POWER_HOOK))
+	$(call write_key,$(R3)/synth/frc.v $(R3)/power_test/workload_ports.vcd $(FLOORPLAN_INPUTS) $(R3_SETTINGS) flow/frc_3/floorplan.tcl,$(TOOL_VERSIONS) $(R3_TREE_ARGS) $(R3_OPT_ARGS) $(R3_POWER_HOOK) $(R3_POWER_STEPS))
 
 $(R3L)/floorplan.done: $(R3L)/keys/floorplan
 	rm -f $@ $(R3L)/place.done
@@ -1283,7 +1283,19 @@ frc-3-power-split: $(R3L)/final.v
 frc-3-checks-layout:
 	$(MAKE) --no-print-directory $(LAYOUTS_MADE) -k frc-3-bench-locked frc-3-bench-locked-bad frc-3-gate-enables \
 	  frc-3-gate-enables-bad frc-3-equivalence frc-3-scan-walk frc-3-power-sim frc-3-macro-supplies frc-3-rail-timing \
-	  frc-3-spares frc-3-feed-points
+	  frc-3-spares frc-3-feed-points frc-3-units
 
 frc-3-checks: frc-3-checks-layout
 	$(MAKE) --no-print-directory $(LAYOUTS_MADE) frc-3-ir frc-3-power-split
+
+# Unit tests of release 3.0 in its patched copy: 2.1's tests, and the clock enable tests of 3.0's units patch
+R3_UNIT_RUNS := run_corr.sh run_dp.sh run_aon.sh run_gating.sh
+.PHONY: frc-3-units
+frc-3-units: $(R3)/src.done
+	status=0; for run in $(R3_UNIT_RUNS); do \
+	  test -f $(R3_SRC)/tests/units/$$run || { echo "units: FAIL, $$run is missing"; status=1; continue; }; \
+	  sh $(R3_SRC)/tests/units/$$run && echo "units: pass $$run" || { echo "units: FAIL $$run"; status=1; }; \
+	done; \
+	sh $(R3_SRC)/tests/units/run_power_up.sh $(abspath $(R3_SRC))/rtl && echo "units: pass run_power_up.sh" \
+	  || { echo "units: FAIL run_power_up.sh"; status=1; }; \
+	exit $$status

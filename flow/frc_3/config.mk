@@ -19,7 +19,7 @@ export SDC_FILE = $(FRC_FLOW_SDC)
 export POST_PDN_TCL = $(FRC_ROOT)/flow/frc_3/post_pdn.tcl
 
 # Steps that place, size and repair take the workload's power into account where the flow gives it
-export PRE_GLOBAL_PLACE_TCL = $(FRC_ROOT)/flow/frc_3/workload_power.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FRC_ROOT)/flow/frc_3/pre_global_place.tcl
 export PRE_RESIZE_TCL = $(FRC_ROOT)/flow/frc_3/pre_resize.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FRC_ROOT)/flow/frc_3/pre_repair.tcl
 export PRE_CTS_TCL = $(FRC_ROOT)/flow/frc_3/pre_repair.tcl

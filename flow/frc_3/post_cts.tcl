@@ -1,4 +1,5 @@
 # Repair on the built tree, as in 1.0, in a session that knows the workload's power
+set ::frc_power_step cts
 source $::env(FRC_ROOT)/flow/frc_3/workload_power.tcl
 
 # Sharp clock edges at the SRAMs

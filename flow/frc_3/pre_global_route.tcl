@@ -1,4 +1,5 @@
 # Ahead of global routing: the workload power test, 1.0's layer settings, then a diode at every SRAM signal input
+set ::frc_power_step route
 source $::env(FRC_ROOT)/flow/frc_3/workload_power.tcl
 source $::env(FRC_ROOT)/flow/global_route_layers.tcl
 
