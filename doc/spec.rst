@@ -571,7 +571,8 @@ Finer enables of release 3.0
 
 Release 3.0 has release 2.1's function at lower power.
 Its registers, edges and latencies are release 2.1's, so the edge table holds unchanged, and it only narrows the enables of banks that release 2.1 clocks in nearly every cycle of a transmit although their value hardly changes.
-Each new enable is high in every cycle in which its bank would change under release 2.1's enable, so every register that other logic reads holds release 2.1's value in every cycle.
+Each new enable is high in every cycle in which its bank would change under release 2.1's enable, so every register that other logic reads holds release 2.1's value in every cycle in which it is read.
+Outside those cycles a bank may differ from release 2.1 after a reset or a scan shift, for example the compare tree after a reset inside a segment, or ``out_data`` while ``out_valid`` is low after a reset in mid-line, because release 2.1 loads what stands at its inputs there and release 3.0 holds.
 The enables follow three rules:
 
 - A shift line whose stages all equal its input keeps its value when it is shifted. A line that carries a sparse mark (a line end, a line start, a segment end) is therefore clocked only while a mark is in it or entering, and a line that is mostly one (the valid flags) only while a zero is in it or entering.
@@ -594,7 +595,7 @@ The separate peak fit stage gates alone add 24 gates and 552 logic cells (110,70
 
 Each peak fit stage from the compare tree to the denominator is clocked only in the cycle of its own stage valid bit, which is the one cycle in which its input first holds the segment's value.
 The three levels of the compare tree load at t0 + 44 to t0 + 46, the peak at t0 + 47, the neighbors at t0 + 48, the numerator and ``partial`` at t0 + 49, and the half denominator and ``negative`` at t0 + 50.
-The sums stand still from the hold until the next segment, so under release 2.1's shared gate the compare tree levels and the peak changed only in these cycles and keep release 2.1's values in every cycle.
+The sums stand still from the hold until the next segment, so under release 2.1's shared gate the compare tree levels and the peak changed only in these cycles in a running transmit, and keep release 2.1's values there. After a reset or a scan shift inside the tree, release 2.1 loads the unsettled tree for up to three cycles in which nothing reads it, and release 3.0 holds it.
 The neighbors, the differences and the denominator are the exception to the rule above, because release 2.1 also loaded them with passing values from a tree that had not settled.
 For example, at t0 + 44 release 2.1 loads ``minus_value`` and ``plus_value`` with the new sums at the previous segment's ``peak_index``, and ``numerator`` and ``half_denominator`` follow at t0 + 45.
 Release 3.0 keeps the previous segment's values in these registers until their own load.
