@@ -150,12 +150,21 @@ in mW.
    t8     3.0, first patch   leaf slew aim 0.25 ns                       +0.070   +0.072   182.13  21.46  74.44  37.92
    t9     3.0, first patch   power test, leaf slew aim 0.4 ns            -0.335   +0.099   181.65  21.31  74.45  37.57
    t10    3.0, first patch   leaf slew aim 0.35 ns, skew limit 0.4 ns    +0.479   +0.027   182.60  22.21  74.50  37.61
+   t11    3.0, first patch   power test, slew aim 0.3 ns, SRAM drivers   +0.155   +0.039   lost
+   t12    3.0, second patch  power test, leaf slew aim 0.25 ns           -0.119   +0.102   176.97  18.98  72.72  36.96
+   t13    3.0, second patch  as t12, setup margin 0.1 ns                 +0.229   +0.043   180.81  22.66  73.21  36.61
+   t14    3.0, second patch  leaf slew aim 0.25 ns                       +0.377   +0.091   179.06  19.91  72.75  38.07
+   t15    3.0, second patch  as t14, leaves driven by inv_2 or inv_4     +0.232   +0.106   179.30  20.11  72.91  37.96
+   t16    3.0, second patch  as t15, power recovery after the tree       +0.287   +0.073   179.45  19.98  72.92  38.23
+   t17    3.0, second patch  as t15, power test in placement and sizing  +0.287   +0.014   178.64  20.15  72.82  37.36
+   t18    3.0, second patch  as t15, power test up to the tree's repair  +0.107   +0.035   179.00  20.16  72.98  37.58
+   t19    3.0, second patch  as t14, hold margin 0.12 ns                 +0.268   +0.042   178.42  19.89  72.78  37.43
    =====  =================  ==========================================  =======  =======  ======  =====  =====  =====
 
 The first RTL patch, the finer enables of the flag lines, correlator flags, ``short_start``, the output
 flags, the peak fit's valid chain and the wrappers' read registers, took 4.29 mW off (t0 against t4):
-3.66 mW of flops and 1.70 mW of clock tree, less 1.06 mW of new enable logic. The power test (laypnr's
-workload-priced placement and repair, tools/release_3.mk) took 1.44 mW off on 2.1's RTL, with the slack
+3.66 mW of flops and 1.70 mW of clock tree, less 1.06 mW of new enable logic. The power test (the layout
+tools' workload-priced placement and repair, tools/release_3.mk) took 1.44 mW off on 2.1's RTL, with the slack
 spent, and 0.47 mW on 3.0's without. A tree built of inverters alone took 4,479 cells on clk_core against t0's 3,267, and 4.2 mW more
 (t2), and with the power test the tree builder stopped on both netlists (t3, t5: CTS-0900, the tree of
 clk_sc does not reach its root). Gate copies gave a layout identical to
@@ -169,3 +178,31 @@ output buffer read, 5.647 ns from B_CLK at a 0.246 ns edge, 0.070 ns in hand. Th
 SRAM clock pin is now sized to the eightfold drive after the tree (flow/frc_3/post_cts.tcl). At a 0.4 ns
 aim (t9), hold repair put delay cells on input port paths whose clock came late, and setup failed by
 0.335 ns on ``s_axis_tuser[0]`` to ``u_ingress.in_next_index[9]``. So the aim stays at 0.25 ns.
+
+The second RTL patch gives each stage of the peak fit's compare tree its own gate, open in one cycle of
+every 32. From t12 on the SRAM clock drivers are sized up in every trial. The trees differ more from
+trial to trial than their settings do: t13's tree builder took buffers for every level, where t12 and
+t14 took ``inv_2`` leaves, and its network cost 3.7 mW more. From t15 on the leaves are held to
+``inv_2`` and ``inv_4`` (``-sink_clustering_buffer``), so that the choice no longer flips. The power
+test in every step (t12) saved 2.1 mW against t14 but lost 0.33 ns of setup between global and detailed
+routing on a warp coefficient path (``u_dp.g_pair[1].u_warp.entry_a[35]`` to ``low_a[71]``) behind two
+hold buffers. Kept to global placement and the first sizing (t17), it saved 0.66 mW against t15 with
+setup intact. t11's power run was lost when the disk filled, and its layout was not kept. The power
+recovery of the resizer after the tree (t16) resized nothing.
+
+Sign-off's own slack on the two best layouts (``--only slack``, every mode and corner):
+
+.. table:: Sign-off slack of trials t14 and t17
+
+   =====  ========  ========  ======
+   Trial  Setup ns  Hold ns   Power
+   =====  ========  ========  ======
+   t14    +0.370    +0.121    179.06
+   t17    +0.193    +0.124    178.64
+   =====  ========  ========  ======
+
+t17's settings became release 3.0's. Margin bought power as follows. The hold margin of 0.12 ns in
+place of 0.15 ns took 0.64 mW off t14 (t19), and t14's 0.177 ns of setup beyond t17's bought nothing
+that the trials could tell from their spread of about 0.3 mW, because t17's lower setup comes from the
+power test's placement and not from a lower margin. Release 3.0 keeps 2.0's margins of 0.2 ns setup and
+0.15 ns hold.
