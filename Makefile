@@ -1299,3 +1299,22 @@ frc-3-units: $(R3)/src.done
 	sh $(R3_SRC)/tests/units/run_power_up.sh $(abspath $(R3_SRC))/rtl && echo "units: pass run_power_up.sh" \
 	  || { echo "units: FAIL run_power_up.sh"; status=1; }; \
 	exit $$status
+
+# Pictures of release 3.0 in doc/images: its routed layout, placement density, routing congestion and
+# each rail's IR drop from the IR solve of its sign-off run
+R3_IMAGES = $(R3L)/images
+.PHONY: frc-3-pictures
+frc-3-pictures: $(R3L)/final.def $(R3L)/final.gds
+	test -f $(R3L)/ir/VDD.csv || { echo "frc-3-pictures: run make frc-3-ir first"; exit 1; }
+	mkdir -p $(R3_IMAGES)
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(R3L)/final.gds -rd out=$(IMAGES)/frc_3_routed.png -rd height=900
+	$(call FLOW_CMD_3,$(R3_FLOW)) run OPENROAD_EXE=$(shell command -v openroad) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/layout_pictures.tcl RUN_LOG_NAME_STEM=6_pictures \
+	  FRC_DEF=$(abspath $(R3L))/final.def FRC_IMAGES=$(abspath $(R3_IMAGES))
+	cp $(R3_IMAGES)/frc_density.png $(IMAGES)/frc_3_density.png
+	cp $(R3_IMAGES)/frc_congestion.png $(IMAGES)/frc_3_congestion.png
+	for rail in $(IR_RAILS); do \
+	  klayout -zz -r scripts/ir_map.py -rd voltages=$(R3L)/ir/$$rail.csv -rd sources=$(R3L)/ir/$$rail.sources \
+	    -rd gds=$(R3L)/final.gds -rd rail=$$rail -rd out=$(IMAGES)/frc_3_ir_$$rail.png || exit 1; \
+	done
+	ls -l $(IMAGES)/frc_3_*.png
