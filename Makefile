@@ -1318,3 +1318,11 @@ frc-3-pictures: $(R3L)/final.def $(R3L)/final.gds
 	    -rd gds=$(R3L)/final.gds -rd rail=$$rail -rd out=$(IMAGES)/frc_3_ir_$$rail.png || exit 1; \
 	done
 	ls -l $(IMAGES)/frc_3_*.png
+
+# Power of release 3.0 by unit, class, clock gate, tree level, buffer kind and register from its sign-off
+# run, beside 2.1's whole-run figures, into the run record's generated tables
+.PHONY: power-analysis-3-0
+power-analysis-3-0: scripts/power_analysis.py
+	test -f build/power_analysis/power_2_1_P.json || { echo "power-analysis-3-0: run make power-analysis-2-1 first"; exit 1; }
+	python3 scripts/power_analysis.py $(R3_SIGNOFF_OUT) --name 3.0-F --output runs/power_3_0.rst \
+	  --summary build/power_analysis/power_3_0_F.json --beside build/power_analysis/power_2_1_P.json

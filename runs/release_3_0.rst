@@ -206,3 +206,123 @@ place of 0.15 ns took 0.64 mW off t14 (t19), and t14's 0.177 ns of setup beyond 
 that the trials could tell from their spread of about 0.3 mW, because t17's lower setup comes from the
 power test's placement and not from a lower margin. Release 3.0 keeps 2.0's margins of 0.2 ns setup and
 0.15 ns hold.
+
+Run 3.0-F: the layout of release 3.0
+------------------------------------
+
+``make frc-3`` with t17's settings built ``build/frc_3`` from the committed files, and its final DEF
+(sha256 ``a89dda4c...``) is t17's byte for byte. ``signoff run signoff/frc_3.toml --out
+build/signoff/frc_3 -j 8`` on it is run 3.0-F::
+
+   PASS  slack        63 of 63 items passed, 415 s
+   PASS  power        4 of 4 items passed, 673 s
+   figures: ... power_mw=178.64 period_ns=8 setup_slack_ns=0.19261 hold_slack_ns=0.12442 ...
+   error run: runs/signoff.csv has no row for frc_3: run once with --record, and commit it
+   SIGNOFF FAIL frc_3 (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Every check but ``record`` passed, the goals among them (``power_mw`` 178.64 against 179.5, the die
+against 2.0's). The record check fails because ``runs/signoff.csv`` has no row of frc_3 yet. That row
+comes from the clean-checkout ``make signoff SIGNOFF_ARGS=--record`` of the five releases, which was not
+run (see below), so release 3.0 is not signed off. Sign-off's RTL check notes that 2,063 of its 51,256
+compare points, all in the correlators' ``terms``, rest on 20,000 random cycles and not on a proof. The
+project's equivalence step proved the final netlist equal to 3.0's RTL::
+
+   [eqcheck] Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0 ...
+
+The checks beside it (``make frc-3-checks-layout`` and then ``frc-3-ir`` and ``frc-3-power-split``)
+passed:
+
+==================================  ===============================================================
+Check                               Result in run 3.0-F
+==================================  ===============================================================
+bench held to the locked files      PASS, 5 bench files and the 12 runs and settings of 2.1
+bench check on a bad copy           PASS, the check failed the copy whose patch changes tb/frc_tb.sv
+clock gate enables                  PASS, 385 gates, no port in an enable, 96.4% behind a bank gate
+clock gate check on a bad copy      PASS, the check failed the gate enabled by m_axis_tready
+walking-one shift                   PASS, 12 chains
+power-down and power-up, 4 states   PASS, 1.1's five runs and 2.1's six late falls
+SRAM supply shapes                  PASS
+rail bound                          PASS, 131 endpoints, worst +1.640 ns
+spares                              PASS, 259 spares of 2.0's plan, none used
+feed points                         PASS, the sources of signoff/frc_3.toml are the final DEF's
+feed point check on a bad copy      FAIL as it must, on VDD_SW moved 4.8 um east in a copy
+unit tests                          PASS, corr, dp, aon, gating (gating and strip) and power-up
+IR at 1.25 times 3.0's power        223.3 mW: VDD 1.09%, VDD_SW 0.76%, VSS 0.98%
+==================================  ===============================================================
+
+2.1 against 3.0
+~~~~~~~~~~~~~~~
+
+.. table:: Power by class, mW (runs 2.1-P and 3.0-F)
+
+   =============  ======  ======  ======
+   Class          2.1     3.0     Saved
+   =============  ======  ======  ======
+   Clock network  25.61   20.15   5.46
+   Sequential     78.19   72.82   5.37
+   Combinational  36.83   37.36   -0.53
+   SRAMs          48.30   48.31   -0.01
+   Total          188.93  178.64  10.29
+   =============  ======  ======  ======
+
+.. table:: Power by unit, mW (runs 2.1-P and 3.0-F, from runs/power_3_0.rst)
+
+   ==============================  ======  ======
+   Unit                            2.1     3.0
+   ==============================  ======  ======
+   correlators, four pairs         46.05   43.73
+   warps, four pairs               52.52   51.65
+   peak fits, four pairs           7.96    5.91
+   windows, five lines             31.64   31.24
+   line buffer, shared part        6.55    4.13
+   datapath flags                  0.67    0.08
+   egress read side                8.51    7.81
+   egress write side               3.87    3.27
+   output buffers                  27.23   27.30
+   ingress and power controller    2.51    2.24
+   bypass, clamps, commit, spares  1.36    1.20
+   ==============================  ======  ======
+
+.. table:: Each measure's estimate against its saving, mW
+
+   ====================================  ========  ======  ==========================================
+   Measure                               Estimate  Saved   Measured as
+   ====================================  ========  ======  ==========================================
+   Finer enables (first RTL patch) and   2.5       4.29    t0 against t4, 2.0's settings
+   the output buffer read register
+   Peak fit stage gates (second RTL      not in    3.07    t8 against t14, which also sizes the SRAM
+   patch)                                the plan          clock drivers
+   Clock tree for power                  4.0       3.50    t4 against t8
+   Power-priced placement and sizing     3.0       0.66    t15 against t17
+   SRAM input hold by clock arrival      1.0       none    not made; the SRAM clock drivers were
+                                                           sized up for the read paths instead
+   Total                                 10.5      10.29   2.1-P against 3.0-F
+   ====================================  ========  ======  ==========================================
+
+The trials differ by about 0.3 mW when nothing changes but the placement, so each saving holds to that.
+The enables saved more than their estimate because the leaf buffers behind them stopped too. The peak
+fit's gates came from run 2.1-T's list of levers after the plan, and the SRAM measure was dropped once
+run 2.1-T put the hold cells at SRAM pins at 0.38 mW, against the plan's 1.0 mW. The clock network's
+5.46 mW is the largest share: the leaf buffers now take 8.55 mW against 11.76 mW, and the trunk and the
+trees behind the bank gates 8.71 mW against 10.18 mW. Combinational power rose by 0.53 mW with the new
+enable logic.
+
+Margins in every mode and corner are +0.193 ns setup (at least +0.15) and +0.124 ns hold (at least
++0.08). The hand-off (run handoff 3.0, run record "Hand-off views") and the pictures of the layout
+(``doc/images/frc_3_routed.png``, ``frc_3_density.png``, ``frc_3_congestion.png``, ``frc_3_ir_VDD.png``,
+``frc_3_ir_VDD_SW.png`` and ``frc_3_ir_VSS.png``, from ``make frc-3-pictures``) follow from this layout.
+
+What failed or went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The clean-checkout ``make signoff SIGNOFF_ARGS=--record`` of all five releases, and the ``--release``
+  run of frc_3 on its build, were not run. Without them frc_3 has no row in ``runs/signoff.csv``, and
+  run 3.0-F fails the record check. Release 3.0 is not signed off.
+- The final DEFs of 1.0, 1.1, 2.0 and 2.1 were not rebuilt in this work; their sources and settings are
+  held by ``make releases-frozen``.
+- The power in the transmit window was measured for 2.1 (run 2.1-T) and not for 3.0.
+- The power test's share of t17's saving is 0.66 mW against a spread of about 0.3 mW between layouts.
+- The hold margin of 0.12 ns (t19) was not judged by sign-off's slack, and is not used.
+- ``by_data`` stays ungated (specification, section "Finer enables of release 3.0").
+- The stricter antenna deck was not run on 3.0's GDS.
+- Trial t11's power run was lost when the disk filled.

@@ -706,3 +706,35 @@ that of the placed instances, macros included, and its share of the core.
      - as runs J and G
      - 0 / 0
      - DEFs as runs J, G and 2.1-B byte for byte
+   * - :doc:`release_3_0`, run 2.1-P (``signoff --only power`` on 2.1's build)
+     - power 188.93 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`release_3_0`, run 2.1-T (transmit window 3,012.0 to 101,930.4 ns)
+     - power 194.50 mW in the window
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`release_3_0`, trials t0 to t19 (``make frc-3 R3L=build/frc_3_tN``)
+     - GDS and sign-off power of each; t3 and t5 stopped at the tree
+     - flow: t0 +0.373, t12 -0.119, t17 +0.287
+     - 
+     - flow, fast: -0.040 to +0.106
+     - 
+     - 
+     - 189.92 mW (t0) to 176.97 mW (t12)
+   * - :doc:`release_3_0`, run 3.0-F (``make frc-3``, ``signoff run signoff/frc_3.toml``)
+     - GDS; sign-off FAIL on the record check alone (29 passed), power 178.64 mW
+     - +0.193
+     - 0
+     - +0.124
+     - 616 tracks on 561 gcell edges at global route (2.0: 436), none after detailed routing
+     - 0
+     - die 5,264,364 um2 as 2.0, cells 2,174,400 um2
