@@ -36,6 +36,44 @@ Run F is the clean-checkout sign-off run of release 1.0, commit b75cc8a (run rec
 gated block"), and run handoff 1.1 wrote and read back the views of release 1.1 at commit bc1278d, on
 the ECO layout whose final DEF has sha256 ``67e8ccb61a07eb64...``.
 
+Release 3.0
+-----------
+
+Release 3.0 has release 2.1's function and ports at lower power, from a new netlist and a new layout
+(run record "Release 3.0", run 3.0-F). Its sign-off is not complete: the clean-checkout sign-off of
+the five releases has not been run.
+
+What changed from release 2.1
+   * Power on the sustained workload: 178.64 mW against 2.1's 188.93 mW at the typical corner. By rail,
+     from the project's solve at 1.25 times the workload, VDD draws 52.0 mW and VDD_SW 171.3 mW, against
+     54.0 and 182.1 mW in 2.1, so the always-on strip's share is about the same and the switched
+     datapath's is 10.8 mW lower at that load.
+   * Clock gating: 385 gates against 338, with 96.4% of the 15,735 registers behind a bank gate. No
+     enable has a port in its fan-in (``make frc-3-gate-enables``), and every gate's test enable is
+     ``scan_en`` as before, so scan shift clocks every flop.
+   * Clock tree: the leaves aim at a 0.25 ns edge at the registers, and each SRAM clock pin is driven by
+     an eightfold cell. The mean clk_core arrival at the registers is 2.196 ns slow and 0.974 ns fast
+     (2.0: 2.214 and 0.965 ns).
+   * Views: written again from 3.0's layout. The flat block's port slacks moved by up to 0.76 ns at the
+     slow corner against 2.1's (``s_axis_tdata`` setup +1.239 ns against +2.002 ns, ``s_axis_tlast``
+     +1.845 ns against +1.323 ns), within the port budgets that sign-off checks. The read-back passes
+     in every mode at every corner (run handoff 3.0, run record "Hand-off views").
+   * Scan chains: stitched again by placement, 12 chains, each in one domain, with the spare flops as
+     in 2.0.
+
+What did not change
+   ==================  ===============================================================================
+   Item                Release 3.0 against 2.1
+   ==================  ===============================================================================
+   Outline             1,622.4 by 3,244.8 um, as 2.1: 3.0's netlist and spares start at 61.74% of the
+                       core under 2.0's rule
+   Signal pins         236 pins, each at 2.1's layer and position, as read from both final DEFs
+   Feed points         the same 16 points, as ``make frc-3-feed-points`` reads them from 3.0's final DEF
+   UPF                 the same supplies, domains and isolation, checked on 3.0's netlist
+                       (``make handoff-upf``)
+   Spares              2.0's plan of 259 cells, none used ("Spare map of release 3.0")
+   ==================  ===============================================================================
+
 Release 2.1
 -----------
 
