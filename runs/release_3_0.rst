@@ -326,3 +326,34 @@ What failed or went unchecked
 - ``by_data`` stays ungated (specification, section "Finer enables of release 3.0").
 - The stricter antenna deck was not run on 3.0's GDS.
 - Trial t11's power run was lost when the disk filled.
+
+Tests and checks added for 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit test patch (``eco/release_3_0_units.patch``) adds ``gating_tb``, which runs 3.0's and 2.1's
+``frc_dp`` side by side on the same stimulus and compares them cycle for cycle, and ``strip_gating_tb``,
+which does the same for the whole block in bypass with random back-pressure and a reset of each clock
+domain alone. Each counts how often every new gate opens over ten groups of the sustained workload
+against the specification's figure (the flag lines 65 cycles a group, the correlator's line gate 17,
+each compare tree stage one cycle in 32) and checks that ``scan_en`` clocks every new gate. The cases
+include lone and back-to-back marks, one-cycle gaps, one-sample groups after a gap, short lines and
+resets inside a line, the compare tree and the division. ``tests/units/mutate_gating.sh`` breaks one
+enable term at a time in a copy of the RTL, and all 21 mutants fail the tests. On 2.1's RTL in 3.0's
+place the tests fail as they must: every enable count and the reset of the new edge flags, with no
+cycle-for-cycle mismatch. Sign-off's own mutants on 3.0's RTL: 100% of all and 95% of control mutants
+killed, with 99.8% of lines and 99.4% of branches covered (run 3.0-F).
+
+Each new project check was seen to fail on a bad input:
+
+- ``make releases-frozen`` failed on a copy with ``max = 40`` in ``signoff/frc_2_1.toml`` ("changed
+  signoff/frc_2_1.toml (release 2.1 at 746f97b)") and on a copy with ``tests/units/dp_tb.sv`` changed and
+  two files added to ``rtl/`` and ``tests/`` (each reported in its section), and passed on the
+  checkout (94, 101 and 122 files).
+- ``make frc-3-bench-locked-bad`` builds 3.0's sources from a copy of the RTL patch with one more hunk
+  that sets the bench's ``DATA_LATENCY`` to 70, and passes only when the bench check fails there on
+  ``tb/frc_tb.sv``; it passed in run 3.0-F.
+- ``make frc-3-gate-enables-bad`` sets the marker read gate's enable to ``m_axis_tready`` in a copy of
+  the final netlist, and passes only when the gate check fails there; it passed in run 3.0-F. The check
+  passed on 2.1's final netlist and on 3.0's synthesized and final netlists.
+- ``make frc-3-feed-points`` failed on a copy of ``signoff/frc_3.toml`` with one VDD_SW point moved
+  4.8 um east.
