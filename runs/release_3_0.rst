@@ -357,3 +357,17 @@ Each new project check was seen to fail on a bad input:
   passed on 2.1's final netlist and on 3.0's synthesized and final netlists.
 - ``make frc-3-feed-points`` failed on a copy of ``signoff/frc_3.toml`` with one VDD_SW point moved
   4.8 um east.
+
+CI T
+~~~~
+
+Run CI T was a clean clone of ad01116 with an empty HOME, running ``.ci/run`` as CI does. All 29 steps
+passed in 945 s, and the clone's final DEF of 3.0 is run 3.0-F's byte for byte (sha256
+``a89dda4c...``). The longest chain was the layout (``flow_place`` 73 s, ``flow_route`` 173 s) and then
+sign-off's routed checks (664 s)::
+
+   signoff_routed     pass        281      664
+   equivalence        pass        281      370
+   scan_walk          pass        281      280
+   wall time 945 s
+   29 passed, 0 failed
