@@ -738,3 +738,11 @@ that of the placed instances, macros included, and its share of the core.
      - 616 tracks on 561 gcell edges at global route (2.0: 436), none after detailed routing
      - 0
      - die 5,264,364 um2 as 2.0, cells 2,174,400 um2
+   * - :doc:`release_3_0`, run CI T (clean clone of ad01116, ``.ci/run``)
+     - 29 of 29 CI steps pass in 945 s
+     - as run 3.0-F
+     - 0
+     - as run 3.0-F
+     - as run 3.0-F
+     - 0
+     - DEF as run 3.0-F byte for byte
