@@ -316,8 +316,8 @@ What failed or went unchecked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The clean-checkout ``make signoff SIGNOFF_ARGS=--record`` of all five releases, and the ``--release``
-  run of frc_3 on its build, were not run. Without them frc_3 has no row in ``runs/signoff.csv``, and
-  run 3.0-F fails the record check. Release 3.0 is not signed off.
+  run of frc_3 on its build, were not run, so release 3.0 is not signed off. Run 3.0-F failed the record
+  check for want of frc_3's row, which run 3.0-R then wrote from the same build.
 - The final DEFs of 1.0, 1.1, 2.0 and 2.1 were not rebuilt in this work; their sources and settings are
   held by ``make releases-frozen``.
 - The power in the transmit window was measured for 2.1 (run 2.1-T) and not for 3.0.
@@ -371,3 +371,19 @@ sign-off's routed checks (664 s)::
    scan_walk          pass        281      280
    wall time 945 s
    29 passed, 0 failed
+
+Run 3.0-R: the record
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/frc_3.toml --out build/signoff/frc_3 -j 8 --record`` on run 3.0-F's build wrote
+frc_3's 14 figures into ``runs/signoff.csv`` and passed every check::
+
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=178.64 period_ns=8 setup_slack_ns=0.19261 hold_slack_ns=0.12442 ...
+   SIGNOFF PASS frc_3: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+This is the build of the committed files, whose final DEF a clean clone rebuilt byte for byte in run
+CI T, but not the clean-checkout run of all five releases that the release needs. An earlier attempt at
+this run was stopped by the kernel for want of memory, because a sign-off run of release 1.1 had been
+started beside it by mistake (a ``make -n signoff``, whose recipe line runs despite ``-n`` because it
+calls make); neither left a result.

@@ -746,3 +746,11 @@ that of the placed instances, macros included, and its share of the core.
      - as run 3.0-F
      - 0
      - DEF as run 3.0-F byte for byte
+   * - :doc:`release_3_0`, run 3.0-R (``signoff run signoff/frc_3.toml --record`` on run 3.0-F's build)
+     - SIGNOFF PASS (29 checks), frc_3's row written to runs/signoff.csv
+     - +0.193
+     - 0
+     - +0.124
+     - as run 3.0-F
+     - 0
+     - as run 3.0-F

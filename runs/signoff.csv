@@ -41,6 +41,20 @@ frc_2_1,setup_slack_ns,0.296802
 frc_2_1,synth_cells,114656
 frc_2_1,timed_endpoints,101251
 frc_2_1,wire_length_um,6.67699e+06
+frc_3,bench_transmit_cycles,12365
+frc_3,cell_area_um2,2.17439e+06
+frc_3,core_area_um2,5.16011e+06
+frc_3,die_area_um2,5.26436e+06
+frc_3,excepted_endpoints,398
+frc_3,exceptions,18
+frc_3,hold_slack_ns,0.124418
+frc_3,max_delays_ns,60.667
+frc_3,period_ns,8
+frc_3,power_mw,178.64
+frc_3,setup_slack_ns,0.192608
+frc_3,synth_cells,114880
+frc_3,timed_endpoints,102037
+frc_3,wire_length_um,6.94643e+06
 frc_eco,bench_transmit_cycles,12365
 frc_eco,cell_area_um2,2.13126e+06
 frc_eco,core_area_um2,5.25537e+06
