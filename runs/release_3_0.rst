@@ -387,3 +387,15 @@ CI T, but not the clean-checkout run of all five releases that the release needs
 this run was stopped by the kernel for want of memory, because a sign-off run of release 1.1 had been
 started beside it by mistake (a ``make -n signoff``, whose recipe line runs despite ``-n`` because it
 calls make); neither left a result.
+
+Run 3.0-L: the release bars on the same build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/frc_3.toml --out build/signoff/frc_3_release -j 8 --release`` on the same build,
+with run 3.0-R's record committed::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS frc_3: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Both runs are on the working build. Release 3.0 is signed off only once the clean-checkout
+``make signoff SIGNOFF_ARGS=--record`` of the five releases and the ``--release`` run on its build pass.

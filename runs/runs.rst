@@ -754,3 +754,11 @@ that of the placed instances, macros included, and its share of the core.
      - as run 3.0-F
      - 0
      - as run 3.0-F
+   * - :doc:`release_3_0`, run 3.0-L (``signoff run signoff/frc_3.toml --release`` on run 3.0-F's build)
+     - SIGNOFF PASS (30 checks, the record within its bars)
+     - +0.193
+     - 0
+     - +0.124
+     - as run 3.0-F
+     - 0
+     - as run 3.0-F
