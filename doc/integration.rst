@@ -437,8 +437,8 @@ flag's clear closes the clamps with no clock edge, so the switch should report a
 rail leaves regulation by at least the pin's delay through the flag and the clamps, which is held under
 one clk_core period (8 ns, Port budgets). The power-down starts at the third clk_core edge after the
 fall, or the fourth when the synchronizer's first stage resolves late, and the open flop follows one edge
-later. In OFF a fall only clears the flag, and during a power-up it restarts the 16-cycle count, so
-neither raises a fault.
+later. CONTROL bit 0 is cleared one edge after the power-down starts. In OFF a fall only clears the
+flag, and during a power-up it restarts the 16-cycle count, so neither raises a fault.
 
 Call the edges at which the controller counts a good cycle S1 to S16. The clock gate opens at S16 and
 the reset is released two edges later. In release 2.1 a fall that starts before S16 restarts the count,

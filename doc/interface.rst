@@ -198,6 +198,7 @@ When the rail reads 0 a POWERED_DOWN status beat is requested and the state is O
 A fall of dp_power_good in LOADING or FUNCTIONAL, of any length, starts the same power-down, sets RAIL_FAULT and clears CONTROL bit 0.
 The rail flag stays cleared until the power-down has enabled the clamps, so even a pulse far shorter than a cycle is seen.
 The power-down starts at the third clk_core edge after the fall, or at the fourth when the first synchronizer stage goes metastable and resolves to the old value.
+CONTROL bit 0 is cleared one edge after the power-down starts.
 The clamps close as soon as the pin falls, with no clock edge, because the switched region's outputs may be unknown from that moment, and they stay closed whatever the pin does next.
 Egress therefore takes no beat from the datapath at any clk_core edge after the fall, except that the beat at the first edge may still be taken, or taken with its TLAST or first-beat flag lost, when the fall comes too close to that edge.
 In LOADING the bypass stream is cut the same way: the beat captured at the first edge after the fall is not written, nor any later beat before one with s_axis_tuser bit 1 (when the first synchronizer stage resolves late, the beat at the first edge is written and the one at the second is not, even with bit 1).

@@ -708,7 +708,7 @@ The clamps pass the region's outputs only while both the power controller's open
 That enable drives the clamp of the valid bit, and every other clamp takes the clamped valid, so data, TLAST and the first-beat flag pass only with a valid beat. The region's output words can be stale or, in a four-state simulation, unknown after a power-up before any group has passed, and they then never reach egress.
 A fall of the pin therefore closes every clamp at once, through the flag's clear and with no clock edge, because the switched region's outputs may be unknown from that moment.
 A fall of dp_power_good while the rail should be on is handled as an immediate power-down, sets a sticky status bit and clears the functional request.
-The power-down starts at the third clk_core edge after the fall and the open flop is cleared at the fourth (one edge later if the first synchronizer stage resolves to the old value), and the flag keeps the clamps closed until then whatever the pin does.
+The power-down starts at the third clk_core edge after the fall and the open flop and the functional request (CONTROL bit 0) are cleared at the fourth (one edge later if the first synchronizer stage resolves to the old value), and the flag keeps the clamps closed until then whatever the pin does.
 When the fall comes too close to a clk_core edge, the beat at that edge may still be taken, whole or with some of its data bits, TLAST or the first-beat flag cleared.
 The open flop, the rail flag, the AND gate and the reset of ``u_dp`` are all in the always-on strip.
 Release 1.0 has no rail flag: its clamp enable takes the raw pin, and a pulse shorter than two clk_core cycles may pass its synchronizer unseen.
