@@ -481,6 +481,17 @@ handoff-antenna: $(HANDOFF)/frc.lef scripts/handoff_antenna.py
 	  $(HANDOFF)/frc.lef > $(HANDOFF_WORK)/antenna.txt || { cat $(HANDOFF_WORK)/antenna.txt; exit 1; }
 	cat $(HANDOFF_WORK)/antenna.txt
 
+# Clock arrival at every register at the slow corner in func, with the clock path of each clock's earliest
+# and latest register, to read where sign-off's clock skew comes from
+.PHONY: clock-sinks
+clock-sinks: $(HANDOFF_WORK)/clock_sinks_slow.txt
+	grep '^#' $<
+
+$(HANDOFF_WORK)/clock_sinks_slow.txt: $(HANDOFF)/frc_slow.spef flow/clock_sinks.tcl constraints/func.sdc constraints/frc.sdc
+	mkdir -p $(@D)
+	$(HANDOFF_FLOW) RUN_SCRIPT=$(CURDIR)/flow/clock_sinks.tcl RUN_LOG_NAME_STEM=clock_sinks CORNERS=slow \
+	  FRC_SPEF=$(abspath $(HANDOFF))/frc_slow.spef FRC_MODE_SDC=$(CURDIR)/constraints/func.sdc FRC_SINKS=$(abspath $@)
+
 # The power intent read by the router on the hand-off netlist, with its names resolved there. HANDOFF_UPF
 # may name another file to read in its place.
 HANDOFF_UPF ?= $(HANDOFF)/frc.upf
@@ -1576,6 +1587,11 @@ frc-3-1-feed-points: $(R31L)/final.def scripts/feed_points.py
 	diff $(R31L)/feed_points/def.txt $(R31L)/feed_points/config.txt \
 	  && echo "feed_points: PASS, the sources of $(R31_FEED_CONFIG) are the supply pins of $(R31L)/final.def" \
 	  || { echo "feed_points: FAIL, the sources of $(R31_FEED_CONFIG) differ from the supply pins of $(R31L)/final.def"; exit 1; }
+
+# The stricter antenna deck on 3.1's final GDS (about 40 minutes on four threads), outside the checks
+.PHONY: frc-3-1-antenna-strict
+frc-3-1-antenna-strict: $(R31L)/final.def
+	scripts/antenna_strict.sh $(R31L)/final.gds frc $(R31L)/antenna_strict $(ANTENNA_THREADS)
 
 frc-3-1-power-split: $(R31L)/final.v
 	python3 scripts/clock_gates.py $(R31L)/final.v --power $(R31_SIGNOFF_OUT)/power/instances.tsv | tee $(R31L)/power_split.txt

@@ -58,6 +58,14 @@ Release   Run                                         Violations  Time
    antenna_report: /var/cache/.../frc_eco/final.gds: 31 rules, 0 violations, 2192 s
    antenna_report: PASS, no antenna violation under the stricter deck
 
+Release 3.1's GDS (run 3.1-F's final DEF, sha256 ``831a9033...``) was checked by ``make
+frc-3-1-antenna-strict``, on 4 threads beside the clean-checkout sign-off run 3.1-S::
+
+   antenna_report: build/frc_3_1/final.gds: 31 rules, 0 violations, 2317 s
+   antenna_report: PASS, no antenna violation under the stricter deck
+
+Releases 2.0, 2.1 and 3.0 were not checked with this deck.
+
 An earlier run of the same three edits by hand, on 15 threads beside run J's sign-off, also found no
 violation in 1.0's GDS (31 minutes).
 
