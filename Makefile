@@ -482,15 +482,18 @@ handoff-antenna: $(HANDOFF)/frc.lef scripts/handoff_antenna.py
 	cat $(HANDOFF_WORK)/antenna.txt
 
 # Clock arrival at every register at the slow corner in func, with the clock path of each clock's earliest
-# and latest register, to read where sign-off's clock skew comes from
+# and latest register and of those that CLOCK_SINKS_TRACE names, to read where sign-off's clock skew comes
+# from
+CLOCK_SINKS_TRACE ?=
 .PHONY: clock-sinks
 clock-sinks: $(HANDOFF_WORK)/clock_sinks_slow.txt
 	grep '^#' $<
 
-$(HANDOFF_WORK)/clock_sinks_slow.txt: $(HANDOFF)/frc_slow.spef flow/clock_sinks.tcl constraints/func.sdc constraints/frc.sdc
+$(HANDOFF_WORK)/clock_sinks_slow.txt: $(HANDOFF)/frc_slow.spef flow/clock_sinks.tcl constraints/func.sdc constraints/frc.sdc FORCE
 	mkdir -p $(@D)
 	$(HANDOFF_FLOW) RUN_SCRIPT=$(CURDIR)/flow/clock_sinks.tcl RUN_LOG_NAME_STEM=clock_sinks CORNERS=slow \
-	  FRC_SPEF=$(abspath $(HANDOFF))/frc_slow.spef FRC_MODE_SDC=$(CURDIR)/constraints/func.sdc FRC_SINKS=$(abspath $@)
+	  FRC_SPEF=$(abspath $(HANDOFF))/frc_slow.spef FRC_MODE_SDC=$(CURDIR)/constraints/func.sdc FRC_SINKS=$(abspath $@) \
+	  FRC_TRACE='$(CLOCK_SINKS_TRACE)'
 
 # The power intent read by the router on the hand-off netlist, with its names resolved there. HANDOFF_UPF
 # may name another file to read in its place.

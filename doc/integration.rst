@@ -75,8 +75,13 @@ What did not change
    Spares              2.0's plan of 259 cells, none used ("Spare map of release 3.1")
    ==================  ===============================================================================
 
-The hand-off views were not written again for 3.1, so the views of 3.0 are the latest written
-(run handoff 3.0), and a chip that takes 3.1 needs ``make handoff HANDOFF_BUILD=build/frc_3_1`` first.
+The hand-off views were written again from 3.1's layout (``make handoff HANDOFF_BUILD=build/frc_3_1``,
+run handoff 3.1), and the read-back passes in every mode at every corner. The flat block's port slacks
+at the slow corner moved against 3.0's (``s_axis_tdata`` setup +1.649 ns against +1.239 ns,
+``s_axis_tlast`` +2.503 ns against +1.845 ns), within the port budgets that sign-off checks. clk_sc's
+arrival at its reference register is 1.810 ns slow and 0.724 ns fast, and clk_core's 2.282 and 0.927 ns
+(run record "Hand-off views", section "Release 3.1"). The largest gate area on an input is now
+``m_axis_tready``'s, 1.9344 um2.
 
 Faults of each release
    The table gives the faults that 3.1 corrects and the releases that have them, by the verdicts of

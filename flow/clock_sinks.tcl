@@ -28,6 +28,40 @@ if {[llength $rows] == 0} {
 }
 set rows [lsort -real -decreasing -index 1 $rows]
 
+proc trace_clock {out cell} {
+  set pin [get_pins "$cell/CLK"]
+  set register_arrival [get_property $pin arrival_max_rise]
+  set stages {}
+  while {1} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set driver_cell [get_cells -of_objects $driver]
+
+    # Behind an inverter the edge that follows the clock's rise is the output's fall
+    set rise [get_property $driver arrival_max_rise]
+    set fall [get_property $driver arrival_max_fall]
+    lappend stages [format "#   %-60s %-16s %.3f %s" [get_full_name $driver_cell] [get_property $driver_cell ref_name] \
+      [expr {min($rise, $fall)}] [expr {$rise <= $fall ? "rise" : "fall"}]]
+    set clock_inputs {}
+    foreach input [get_pins -of_objects $driver_cell -filter "direction == input"] {
+      if {[llength [get_property $input clocks]] > 0} {
+        lappend clock_inputs $input
+      }
+    }
+    if {[llength $clock_inputs] != 1} {
+      break
+    }
+    set pin [lindex $clock_inputs 0]
+  }
+  puts $out "# path to $cell"
+  foreach stage [lreverse $stages] {
+    puts $out $stage
+  }
+  puts $out [format "#   %-60s %-16s %.3f rise" $cell register $register_arrival]
+}
+
 set out [open $::env(FRC_SINKS) w]
 foreach clock {clk_core clk_sc} {
   set arrivals [lsearch -all -inline -exact -index 0 $rows $clock]
@@ -43,39 +77,26 @@ foreach clock {clk_core clk_sc} {
   puts $out [format "# %s registers %d earliest %.3f latest %.3f spread %.3f mean %.3f" $clock [llength $arrivals] \
     [lindex $earliest 1] [lindex $latest 1] [expr {[lindex $latest 1] - [lindex $earliest 1]}] \
     [expr {$sum / [llength $arrivals]}]]
-  foreach row [list $latest $earliest] {
-    puts $out "# path to [lindex $row 2]"
-    set pin [get_pins "[lindex $row 2]/CLK"]
-    set stages {}
-    while {1} {
-      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-      if {[llength $driver] != 1} {
-        break
-      }
-      set cell [get_cells -of_objects $driver]
-      # Behind an inverter the edge that follows the clock's rise is the output's fall
-      set rise [get_property $driver arrival_max_rise]
-      set fall [get_property $driver arrival_max_fall]
-      lappend stages [format "#   %-60s %-16s %.3f %s" [get_full_name $cell] [get_property $cell ref_name] \
-        [expr {min($rise, $fall)}] [expr {$rise <= $fall ? "rise" : "fall"}]]
-      set inputs [get_pins -of_objects $cell -filter "direction == input"]
-      set clock_inputs {}
-      foreach input $inputs {
-        if {[llength [get_property $input clocks]] > 0} {
-          lappend clock_inputs $input
-        }
-      }
-      if {[llength $clock_inputs] != 1} {
-        break
-      }
-      set pin [lindex $clock_inputs 0]
-    }
-    foreach stage [lreverse $stages] {
-      puts $out $stage
-    }
-    puts $out [format "#   %-60s %-16s %.3f rise" [lindex $row 2] register [lindex $row 1]]
-  }
+  trace_clock $out [lindex $latest 2]
+  trace_clock $out [lindex $earliest 2]
 }
+
+# Further registers to trace, as CLOCK_SINKS_TRACE names them, without the suffix that synthesis gives a
+# register's name
+foreach name $::env(FRC_TRACE) {
+  set found {}
+  foreach row $rows {
+    set cell [lindex $row 2]
+    if {$cell eq $name || [string first "$name\$" $cell] == 0} {
+      lappend found $cell
+    }
+  }
+  if {[llength $found] != 1} {
+    error "clock_sinks: [llength $found] registers named $name"
+  }
+  trace_clock $out [lindex $found 0]
+}
+
 foreach row $rows {
   puts $out [format "%s %.4f %s" {*}$row]
 }

@@ -244,14 +244,68 @@ in a folder with tb/ and eco/ as they stood for 3.0 (commit e05eafe), and passes
 failing. Run CI V, a clean clone of 48ad045, passed all 32 steps in 1,332 s, and its final DEF of 3.1 is
 run 3.1-F's byte for byte.
 
+Clock skew
+----------
+
+Sign-off's clock skew is the spread of clk_core's arrivals at the registers at the slow corner in func.
+Its ``sink`` rows give, for run 3.1-F's layout and for 3.0's layout in run 3.1-S:
+
+=======  =========  ====================================================  ======  ======
+Release  Registers  Earliest and latest (ns)                              Spread  Mean
+=======  =========  ====================================================  ======  ======
+3.0      15,013     2.232 ``u_dp.g_pair[0].u_corr.product_end``,          0.324   2.362
+                    2.555 ``u_dp.u_linebuf.g_line[2].u_delay.rd_data``
+3.1      15,175     2.005 ``u_dp.u_linebuf.g_line[4].u_delay.rd_data``,   0.529   2.195
+                    2.534 ``u_dp.u_linebuf.g_bank[0].g_half[0].u_prev``
+                    ``.rd_data``
+=======  =========  ====================================================  ======  ======
+
+clk_sc's spread is 0.094 ns in 3.1 and 0.120 ns in 3.0. ``make clock-sinks`` lists every register's
+arrival in func at the slow corner and traces the clock path of each clock's earliest and latest
+register and of those that ``CLOCK_SINKS_TRACE`` names. It uses the router's timer and the flow's
+extraction, so its arrivals sit 0.04 to 0.09 ns later than sign-off's. Run clock-sinks ran it on both
+final layouts, tracing the read registers of line delays 4 and 2::
+
+   make clock-sinks HANDOFF_BUILD=build/frc_3_1 \
+     CLOCK_SINKS_TRACE='u_dp.u_linebuf.g_line[4].u_delay.rd_data[5] u_dp.u_linebuf.g_line[2].u_delay.rd_data[15]'
+
+   3.0  clk_core registers 15013 earliest 2.303 latest 2.603 spread 0.299 mean 2.439
+   3.1  clk_core registers 15175 earliest 2.052 latest 2.575 spread 0.523 mean 2.282
+
+The latest registers stay about where they were, and the early end moved. Both trees start at the
+datapath's gate ``u_cg_dp`` and have the same depth to these registers, but the tree builder balanced
+3.1's lower and less tightly. Line delay 4's read registers are reached through three of the smallest
+buffers as delay in 3.0 (2.546 ns) and through two eightfold buffers and one of the smallest in 3.1
+(2.052 ns)::
+
+   3.0  clkbuf_leaf_3  buf_16 1.628   clkbuf_5_11_0 buf_1 1.796   clkbuf_6_15_0 buf_1 1.900
+        clkbuf_7_20_0  buf_1  2.038   clkbuf_8_13__f inv_2 2.303  clkbuf_leaf_90 inv_2 2.545
+   3.1  clkbuf_leaf_3  buf_16 1.153   clkbuf_leaf_16 buf_8 1.433  clkbuf_leaf_31 buf_8 1.583
+        clkbuf_6_8_0   buf_1  1.717   clkbuf_7_11__f inv_1 1.898  clkbuf_leaf_95 inv_4 2.051
+
+The latest in 3.1 sit behind a second clock gate whose own subtree adds 0.3 to 0.5 ns after the first
+tree's leaf (the previous line's read gate ``u_prev.u_cg_read`` in sign-off, and egress's
+``u_cg_pending_push`` here). The tree is the tree builder's own. The ECO stage sized only two other leaf
+drivers (``clkbuf_leaf_50__00408_`` and ``clkbuf_0_u_dp__000645_``, one size up each), and a one-off
+read of the tree stage's database (``4_cts.odb``, not kept as a target) found the same masters on this
+branch as the final one. The skew costs nothing at
+sign-off, where setup and hold pass at every end with more slack than 3.0's. A tighter balance would
+need another layout, and this release does not need one.
+
+Stricter antenna deck
+---------------------
+
+``make frc-3-1-antenna-strict`` runs the stricter copy of the kit's antenna deck (run record "Antenna
+check with a stricter deck") on 3.1-F's final GDS, on four threads beside run 3.1-S::
+
+   antenna_report: build/frc_3_1/final.gds: 31 rules, 0 violations, 2317 s
+   antenna_report: PASS, no antenna violation under the stricter deck
+
 What was not run or is not shown
 --------------------------------
 
 - The clean-checkout ``make signoff`` of the six releases. (``signoff run signoff/frc_3_1.toml --release``
   on run 3.1-F's build with the bench of 8ca07ca ended in SIGNOFF PASS, 30 checks, run 3.1-L.)
-- The hand-off views and the stricter antenna deck on 3.1's layout.
-- Clock skew grew from 0.324 to 0.529 ns; where sign-off pairs registers for that figure was not read.
-  Setup and hold at every end, which the skew feeds, pass with more slack than 3.0's.
 - A zero-delay simulation cannot show fault 7. The evidence is the reset path check before and after.
 - The bench's check of the never-reset quiet count catches it in Verilator only from some random start
   states; sign-off's draw in run 3.1-G caught it.
