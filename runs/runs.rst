@@ -834,3 +834,27 @@ that of the placed instances, macros included, and its share of the core.
      - as run 3.1-F
      - 0
      - as run 3.1-F
+   * - :doc:`handoff`, run handoff 3.1 (run 3.1-F's layout)
+     - hand-off views read back in every mode and corner, pin check, UPF read and antenna figures pass; abstract's pins as 2.0's
+     - see record
+     - none
+     - see record
+     - none
+     - none
+     - as run 3.1-F
+   * - :doc:`antenna_strict`, release 3.1 (run 3.1-F's GDS, ``make frc-3-1-antenna-strict``)
+     - no violation under the stricter deck, 2,317 s on four threads
+     - none
+     - none
+     - none
+     - none
+     - antenna 0
+     - as run 3.1-F
+   * - :doc:`release_3_1`, run clock-sinks (``make clock-sinks`` on 3.0's and 3.1's final layouts)
+     - clock arrival of every register at the slow corner: clk_core spread 0.299 ns in 3.0 and 0.523 ns in 3.1, the early end moved
+     - none
+     - none
+     - none
+     - none
+     - none
+     - as runs 3.1-S (3.0) and 3.1-F (3.1)
