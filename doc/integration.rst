@@ -33,8 +33,10 @@ Run handoff 2.0 G did the same on release 2.0's released layout, whose final DEF
 release").
 
 Releases 1.0 to 3.0 have the functional faults that release 3.1 corrects, and the section Release 3.1
-says which release has which. Release 3.1 passes its own sign-off (run 3.1-F), but the clean-checkout
-sign-off of the six releases has not been run, so 2.1 stays the latest release that such a run signed off.
+says which release has which. Release 3.1, commit cee029e, is the latest release and is signed off: run
+3.1-S, the clean-checkout sign-off of the six releases at that commit, ended in SIGNOFF PASS for each
+of them, with every final DEF that of its record byte for byte (run record "Release 3.1"). A chip
+that has not yet taken 2.1 should take 3.1, since 2.1 has the faults that 3.1 corrects.
 
 Run F is the clean-checkout sign-off run of release 1.0, commit b75cc8a (run record "Sign-off of the
 gated block"), and run handoff 1.1 wrote and read back the views of release 1.1 at commit bc1278d, on
@@ -117,8 +119,7 @@ Release 3.0
 -----------
 
 Release 3.0 has release 2.1's function and ports at lower power, from a new netlist and a new layout
-(run record "Release 3.0", run 3.0-F). Its sign-off is not complete: the clean-checkout sign-off of
-the five releases has not been run.
+(run record "Release 3.0", run 3.0-F). Run 3.1-S signed it off with the other releases.
 
 What changed from release 2.1
    * Power on the sustained workload: 178.64 mW against 2.1's 188.93 mW at the typical corner. By rail,

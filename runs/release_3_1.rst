@@ -244,6 +244,43 @@ in a folder with tb/ and eco/ as they stood for 3.0 (commit e05eafe), and passes
 failing. Run CI V, a clean clone of 48ad045, passed all 32 steps in 1,332 s, and its final DEF of 3.1 is
 run 3.1-F's byte for byte.
 
+Run 3.1-S, the clean-checkout sign-off of the six releases
+----------------------------------------------------------
+
+A clean clone of cee029e with an empty HOME ran ``make signoff SIGNOFF_ARGS=--record`` in 12,712 s,
+exit 0. Each release's layout was built from the committed files, and each final DEF is its record's
+byte for byte::
+
+   SIGNOFF PASS frc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS frc_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS frc_2: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS frc_2_1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS frc_3: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS frc_3_1: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+========  ================  ==========  ========  ========  ==========  ===========
+Release   Final DEF sha256  Power (mW)  Setup     Hold      Clock skew  Mutants
+========  ================  ==========  ========  ========  ==========  ===========
+1.0       ``a134fdae...``   187.69      +0.141    +0.100    0.278       pass
+1.1       ``67e8ccb6...``   187.70      +0.141    +0.091    0.379       pass
+2.0       ``a98c9bef...``   188.92      +0.297    +0.119    0.351       pass
+2.1       ``99d64b7b...``   188.93      +0.297    +0.119    0.367       pass
+3.0       ``a89dda4c...``   178.64      +0.193    +0.124    0.324       pass, one
+                                                                        survivor
+3.1       ``831a9033...``   177.43      +0.304    +0.129    0.529       30 of 30,
+                                                                        20 of 20
+========  ================  ==========  ========  ========  ==========  ===========
+
+The record run rewrote ``runs/signoff.csv`` with the same rows, so the committed file did not change. In
+3.0's run the never-reset quiet count survived its bench, as it does for 3.0's bench in general; 3.0's
+score still passes its bars, and 3.1's bench kills that mutant. Every own check of the six layouts
+passed, among them for 3.1: the clock gate enables and their bad copy, the equivalence (EQUIVALENT), the
+walking-one shift on 12 chains, the 11 power-down runs, 1,824 of 1,824 SRAM supply shapes, the rail bound
+(+1.638 ns), the spare map, the feed points, the five unit test scripts, the fault table, the reset path
+check and its bad input, and the IR solve (VDD 1.33%, VDD_SW 0.74%, VSS 0.77% at 1.25 times the
+workload). 3.0's and 2.1's checks gave their records' figures, with the expected failures of the bad
+copies and of the late falls on 2.0's netlist.
+
 Clock skew
 ----------
 
@@ -304,8 +341,6 @@ check with a stricter deck") on 3.1-F's final GDS, on four threads beside run 3.
 What was not run or is not shown
 --------------------------------
 
-- The clean-checkout ``make signoff`` of the six releases. (``signoff run signoff/frc_3_1.toml --release``
-  on run 3.1-F's build with the bench of 8ca07ca ended in SIGNOFF PASS, 30 checks, run 3.1-L.)
 - A zero-delay simulation cannot show fault 7. The evidence is the reset path check before and after.
 - The bench's check of the never-reset quiet count catches it in Verilator only from some random start
   states; sign-off's draw in run 3.1-G caught it.

@@ -858,3 +858,11 @@ that of the placed instances, macros included, and its share of the core.
      - none
      - none
      - as runs 3.1-S (3.0) and 3.1-F (3.1)
+   * - :doc:`release_3_1`, run 3.1-S (clean clone of cee029e, ``make signoff SIGNOFF_ARGS=--record``)
+     - SIGNOFF PASS for 1.0 (28 checks), 1.1 (29), 2.0 (28), 2.1 (29), 3.0 (28) and 3.1 (28) in 12,712 s; every own check passes; runs/signoff.csv rewritten with the same rows
+     - +0.304 (3.1)
+     - 0
+     - +0.129 (3.1)
+     - as the records
+     - 0
+     - every final DEF its record's byte for byte
