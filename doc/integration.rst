@@ -130,8 +130,8 @@ What changed from release 2.1
      enable has a port in its fan-in (``make frc-3-gate-enables``), and every gate's test enable is
      ``scan_en`` as before, so scan shift clocks every flop.
    * Clock tree: the leaves aim at a 0.25 ns edge at the registers, and each SRAM clock pin is driven by
-     an eightfold cell. The mean clk_core arrival at the registers is 2.196 ns slow and 0.974 ns fast
-     (2.0: 2.214 and 0.965 ns).
+     an eightfold cell. The mean clk_core arrival at the registers in sign-off is 2.362 ns slow and
+     1.020 ns fast (2.0: 2.334 and 0.989 ns; 3.1: 2.195 and 0.932 ns; run 3.1-S).
    * Views: written again from 3.0's layout. The flat block's port slacks moved by up to 0.76 ns at the
      slow corner against 2.1's (``s_axis_tdata`` setup +1.239 ns against +2.002 ns, ``s_axis_tlast``
      +1.845 ns against +1.323 ns), within the port budgets that sign-off checks. The read-back passes

@@ -242,7 +242,9 @@ failed 3.0's bench lock check::
 The check reads every patch in eco/, and 3.1's bench patch changes the bench for 3.1 alone. It now runs
 in a folder with tb/ and eco/ as they stood for 3.0 (commit e05eafe), and passes, with its bad copy still
 failing. Run CI V, a clean clone of 48ad045, passed all 32 steps in 1,332 s, and its final DEF of 3.1 is
-run 3.1-F's byte for byte.
+run 3.1-F's byte for byte. Run CI W, a clean clone of b4fe019 (after run 3.1-S, with the new targets),
+passed all 32 steps in 1,500 s with the same DEF. A first start of CI W beside run 3.1-S's sign-off of
+2.1 was stopped after 529 s, when the machine had 4 GB of memory left, and its steps were not judged.
 
 Run 3.1-S, the clean-checkout sign-off of the six releases
 ----------------------------------------------------------

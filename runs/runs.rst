@@ -866,3 +866,11 @@ that of the placed instances, macros included, and its share of the core.
      - as the records
      - 0
      - every final DEF its record's byte for byte
+   * - :doc:`release_3_1`, run CI W (clean clone of b4fe019, ``.ci/run``)
+     - 32 of 32 CI steps pass in 1,500 s
+     - as run 3.1-F
+     - 0
+     - as run 3.1-F
+     - as run 3.1-F
+     - 0
+     - DEF as run 3.1-F byte for byte
