@@ -283,6 +283,14 @@ check and its bad input, and the IR solve (VDD 1.33%, VDD_SW 0.74%, VSS 0.77% at
 workload). 3.0's and 2.1's checks gave their records' figures, with the expected failures of the bad
 copies and of the late falls on 2.0's netlist.
 
+``signoff run signoff/frc_3_1.toml --release`` on run 3.1-S's build then ran in 1,905 s, exit 0::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS frc_3_1: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock check does not apply there, because the clone stands outside the project's checkout. Run 3.1-L
+passed it on the working build.
+
 Clock skew
 ----------
 

@@ -874,3 +874,11 @@ that of the placed instances, macros included, and its share of the core.
      - as run 3.1-F
      - 0
      - DEF as run 3.1-F byte for byte
+   * - :doc:`release_3_1`, release run of 3.1-S (``signoff run signoff/frc_3_1.toml --release`` on run 3.1-S's build)
+     - SIGNOFF PASS (29 checks, the record within its bars) in 1,905 s
+     - +0.304
+     - 0
+     - +0.129
+     - as run 3.1-S
+     - 0
+     - as run 3.1-S
